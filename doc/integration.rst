@@ -1,0 +1,203 @@
+Integration notes
+=================
+
+``ttag`` is one hard block, placed once per texture unit (eight per GPU). It
+is flat, 130 x 182 um at the current estimate, with ten SRAM macros inside and
+power delivered from bumps directly over it. These notes give what the chip
+needs to connect and time it. The port behaviour is in the interface note.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Enters
+     - Notes
+   * - ``clk``
+     - 1176 ps in ``func``, 10 ns in ``shift``
+     - west edge, middle
+     - every port except the ring and scan ports is timed on it
+   * - ``ring_clk``
+     - 10 ns
+     - south edge
+     - asynchronous to ``clk``, times the ring ports
+
+The block's own tree has an 80 ps skew target on ``clk`` at SS. Port budgets
+below are from the mean clock arrival at the block's ``clk`` pin, so the chip
+must account for its own skew to the block. No path between the two clocks
+needs a constraint from the chip. Every crossing inside is synchronized or
+qualified by a synchronized handshake.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and synchronized inside by two flops
+on their own clock. They may be asserted and released at any time relative to
+either clock, and in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clocks during reset
+   * - ``rst_n``
+     - 64 ``clk`` cycles and at least 6 ``ring_clk`` cycles
+     - both running
+   * - ``ring_rst_n``
+     - 6 ``ring_clk`` cycles
+     - both running
+
+After ``rst_n`` rises the block clears its tags for 64 cycles and raises
+``req_ready`` when done. After ``ring_rst_n`` rises the ring takes commands
+from the third ``ring_clk`` edge that samples it high. The load-return bus has
+no reset and keeps passing data during either reset.
+
+The memory side shares ``rst_n``
+--------------------------------
+
+The memory controller that answers the miss port must be reset by the same
+``rst_n``. On a core reset it must drop an accepted miss and every fill beat
+it has not yet sent, and it must never present a beat of that miss after the
+reset. The block cannot tell a stale beat from a new one, because fills carry
+no tag and at most one miss is outstanding. A stale beat would be written as
+the line of the next miss, and every later fill would be one line late.
+
+Ring controller
+---------------
+
+The ring is one 98-bit segment of the chip's register ring on ``ring_clk``.
+A controller must keep to these rules.
+
+- Wait at least 6 ``ring_clk`` cycles between ``ring_capture`` and the first
+  ``ring_shift``. A shift that comes earlier cancels the load, and the
+  controller reads S[0] = 0 for an invalid snapshot.
+- Wait at least 12 ``ring_clk`` cycles between two captures.
+- Only one command acts at an edge, in the order capture, shift, update.
+- Check S[0] in every snapshot read. It is 1 only for a complete, consistent
+  snapshot of all three counters.
+- To write predictor enable, shift the new value into S[1] and then update.
+  An update right after a ring reset, with no shift, clears predictor enable,
+  because S[1] resets to 0.
+- Wait for the third ``ring_clk`` edge that samples ``ring_rst_n`` high before
+  the first command.
+
+Port budgets and edges
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Delay outside, from the mean clock arrival
+   * - request (``req_*``)
+     - west
+     - 530 ps in, 530 ps out on ``req_ready``
+   * - quad output (``quad_*``)
+     - east
+     - 470 ps out, 470 ps in on ``quad_ready``
+   * - miss (``miss_*``)
+     - north, centre
+     - 590 ps out, 640 ps in on ``miss_ready``
+   * - fill (``fill_*``)
+     - north, centre
+     - 640 ps in, 590 ps out on ``fill_ready``
+   * - ``load_in_data``
+     - north, east half
+     - 590 ps in
+   * - ``load_out_data``
+     - south, east half
+     - 590 ps out, exactly two ``clk`` cycles after ``load_in_data``
+   * - ring (``ring_*``)
+     - south
+     - 4 ns each way on ``ring_clk``
+   * - scan (``scan_*``)
+     - south
+     - 4 ns each way in ``shift``
+   * - ``clk``, ``rst_n``
+     - west, middle
+     -
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output
+to drive 5 fF. The chip must keep its own wire and buffer delays to the block
+within these figures. ``req_ready`` and ``fill_ready`` come from registered
+state, and ``quad_ready`` and ``miss_ready`` are registered at the port, so no
+combinational path runs through the block between two ports.
+
+The load-return bus belongs to the shader core. The block only owns its two
+register stages, and the chip must count them in the core's load pipeline.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+     - Chains
+   * - ``func``
+     - held at 0
+     - ``clk`` 1176 ps, ``ring_clk`` 10 ns
+     - idle
+   * - ``shift``
+     - 1
+     - ``clk`` and ``ring_clk`` at 10 ns
+     - ``scan_in[j]`` to ``scan_out[j]``
+
+Chains 0 to 15 are on ``clk``, balanced to within one flop, and chain 16 is on
+``ring_clk``. No chain crosses clocks. ``scan_en`` also drives the test enable
+of every clock gate, so it must be held at 0 in ``func``. The chain order comes
+with the hand-off views.
+
+Hand-off views
+--------------
+
+``make`` builds these from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block
+   * - LEF
+     - abstract with pins, obstructions and the M9 power pins under the bumps
+   * - Liberty
+     - port timing of the block at SS, TT and FF
+   * - netlist
+     - scan-inserted Verilog netlist
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - one constraint file per mode (``func``, ``shift``)
+   * - scan chain order
+     - flop order of the 17 chains
+
+Supply bumps
+------------
+
+Supply enters from a bump array on a 50 um checkerboard over the block,
+landing on M9. VDD and VSS alternate, and the first VDD bump is centred at
+(25, 25) um from the die's lower left corner. At 130 x 182 um that gives bumps
+at x = 25, 75, 125 and y = 25, 75, 125, 175, six VDD and six VSS. M8 and M9 carry
+power only, and signals stay on M1 to M7. The static IR drop limit within the
+block is 2.4% of supply at power-virus power (3% at 1.25 times that power).
+The chip grid above the bumps must leave that share to the block, since the
+drops of the two levels add.
+
+Not signed off yet
+------------------
+
+The current status of sign-off is in the README. Open items at the time of
+writing:
+
+- outline fixed from the first synthesis count
+- ``PRED_ENTRIES`` set from the first synthesis count
+- timing, IR drop, DRC and LVS at sign-off

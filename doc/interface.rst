@@ -1,0 +1,628 @@
+Interface of ttag
+=================
+
+The block ``ttag`` takes pairs of 32-byte line lookups from the texture address
+unit and returns one quad of up to 16 texels for each pair, in the order the
+pairs were accepted. Lines it does not hold are fetched one at a time over the
+miss and fill ports. It also carries the shader core's load-return bus through
+two register stages, and it holds a small register ring, on its own clock, that
+sets predictor enable and reads three event counters.
+
+This note gives what can be seen at the ports, so that a testbench and a
+reference model can be written from it. Inside names (stages, replay buffer,
+predictor) appear only where they explain an outcome. The pipeline itself is
+described in the specification.
+
+Every port is active high unless its name ends in ``_n``. Every handshake is
+the usual valid/ready pair: a transfer happens at a rising ``clk`` edge at
+which both signals are high.
+
+Ports
+-----
+
+The delay column gives the delay outside the block, measured from the mean
+clock arrival, that the constraints assume in mode ``func``. In mode ``shift``
+every port is held to 4 ns on a 10 ns clock. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+.. list-table:: Request port (west edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Delay outside
+   * - ``req_valid``
+     - in
+     - 1
+     - ``clk``
+     - 530 ps
+   * - ``req_ready``
+     - out
+     - 1
+     - ``clk``
+     - 530 ps
+   * - ``req_quad_id``
+     - in
+     - 8
+     - ``clk``
+     - 530 ps
+   * - ``req_line_valid``
+     - in
+     - 2
+     - ``clk``
+     - 530 ps
+   * - ``req_line_addr0``, ``req_line_addr1``
+     - in
+     - 27 each
+     - ``clk``
+     - 530 ps
+   * - ``req_lane_mask0``, ``req_lane_mask1``
+     - in
+     - 16 each
+     - ``clk``
+     - 530 ps
+   * - ``req_word_index0``, ``req_word_index1``
+     - in
+     - 48 each
+     - ``clk``
+     - 530 ps
+
+.. list-table:: Quad output (east edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Delay outside
+   * - ``quad_valid``
+     - out
+     - 1
+     - ``clk``
+     - 470 ps
+   * - ``quad_ready``
+     - in
+     - 1
+     - ``clk``
+     - 470 ps
+   * - ``quad_id``
+     - out
+     - 8
+     - ``clk``
+     - 470 ps
+   * - ``quad_lane_valid``
+     - out
+     - 16
+     - ``clk``
+     - 470 ps
+   * - ``quad_data``
+     - out
+     - 512
+     - ``clk``
+     - 470 ps
+
+.. list-table:: Miss and fill ports (north edge, centre)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Delay outside
+   * - ``miss_valid``
+     - out
+     - 1
+     - ``clk``
+     - 590 ps
+   * - ``miss_ready``
+     - in
+     - 1
+     - ``clk``
+     - 640 ps
+   * - ``miss_line_addr``
+     - out
+     - 27
+     - ``clk``
+     - 590 ps
+   * - ``fill_valid``
+     - in
+     - 1
+     - ``clk``
+     - 640 ps
+   * - ``fill_ready``
+     - out
+     - 1
+     - ``clk``
+     - 590 ps
+   * - ``fill_data``
+     - in
+     - 128
+     - ``clk``
+     - 640 ps
+
+.. list-table:: Load-return bus, ring, scan, clocks and resets
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Delay outside
+   * - ``load_in_data`` (north edge, east half)
+     - in
+     - 256
+     - ``clk``
+     - 590 ps
+   * - ``load_out_data`` (south edge, east half)
+     - out
+     - 256
+     - ``clk``
+     - 590 ps
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - in
+     - 1 each
+     - ``ring_clk``
+     - 4 ns
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - 4 ns
+   * - ``scan_en``
+     - in
+     - 1
+     - static 0 in ``func``
+     - 4 ns in ``shift``
+   * - ``scan_in``
+     - in
+     - 17
+     - bits 0 to 15 on ``clk``, bit 16 on ``ring_clk``
+     - 4 ns in ``shift``
+   * - ``scan_out``
+     - out
+     - 17
+     - as ``scan_in``
+     - 4 ns in ``shift``
+   * - ``clk`` (west edge, middle)
+     - in
+     - 1
+     - 1176 ps in ``func``, 10 ns in ``shift``
+     -
+   * - ``ring_clk`` (south edge)
+     - in
+     - 1
+     - 10 ns, asynchronous to ``clk``
+     -
+   * - ``rst_n`` (west edge, middle)
+     - in
+     - 1
+     - asynchronous, synchronized to ``clk`` inside
+     -
+   * - ``ring_rst_n`` (south edge)
+     - in
+     - 1
+     - asynchronous, synchronized to ``ring_clk`` inside
+     -
+
+The parameter ``PRED_ENTRIES`` (default 512) sets the predictor size. It
+changes no port and no outcome below except the split between hits and
+mispredicts, and the testbench does not override it.
+
+Address and line layout
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits of the line address
+   * - tag
+     - [26:7]
+   * - set in bank
+     - [6:1]
+   * - bank
+     - [0]
+
+A line is 32 bytes, eight 32-bit words. Word ``w`` is line bits
+``[32w+31:32w]``. Lane ``i`` of lookup ``k`` reads word
+``req_word_indexk[3i+2:3i]`` of its line. Lane ``i`` of the quad is
+``quad_data[32i+31:32i]``. The cache holds 2 banks of 64 sets of 4 ways, 16 KB
+in all.
+
+Requests
+--------
+
+A pair is accepted at an edge where ``req_valid`` and ``req_ready`` are both
+high. The block samples the request only at that edge, so the source may change
+or withdraw a request that has not been accepted.
+
+Lookup ``k`` of the pair is valid when ``req_line_valid[k]`` is 1. The address,
+mask and word index of an invalid lookup are ignored. A valid lookup is looked
+up, counted and, if its line is absent, fetched, even when its lane mask is
+zero. Both lookups of a pair may name the same line.
+
+``req_ready`` is formed from registered state only. It is low during a reset
+and the tag clear, and it can be low in any other cycle. With quad output
+ready and a stream of correctly predicted hits whose two lookups are in
+different banks, it stays high, and one pair is accepted in every cycle.
+
+Quads
+-----
+
+Every accepted pair gives one quad, and quads leave in the order in
+which their pairs were accepted. ``quad_id`` is the pair's ``req_quad_id``.
+Once ``quad_valid`` is high it stays high, and every ``quad_*`` output stays
+stable, until an edge at which ``quad_ready`` is high. ``quad_ready`` may stay
+low for any number of cycles.
+
+Each lane takes its texel from the first rule that applies.
+
+.. list-table:: Outcome of quad lane i
+   :header-rows: 1
+
+   * - Condition
+     - ``quad_lane_valid[i]``
+     - ``quad_data`` lane i
+   * - lookup 0 valid and ``req_lane_mask0[i]`` = 1
+     - 1
+     - word ``req_word_index0[3i+2:3i]`` of line 0
+   * - lookup 1 valid and ``req_lane_mask1[i]`` = 1
+     - 1
+     - word ``req_word_index1[3i+2:3i]`` of line 1
+   * - otherwise
+     - 0
+     - 0
+
+So a lane set in both masks takes lookup 0, and a lane set in neither, or only
+in the mask of an invalid lookup, is invalid and reads as zero. A pair with no
+valid lookup is legal. It returns its quad in order with
+``quad_lane_valid`` = 0 and ``quad_data`` = 0, and it sends no miss.
+
+The data is the memory's content of the line when the line was filled. The
+block never writes memory, so a testbench memory with fixed contents per
+address gives a fixed expected quad for every pair.
+
+Latency and throughput
+^^^^^^^^^^^^^^^^^^^^^^
+
+Hit latency is counted from the request handshake to the quad handshake, for a
+pair of correctly predicted hits that was issued straight from the request
+register, never flushed and never stalled, with ``quad_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Request handshake
+     - ``quad_valid`` first high
+     - Quad handshake after the request handshake
+   * - lookups in different banks
+     - end of cycle 0
+     - cycle 6
+     - 6 cycles
+   * - lookups in one bank
+     - end of cycle 0
+     - cycle 7
+     - 7 cycles
+
+The limit is 9 cycles. Misses, mispredicts, stalls, fills and reissues from
+the replay buffer add latency without limit, but never change data or order.
+
+Correctly predicted hit pairs in different banks, back to back with
+``quad_ready`` high, are accepted one per cycle and leave one quad per cycle
+(1000 quads in 1000 cycles). A pair in one bank takes two issue cycles.
+
+Miss and fill
+-------------
+
+The cache allocates on a miss. A lookup whose line is absent causes one
+miss request for that line, and the lookup completes as a hit once the
+line is installed. A line is never fetched while it is present and is never
+held in two ways.
+
+.. list-table:: Miss and fill rules
+   :header-rows: 1
+
+   * - Rule
+     - Outcome
+   * - ``miss_valid`` high
+     - stays high with ``miss_line_addr`` stable until an edge with
+       ``miss_ready`` high, unless a core reset drops it
+   * - ``miss_line_addr``
+     - the 27-bit line address of the missing lookup
+   * - misses outstanding
+     - at most one, so after a miss handshake ``miss_valid`` stays low until
+       that line's two fill beats have been accepted
+   * - ``fill_ready``
+     - high from the cycle after the miss handshake until the edge that
+       accepts beat 1, and low at every other time, in reset and in the tag clear
+   * - beat 0
+     - ``fill_data`` = line bits [127:0] (words 0 to 3)
+   * - beat 1
+     - ``fill_data`` = line bits [255:128] (words 4 to 7)
+   * - beat spacing
+     - free, so beats may arrive back to back, and beat 0 may come at the first
+       edge after the miss handshake
+   * - ``fill_valid`` with ``fill_ready`` low
+     - ignored
+
+Because one miss is outstanding at a time, fills need no tag. The victim way
+is the lowest-numbered invalid way of the set, or else the way named by a
+2-bit round-robin pointer of the bank (reset to 0), which then advances by
+one. The pointer moves only when it is used. Every way is invalid after a
+core reset.
+
+Order of lookups and the outcome where they meet
+------------------------------------------------
+
+Lookups are processed in acceptance order, lookup 0 of a pair before lookup 1.
+A reference model that serves them one at a time against a 2 x 64 x 4 cache
+with the victim rule above predicts every quad, every miss address and the
+miss count. The table gives the outcome wherever two requests meet on
+one address or one resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Pair with both lookups in one bank
+     - Lookup 0 is issued first and lookup 1 one cycle later. The quad is
+       assembled from both and leaves one cycle later than a two-bank pair.
+   * - Pair with both lookups on one line
+     - As above. If the line is absent, lookup 0 misses and fetches it, and
+       lookup 1 then hits. One miss request is sent.
+   * - Lane set in both masks
+     - Takes lookup 0's word.
+   * - Lane set in neither mask
+     - ``quad_lane_valid[i]`` = 0, data 0.
+   * - Pair with no valid lookup
+     - Returns its quad ID with no valid lanes and zero data, in order. It
+       uses no bank and sends no miss.
+   * - Lookup to a line that is being filled
+     - It is flushed and reissued until the line's tag row is written, then
+       it hits and returns the filled data, in order. No second miss request
+       is sent.
+   * - Lookup to the line being evicted by the current fill
+     - It is younger than the missing lookup, so it is flushed until the fill
+       is complete. It then misses and fetches the line again.
+   * - Fill beat and lookup on one bank in one cycle
+     - The beat takes the bank and the lookup waits one cycle. Seen from the
+       ports, only latency changes.
+   * - Mispredict while lookups are being reissued
+     - The mispredicted lookup and every younger lookup are reissued again,
+       in order. The mispredicted lookup reads the way it was found in.
+   * - Quad output stalled while lookups reach the check stage
+     - The lookups are reissued when the stall clears. No data, order or
+       count changes.
+   * - Predictor enable changed in mid-traffic
+     - Data and order are unaffected. Which lookups see the new value is
+       free, so the split between hits and mispredicts is free, while their
+       sum and the miss count are not.
+   * - Second miss while one is outstanding
+     - Cannot happen at the ports. The lookup waits in the replay loop until
+       the first fill is complete.
+
+Counters
+--------
+
+Three 32-bit counters, cleared by a core reset and wrapping at 2^32, count the
+check results of valid lookups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+   * - hit
+     - the line was found in the way that was read
+   * - mispredict
+     - the line was found in another way
+   * - miss
+     - the line was found in no way
+
+Every valid lookup is counted exactly once, by its first check result that no
+older flush or stall discards. Its reissues are not counted again. So the sum
+of the three counters equals the number of valid lookups that have passed the
+check, and the miss counter equals the number of miss requests sent, which is
+the reference model's miss count.
+
+With predictor enable at 0, every lookup that has not been found in another
+way reads way 0, so a hit in way 0 counts as a hit and a hit in ways 1 to 3 as
+a mispredict, and the split is exact. With predictor enable at 1 the split
+depends on timing, and only the sum and the miss counter are exact.
+
+Load-return bus
+---------------
+
+``load_out_data`` at edge n+2 equals ``load_in_data`` sampled at edge n,
+exactly two ``clk`` cycles. The two stages have no reset and keep passing
+data during and after either reset.
+
+Register ring
+-------------
+
+The ring is a 98-bit shift register S on ``ring_clk``, one segment of a
+daisy chain. ``ring_out`` is S[0], a flop output. The update register U holds
+predictor enable, which reaches the core through a two-flop synchronizer.
+
+.. list-table:: Ring layout
+   :header-rows: 1
+
+   * - Bits
+     - After a capture and load
+     - Reset value
+   * - S[0]
+     - snapshot valid (1 when the load below has happened)
+     - 0
+   * - S[1]
+     - predictor enable, copied from U
+     - 0
+   * - S[33:2]
+     - hit count
+     - 0
+   * - S[65:34]
+     - mispredict count
+     - 0
+   * - S[97:66]
+     - miss count
+     - 0
+   * - U
+     - predictor enable, written by ``ring_update``
+     - 1
+
+At a rising ``ring_clk`` edge with the ring out of reset, at most one command
+acts. When more than one command input is high, the first in this table wins.
+
+.. list-table:: Ring commands, in priority order
+   :header-rows: 1
+
+   * - Command
+     - Effect
+   * - ``ring_capture``
+     - S[0] <= 0, S[1] <= U, S[97:2] <= 0, and a counter snapshot is
+       requested from the core. An earlier load still pending is dropped.
+   * - ``ring_shift``
+     - S <= {``ring_in``, S[97:1]}, so S[0] leaves first. A pending load is
+       cancelled and S[0] stays 0.
+   * - ``ring_update``
+     - U <= S[1]
+
+After 98 shifts S[i] holds the bit that was on ``ring_in`` at shift i+1, and
+the controller has seen the old S[i] on ``ring_out`` before shift i+1. Note
+that S[1] is 0 after a ring reset, so an update before any capture or shift
+clears predictor enable.
+
+Snapshot handshake
+^^^^^^^^^^^^^^^^^^
+
+The capture and the load use a four-phase level handshake between the clocks.
+
+1. The ring raises its request.
+2. The core sees it through two flops, copies the three counters at one
+   ``clk`` edge into a snapshot register that has no reset, and raises its
+   acknowledge.
+3. The ring sees the acknowledge through two flops. If the load is still
+   pending it sets S[97:2] to the snapshot and S[0] to 1 at one ``ring_clk``
+   edge. It then drops the request.
+4. The core sees the request low and drops the acknowledge, and the ring
+   waits to see it low before it starts another handshake.
+
+A capture during an unfinished handshake is remembered. The ring completes
+the running handshake without a load and then starts a new one.
+
+.. list-table:: Ring timing for a controller
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Load after a capture, both clocks running, core out of reset
+     - by the 4th ``ring_clk`` edge after the capture edge
+   * - Capture to first shift
+     - at least 6 ``ring_clk`` cycles
+   * - Capture to next capture
+     - at least 12 ``ring_clk`` cycles
+
+A controller that shifts earlier reads S[0] = 0 and never a mix of old and new
+data. The snapshot is always a copy of all three counters at one ``clk`` edge.
+
+.. list-table:: Ring cases
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Capture during traffic
+     - The counts are those at the ``clk`` edge of the copy, which falls
+       within the handshake. Which edge is free, but the three counts are always
+       from the same edge.
+   * - Capture, then a shift before the load
+     - The load is cancelled. The controller shifts out S[0] = 0, S[1] = U
+       and zeros, followed by the bits it shifts in.
+   * - Core reset during the handshake
+     - The core forces its acknowledge low, which the ring never takes for an
+       acknowledge. If the ring has already seen the acknowledge, it loads the
+       snapshot copied before the reset, which the reset leaves unchanged.
+       Otherwise the core serves the request after its reset with the counts
+       since the reset. Either way S[0] = 1 and the three counts are from one
+       edge.
+   * - Ring reset during the handshake
+     - The request drops, S and U take their reset values, and the core
+       drops its acknowledge. A capture after the reset waits until the ring
+       sees the acknowledge low, then is served.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each passes a two-flop synchronizer on its
+own clock and then acts as a synchronous reset, so the block acts on a change of
+a reset two edges after the first edge that samples it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Leaves alone
+   * - ``rst_n``
+     - 64 ``clk`` cycles and at least 6 ``ring_clk`` cycles, with both clocks
+       running
+     - pipeline, request register, replay buffer, output register and skid
+       buffer, outstanding miss, counters, predictor (every entry to way 0,
+       not confident), victim pointers, every tag (by the tag clear)
+     - ring, U, snapshot register, load-return bus
+   * - ``ring_rst_n``
+     - 6 ``ring_clk`` cycles, with ``clk`` running
+     - S to 0, U to 1, ring side of the handshake to idle
+     - everything on ``clk``, except that predictor enable follows U and becomes 1
+
+Core reset
+^^^^^^^^^^
+
+Let edge k be the first ``clk`` edge that samples ``rst_n`` low. Transfers at
+edges k and k+1 still complete. From edge k+2 until the tag clear ends,
+``req_ready``, ``quad_valid``, ``miss_valid`` and ``fill_ready`` are low, so no
+port transfers. Every pair accepted before the reset whose quad has not been
+handed over is dropped without a quad, and an accepted miss and its unsent
+beats are dropped.
+
+The memory side shares ``rst_n``. It must drop an accepted miss and every beat
+not yet accepted, and it must not present a beat of that miss after the reset.
+The testbench memory model does the same.
+
+After ``rst_n`` rises the block writes zero into all 64 rows of every tag
+macro. Let edge r be the first ``clk`` edge that samples ``rst_n`` high. The
+synchronized reset ends after edge r+1, the 64 clear writes take edges r+2 to
+r+65, and ``req_ready`` is high from edge r+65 when nothing else holds it low,
+so the first pair can be accepted at edge r+66. A testbench should not rely on
+the exact edge. It must check that no port transfers before the clear ends and
+offer a pair in the first cycle in which ``req_ready`` is high.
+
+Ring reset
+^^^^^^^^^^
+
+Commands are honoured from the third rising ``ring_clk`` edge at which
+``ring_rst_n`` is sampled high. The first two are absorbed by the synchronizer.
+Traffic on ``clk`` continues, with predictor enable at 1 once U's new value
+has passed the synchronizer.
+
+Both resets together
+^^^^^^^^^^^^^^^^^^^^
+
+Each reset behaves as it does alone, and their lengths and releases may
+overlap in any way. A capture made after the ring's reset is served once both
+sides are out of reset and the core's acknowledge is low. The snapshot is then
+valid, and it holds the counts since the core reset.
+
+Scan
+----
+
+In mode ``func`` ``scan_en`` must be held at 0. In mode ``shift`` it is 1,
+``clk`` and ``ring_clk`` run at 10 ns, and 17 chains shift from ``scan_in[j]``
+to ``scan_out[j]``. Chains 0 to 15 hold the ``clk`` flops in balanced lengths,
+and chain 16 holds the ``ring_clk`` flops. The chain order is delivered with the
+netlist. In the RTL ``scan_out`` is tied low and the flow stitches the chains.

@@ -1,0 +1,614 @@
+Specification of ttag
+=====================
+
+``ttag`` is the way-predicted tag and data pipeline of one texture unit. Each
+cycle it can take two 32-byte line lookups, read the predicted way of each line
+from the data SRAMs in the same cycle as the tag probe, check the prediction a
+cycle later and hand one 512-bit quad to the filter unit. A wrong prediction or
+a miss sends the lookup and every younger one back through an eight-entry
+replay buffer, so quads always leave in order. The block is built flat in
+ASAP7 at 850 MHz (1176 ps) with ten SRAM macros, and a GPU holds eight copies.
+
+The ports, the outcome of every transfer and the reset behaviour seen from
+outside are given in the interface note. This note is the plan behind them:
+the pipeline and its rules, the sizes and margins of the floorplan, and the
+clock, scan and power structure.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Ends in
+   * - RQ
+     - request register, loaded by the port handshake, where a pair waits until
+       it is issued
+     - request register
+   * - PB
+     - issue from RQ or the replay head, predictor read (two read ports),
+       bank steering, tag address from the set, data address {set, way}
+     - SRAM address latches
+   * - RD
+     - SRAM access (218 ps clock to output, 240 ps derated)
+     - tag and line capture flops
+   * - CK
+     - compare of four ways, hit, mispredict or miss, flush, replay select,
+       predictor write, counting, first crossbar level
+     - check results, word-selected texels
+   * - XB
+     - second crossbar level, quad assembly
+     - assembly register
+   * - OUT
+     - output register and two-entry skid buffer
+     - ``quad_*`` ports
+
+The line address splits into tag [26:7], set in bank [6:1] and bank [0]. Each
+bank holds 64 sets of four ways. Its tag row is 84 bits over three 64x28
+macros, way w in bits [21w+20:21w] as {valid, tag}. Its data row address is
+{set, way}, and its two 256x128 macros hold line bits [127:0] and [255:128].
+The predictor holds ``PRED_ENTRIES`` entries of {way, confident}, with
+``PRED_ENTRIES``/128 entries for each of the 128 sets, chosen by a small hash
+of the tag.
+
+Hit latency
+^^^^^^^^^^^
+
+We count register by register for a pair of correctly predicted hits in two
+banks, accepted at the end of cycle 0 and never flushed or stalled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 1
+     - request register (RQ)
+   * - 2
+     - SRAM address latches (PB)
+   * - 3
+     - tag and line capture flops (RD)
+   * - 4
+     - check results and word-selected texels (CK)
+   * - 5
+     - assembly register (XB)
+   * - 6
+     - output register (OUT), ``quad_valid`` high in cycle 6
+   * - 7
+     - quad handshake
+
+That is 6 cycles from handshake to handshake, and 7 for a pair in one bank,
+whose lookup 1 is issued one cycle later. The limit is 9. No register may be
+added between the two ports without a new count.
+
+Rules
+^^^^^
+
+Issue and banks
+
+- PB issues the remaining lookups of one pair per cycle. Both go when they are
+  in different banks and neither bank is taken by a fill beat. Otherwise the
+  older remaining lookup goes alone if its bank is free, and otherwise nothing
+  goes. A younger lookup never passes an older one.
+- A pair whose two lookups fall in one bank therefore takes two PB cycles,
+  lookup 0 first. The assembly register collects the lanes of both.
+- A pair with no valid lookup is issued alone as one empty slot, without a
+  bank. It passes RD and CK like a lookup, takes one replay entry when it is
+  flushed, and yields its quad with no valid lanes, in order.
+- Lane i takes lookup 0's word when lookup 0 is valid and its mask bit is set,
+  else lookup 1's word under the same condition, else it is invalid and zero.
+- The replay buffer issues ahead of RQ. RQ issues only when no entry of the
+  buffer waits to be reissued. In a stall cycle PB issues nothing.
+- ``req_ready`` comes from registered state only (RQ empty, or RQ's remaining
+  lookups issue this cycle), never from the flush of the same cycle.
+
+Check, flush and replay
+
+- At CK each lookup is a correctly predicted hit, a mispredict (found in
+  another way), or a miss. The oldest lookup at CK that is not a correctly
+  predicted hit is the failing lookup. Older lookups at CK complete, and the
+  failing lookup and every younger issued lookup (in PB, RD and CK) are flushed
+  back to the replay buffer in order. A pair waiting in RQ has not been issued and
+  stays there.
+- The replay buffer holds every issued lookup from its issue until it passes
+  CK, so a flush writes nothing and only moves a pointer. It has a head (the
+  oldest lookup not yet past CK), a read pointer (the next lookup to issue) and
+  a tail. A flush sets the read pointer to the failing lookup. At most six
+  lookups are in PB, RD and CK, and RQ appends only when no entry waits to be
+  reissued, so the buffer never holds more than six and the eight entries
+  always suffice.
+- Replay select is part of the one-cycle mispredict loop. The replay head
+  enters PB in the cycle after the flush and reads the predictor entry written
+  at that flush.
+- A mispredicted lookup carries the way found at CK and reads that way when
+  reissued, whatever the predictor holds or whether it is enabled. It keeps
+  the carried way until it completes.
+- The replay buffer reissues at once after every flush. A lookup whose line is
+  still being fetched misses again at CK and is flushed again with its younger
+  lookups, without a second miss request. Both banks stay busy during a miss.
+
+Predictor
+
+- With predictor enable at 1 a lookup without a carried way reads its
+  predictor entry. With enable at 0 it reads way 0. Writes continue either way.
+- At CK a correctly predicted hit sets its entry confident. A mispredict on a
+  confident entry clears confident and keeps the way. A mispredict on an entry
+  that is not confident writes the found way. A miss writes {victim way, not
+  confident} to its line's entry when it is raised at CK.
+- The predictor is split by bank, each half with one read port and one write
+  port. Every write comes from CK, and CK holds at most one lookup of a bank,
+  so one write port is enough. The entry of a missing line is written before
+  its fill. That is safe because until the fill is complete every lookup that
+  reaches CK is the missing lookup or younger than it, and is flushed.
+
+Miss and fill
+
+- A miss sends its line address on the miss port, only when no miss is
+  outstanding. The failing lookup's captured 84-bit tag row is kept with the
+  miss, and the victim is chosen then. It is the lowest invalid way, or else
+  the way named by the bank's round-robin pointer, which then advances.
+- Each fill beat is registered at the port and takes its bank in PB in the next
+  cycle, ahead of any lookup, which waits in PB as in a bank conflict. Beat 0
+  writes the low data macro at {set, victim}. Beat 1 writes the high data macro
+  and the whole tag row, the kept copy with the victim way replaced, since the
+  macros have no write mask.
+- The outstanding miss is held one cycle after its tag row is written. A
+  lookup that read the row just before the write reaches CK in that cycle,
+  finds its line still outstanding and is flushed again, instead of raising a
+  second miss for the same line (review finding R11).
+- Between beat 0 and beat 1 the victim way's tag and its low data disagree. No
+  lookup can complete on that row in that time, because the missing lookup is
+  the oldest one in flight and flushes every younger lookup until it hits
+  after the tag write.
+
+Counting
+
+- Every valid lookup is counted once, by its first check result that no older
+  flush or stall discards. Its replay entry has a counted bit, set when it is
+  counted, so its reissues are not counted again. A counted miss is the result
+  that sends the miss request, so the miss counter equals the number of miss
+  requests.
+
+Stall
+
+- ``quad_ready`` is registered at the port. The stall is formed from that
+  register and the occupancy of the assembly register, output register and
+  skid buffer, so it reaches the pipeline one cycle after the port, and the
+  skid buffer covers that cycle.
+- A stall at CK flushes CK and every younger issued lookup into the replay
+  buffer without a predictor write, a count or a miss request. Replay resumes
+  when the stall clears. The SRAM read of a stalled lookup is never held, since
+  with ``ce`` low the macro output is undefined.
+- Fill beats are not stalled.
+
+Reset
+
+- No flop has an asynchronous reset, because the kit's scan flops have no reset
+  pin. Each reset input passes a two-flop ``ttag_sync`` and is then a
+  synchronous reset.
+- After ``rst_n`` is released the block writes zeros into all 64 rows of every
+  tag macro, and ``req_ready``, ``fill_ready``, ``miss_valid`` and
+  ``quad_valid`` stay low until that ends.
+- The memory side shares ``rst_n`` and drops an accepted miss and every fill
+  beat not yet sent (review finding R6), so no beat of a miss from before a
+  reset can be written as the line of a later one.
+- The minimum core reset is 64 ``clk`` cycles and at least 6 ``ring_clk``
+  cycles. The second figure makes the reset longer than the ring's load, so a
+  ring that saw the acknowledge before the reset loads the snapshot before the
+  core can copy the counters again. The ring reset is at least 6 ``ring_clk``
+  cycles.
+
+Units
+-----
+
+The cell figures are estimates, to be replaced by the first synthesis count.
+Flops are counted on ``clk`` unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+     - Cells
+     - Flops
+   * - ``ttag_predictor``
+     - 512 x 3 entry flops, split by bank, one read and one write port each
+     - 9,000
+     - 1,540
+   * - ``ttag_request``, ``ttag_probe``
+     - request register, admission, bank steering, RD-stage lookup slots, SRAM
+       address and control
+     - 2,000
+     - 410
+   * - ``ttag_tag_bank``, ``ttag_data_bank`` (two each)
+     - SRAM wrappers, 168 tag and 512 line capture flops, tag clear
+     - 1,400
+     - 690
+   * - ``ttag_check``, ``ttag_replay``
+     - CK-stage slots, compare, flush, predictor update, first-level texels
+       (2 x 512), eight replay entries of about 106 bits and their pointers
+     - 4,500
+     - 2,350
+   * - ``ttag_miss``
+     - miss and fill ports, fill beat register, victim choice, tag row copy
+     - 500
+     - 250
+   * - ``ttag_crossbar``, ``ttag_assemble``
+     - second crossbar level, assembly register, output register, skid buffer
+     - 11,400
+     - 2,150
+   * - ``ttag_load_return``
+     - two stages of 256 flops, no reset
+     - 700
+     - 512
+   * - ``ttag_counters``, ``ttag_ring``
+     - three 32-bit counters, snapshot register and handshake, 98-bit ring and U
+     - 1,000
+     - 200, and 110 on ``ring_clk``
+   * - flow additions
+     - SRAM input hold buffers (about 3,800), scan hold buffers (about 2,000),
+       clock tree, repair buffers, ties
+     - 11,000
+     -
+
+That is about 30,500 cells before the flow and 41,500 placed at 512 predictor
+entries, against the requirements' 48,000. Each 128 entries moves the count by
+about 2,200 cells and 384 flops, so 640 entries gives about 44,000. We set
+``PRED_ENTRIES`` from the first synthesis count to come nearest 48,000, and if
+the design is still short we correct the planned size here and add nothing.
+
+Our flop count comes to about 8,100 on ``clk`` at 512 entries, above the first
+architecture figure of 7,400. The difference is the 1,024 first-level texel
+flops and the three quads of the output stage. It changes the chain length and
+the clock tree's sink count, not the outline.
+
+Floorplan
+---------
+
+Outline
+^^^^^^^
+
+We size the core so that the scan-replaced synthesized cells plus the macros
+fill 50% of it, with the height about 1.4 times the width. Until synthesis
+gives a count we use our estimate of 5,400 um2 of cells. The macros are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Area
+   * - four ``fakeram_256x128``
+     - 16.72 x 84 um each
+     - 5,618 um2
+   * - six ``fakeram7_64x28``
+     - 14.63 x 6 um each
+     - 527 um2
+   * - synthesized cells (estimate)
+     -
+     - 5,400 um2
+   * - total at 50%
+     -
+     - 23,090 um2
+
+At 1.4 that is 128.4 x 179.8 um. We round up to 130 x 182 um (23,660 um2,
+48.8% at the estimate), snapped to the placement grid. The height is set by the
+macro columns. Two stacked data macros are 168 um tall, and a column must stand
+flush with a core edge or leave at least 14 um of rows so that every row beside
+it gets taps. 168 + 14 = 182 um. The outline is fixed from the first synthesis.
+
+Regions
+^^^^^^^
+
+.. code-block:: text
+
+                    north: fill_*, miss_* (centre)      load_in_* (east half)
+   +--------------------+-----+---------+-----+----------------------------+
+   | miss and fill      | D0  |  fill   | D1  | load-return stage 1        |
+   | request register   | hi  |  reg    | hi  | crossbar                   |
+ W | predictor          |     | SRAM    |     | quad assembly              |  E
+   | tag macros x6      |-----| channel |-----| output register and skid   |
+   | check, replay      | D0  | 16 um   | D1  |                            |
+   | counters           | lo  |         | lo  |                            |
+   +--------------------+-----+---------+-----+----------------------------+
+   | ring, scan          14 um of rows: load-return stage 2 (east half)    |
+   +-----------------------------------------------------------------------+
+                    south: ring_*, scan_*               load_out_* (east half)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Cells (estimate)
+     - Density
+   * - west: request to check, tag macros
+     - 45 um
+     - about 3,000 um2
+     - 45% after the tag macros
+   * - data columns, bank 0 and bank 1
+     - 16.72 um each
+     - macros
+     -
+   * - SRAM channel
+     - 16 um
+     - about 300 um2
+     - 13% to 24% along its length
+   * - east: crossbar and output
+     - 35.5 um
+     - about 2,100 um2
+     - 33%
+
+- The data macro columns stand flush with the north edge, one per bank. Bank 0
+  is mirrored so that its pins face east, and bank 1 faces west, so both open
+  onto the channel. The upper macro of each column is flipped top to bottom,
+  so that the address and control pins of both macros (the top 6 um of the pin
+  edge) meet at the middle of the column and one short net serves both.
+- The macro read data pins then lie at the two ends of the channel (36.6 um at
+  each end), with 256 line capture flops at each end. The write data pins lie
+  between, and the fill beat register sits at the north end of the channel,
+  under the fill pins.
+- The 14 um of rows south of the columns hold load-return stage 2, the ring and
+  the scan ports. Stage 1 sits at the north end of the east region. The wire
+  between the stages (about 175 um) runs on M5 and M7, so the bus stays out of
+  the channel.
+- The six tag macros stand in one column in the west region beside the check
+  logic, 4 um apart for pin access and hold buffers.
+
+The channel width is set by cells, not tracks. Its densest part is the north
+end, with 256 capture flops and the 128-bit fill register in 16 x 36.6 um
+(about 24%). Beside the write pins it holds about 2,650 hold buffers for 512
+write data and 24 address inputs (about 13%). For routing, each macro brings
+about 267 pins onto M4, and the 16 um offer about 440 M3, 330 M5 and 250 M7
+vertical tracks before straps, far more than the 128 fill data nets and the
+address nets that run along the channel.
+
+Timing budgets at SS
+--------------------
+
+The core clock is 1176 ps with 35 ps of setup uncertainty. External delays are
+measured from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ``req_*`` input to its register, ``req_ready`` out
+     - 1176 - 530 - 35 = 611 ps
+   * - output register to ``quad_*``, ``quad_ready`` in
+     - 1176 - 470 - 35 = 671 ps
+   * - ``miss_*`` and ``fill_ready`` out
+     - 1176 - 590 - 35 = 551 ps
+   * - ``fill_*`` and ``miss_ready`` in
+     - 1176 - 640 - 35 = 501 ps
+   * - ``load_in_data`` in, ``load_out_data`` out
+     - 551 ps each
+   * - load-return stage 1 to stage 2, about 175 um
+     - 1141 ps less setup
+   * - PB path, RQ through predictor read and bank steering to data SRAM
+       address
+     - 1176 - 35 - 55 (derated SRAM setup) = 1086 ps, less the skew of the
+       SRAM clock against RQ
+   * - mispredict loop, tag capture through compare, flush and replay select to
+       predictor write, valid bits and clock gate enables
+     - 1176 - 35 = 1141 ps less setup
+   * - ring ports on ``ring_clk``
+     - 10,000 - 4,000 - 35 = 5,965 ps
+
+Our estimate of the PB path is 910 ps of data path. With the full 80 ps of
+skew against it that leaves about 95 ps, and it is the first path to watch.
+Hold buffers on SRAM inputs go on the set bits and the write data only, never
+on the way bits of the data address, which already end the longest path.
+
+Our estimate of the mispredict loop is about 780 ps: 55 ps clock to output of
+the tag capture flops, 140 ps for the four 21-bit compares, 90 ps for the
+results and the choice of the failing lookup, 60 ps for the flush vector,
+180 ps of fanout to about 130 valid bits and the replay pointers, and 250 ps for the predictor write decode and the group clock
+gate enables. The outstanding-miss compare runs beside the tag compare.
+
+Setup is checked at SS and hold at SS and FF, in both modes, with 5% OCV and
+10% derate on the SRAMs, whose views are typical only. SLVT cells are at most
+25% of cells.
+
+Clocks, modes and scan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+     - Port budgets
+   * - ``func``
+     - 1176 ps
+     - 10 ns, asynchronous to ``clk``
+     - held at 0
+     - as above
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 4 ns each way on every port
+
+The two clocks share no path except the ring handshake, predictor enable and
+the reset synchronizers. Predictor enable and the handshake signals pass
+two-flop synchronizers. The 96-bit snapshot crosses without one, qualified by
+the acknowledge, since the core holds it stable from before the acknowledge
+rises until the ring drops its request.
+
+Clock tree
+^^^^^^^^^^
+
+``clk`` has about 8,100 flops, the ten macros and about 150 clock gates as
+sinks. The target is 80 ps of skew at SS over all of them, and the SRAM clock
+pins join the register tree rather than a tree of their own. The tree must
+also place its buffers so that they do not stack under the channel, where the
+IR drop is worst. ``ring_clk`` drives about 110 flops at the south end.
+
+Clock gating
+^^^^^^^^^^^^
+
+Clock gates are ICGx1 cells behind ``ttag_clock_gate``, with the test enable on
+``scan_en`` so that every flop shifts in ``shift``. They sit on the predictor
+entries (one gate per set, 128 gates), the replay entries, the
+tag and line capture registers and the assembly register. Their enables come
+from the mispredict loop and are inside its budget.
+
+Scan
+^^^^
+
+SDFHx1 flops are swapped in by an OpenDB script and stitched by location into
+16 chains on ``clk`` with lengths within one flop of each other (about 506
+flops each at 8,100) and one chain on ``ring_clk`` (about 110). No chain
+crosses domains, so no lockup latch is needed. At 100 MHz a full load takes
+about 5.1 us. The chain order is a hand-off view.
+
+Power grid and IR drop
+----------------------
+
+Static IR drop scales with current, so the requirements' limit of 3% at 1.25
+times power-virus power is 3% / 1.25 = 2.4% at the power-virus power that
+sign-off simulates. At 0.70 V that is 16.8 mV on each rail.
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid is M1 and M2
+rails, M5 and M6 straps that also cross the macros' M4 pins, M7 straps, and M8
+and M9 straps that land the bumps. The bumps lie on a 50 um checkerboard, VDD
+and VSS alternating, the first VDD bump centred at (25, 25) um from the die's
+lower left corner. Over 130 x 182 um that is 12 bumps (x = 25, 75, 125 and
+y = 25, 75, 125, 175), six of each rail. Each is taken as a 16 um square
+landing on the M9 straps under it, clipped at the die edge for the column at
+x = 125 and the row at y = 175.
+
+SRAM power
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Required for IR
+     - Kit Liberty at 850 MHz
+   * - ``fakeram_256x128``
+     - 4
+     - 3.0 mW
+     - 2.42 mW
+   * - ``fakeram7_64x28``
+     - 6
+     - 0.8 mW
+     - 2.42 mW
+   * - total
+     - 10
+     - 16.8 mW
+     -
+
+Both kit Liberty files charge 1.345 pJ on each clock transition, rising and
+falling (2.29 mW at 850 MHz), plus 128.9 uW of leakage. Sign-off adds
+``macro_mw`` on top, and no non-negative addition brings the 64x28 macro down
+to 0.8 mW (review finding R7). So sign-off reads run-time copies of both
+Liberty files, made by a script under build/, with the internal power and
+leakage groups removed and the timing unchanged, and the locked ``macro_mw``
+gives 3.0 and 0.8 mW.
+
+The worst drop is expected under the data macros and the channel, where the
+crossbar, the predictor and the load-return flops switch beside them. It is
+cleared with straps, vias and clock-buffer placement, never by cutting
+activity or the clock. The power-virus run is the testbench's ``workload`` run.
+
+Protocol model results
+----------------------
+
+We checked the miss and fill exchange and the PB, RD and CK pipeline with two
+Murphi models before the RTL, at the smallest size at which requests collide.
+``make model`` generates each verifier with Rumur, compiles it with
+``-O2 -mcx16`` and fails when a model reports an error or runs past five
+minutes. The pipeline model runs twice, with predictor enable at 1 and at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - What it checks
+     - States
+     - Run time
+   * - miss and fill messages
+     - no stale beat installed, one miss outstanding, a beat only while the
+       block waits for one, return to idle from every state, with a core reset
+       at any point
+     - 42
+     - below 1 s
+   * - pipeline, predictor enabled
+     - data of every completed lookup, completion in request order, no lost or
+       repeated lookup, no line in two ways, at most six replay entries,
+       counts against a reference served in order, every pair completes from
+       every state
+     - 1,230,929
+     - 116 s
+   * - pipeline, predictor disabled
+     - as above, plus the exact hit and mispredict split, and no second
+       mispredict of a lookup reissued with its found way
+     - 1,267,997
+     - 139 s
+
+Run times are on 15 threads. Most of each pipeline run is the liveness proof,
+which does not scale with threads.
+
+The pipeline model is cycle-accurate for PB, RD and CK. It holds the tag rows
+and data rows of both banks, the predictor, the replay buffer with head, read
+and tail, the request register, the miss state with its one-cycle hold, and
+the fill beat register taking its bank. Stalls, ``miss_ready`` and fill beats
+are free inputs in every cycle, and the pairs are chosen freely as they are
+accepted. Cover points confirm that every case of interest is reached,
+including a flush during replay with a pair in RQ, a lookup flushed in the
+cycle after its line's tag write, a pair accepted in the cycle the one before
+it leaves RQ, and six entries in the replay buffer.
+
+What the models leave out, to stay below five minutes:
+
+- One set per bank, two ways, four lines (three sharing the set of bank 0, one
+  in bank 1), one predictor entry per bank, and three pairs per run.
+- XB, OUT and the skid buffer. The stall is a free input rather than a
+  function of output occupancy, and lanes and word indices are not modelled,
+  since every lane of a lookup reads the same line.
+- The core reset and tag clear in the pipeline model. They are in the message
+  model, which has no pipeline.
+- Predictor enable changing within a run, and the register ring.
+- Replay pointers are kept relative to the head, so pointer wrap is not
+  checked.
+- Progress is checked as reachability of completion from every state, not
+  under a fairness assumption.
+
+The models forced or confirmed these decisions, all stated in the rules above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change tried
+     - Result
+   * - miss released with its tag write (no hold)
+     - A lookup that read the row before the write reaches CK, finds no miss
+       outstanding and fetches its line a second time. One cycle of hold is
+       enough, since every stale read reaches CK by then.
+   * - memory side not reset with the core
+     - A beat of the dropped miss is on the fill port when the tag clear ends.
+   * - no carried way, predictor disabled
+     - A lookup to a line in way 1 reads way 0 forever, and its pair never
+       completes.
+   * - lookup counted at every failing check
+     - A lookup that misses again during its own fetch is counted twice, and
+       the miss counter exceeds the miss requests.
+   * - predictor disabled, reissued lookups reading the predictor
+     - A lookup flushed by an older miss reads the new predictor entry when
+       reissued and counts a hit where the reference counts a mispredict. So
+       with enable at 0 every lookup without a carried way reads way 0.
+
+Two claims of this note rest on the models. The predictor never takes two
+writes to one bank in one cycle, and the tag row kept with a miss always equals
+the row in the macros when the miss is raised, so no write can come between
+them.

@@ -1,0 +1,165 @@
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from ttag_model import (  # noqa: E402
+    Counters, Pair, RingImage, TtagModel, decode_ring, default_memory, encode_ring,
+    fill_beats, line_word, load_return, pair_bank_cycles, ring_after_capture,
+    ring_after_load, ring_in_bits, ring_out_bits, split_address,
+)
+
+
+def address(tag, set_index, bank):
+    return (tag << 7) | (set_index << 1) | bank
+
+
+def word_indexes(*words):
+    value = 0
+    for lane, word in enumerate(words):
+        value |= word << (3 * lane)
+    return value
+
+
+def lane(quad, number):
+    return (quad.data >> (32 * number)) & 0xFFFFFFFF
+
+
+# LANE OUTCOMES
+def test_lane_in_both_masks_takes_lookup_0():
+    model = TtagModel()
+    first = address(3, 5, 0)
+    second = address(9, 7, 1)
+    pair = Pair(1, (True, True), (first, second), (0x0001, 0x0001),
+                (word_indexes(2), word_indexes(6)))
+    quad = model.accept(pair)
+    assert quad.lane_valid == 0x0001
+    assert lane(quad, 0) == line_word(default_memory(first), 2)
+
+
+def test_lane_in_neither_mask_is_zero():
+    model = TtagModel()
+    pair = Pair(2, (True, True), (address(1, 1, 0), address(2, 2, 1)), (0x0001, 0x0004), (0, 0))
+    quad = model.accept(pair)
+    assert quad.lane_valid == 0x0005
+    assert lane(quad, 1) == 0
+    assert quad.data >> (32 * 3) == 0
+
+
+def test_invalid_lookup_mask_is_ignored():
+    model = TtagModel()
+    pair = Pair(3, (False, True), (address(1, 1, 0), address(2, 2, 1)), (0xFFFF, 0x0002), (0, 0))
+    quad = model.accept(pair)
+    assert quad.lane_valid == 0x0002
+    assert model.miss_requests == [address(2, 2, 1)]
+
+
+def test_empty_pair_keeps_order():
+    model = TtagModel()
+    model.accept(Pair(10, (True, False), (address(1, 0, 0), 0), (0xFFFF, 0), (0, 0)))
+    empty = model.accept(Pair(11))
+    model.accept(Pair(12, (False, True), (0, address(1, 0, 0)), (0, 0x00FF), (0, 0)))
+    assert empty == type(empty)(11, 0, 0)
+    assert [quad.quad_id for quad in model.quads] == [10, 11, 12]
+    assert model.lookups == 2
+    assert model.counters.misses == 1
+
+
+# BANKS AND FILLS
+def test_one_bank_pair_fetches_a_shared_line_once():
+    model = TtagModel(predictor_enabled=False)
+    line = address(4, 9, 1)
+    pair = Pair(5, (True, True), (line, line), (0x00FF, 0xFF00),
+                (word_indexes(*range(8)), word_indexes(*([0] * 8 + list(range(8))))))
+    quad = model.accept(pair)
+    assert pair_bank_cycles(pair) == 2
+    assert model.miss_requests == [line]
+    assert quad.lane_valid == 0xFFFF
+    for number in range(16):
+        assert lane(quad, number) == line_word(default_memory(line), number % 8)
+    assert model.expected_counters().check(hits=1, mispredicts=0, misses=1) == []
+
+
+def test_two_bank_pair_takes_one_cycle():
+    pair = Pair(6, (True, True), (address(1, 3, 0), address(1, 3, 1)), (1, 2), (0, 0))
+    assert pair_bank_cycles(pair) == 1
+
+
+def test_victim_round_robin_after_four_fills():
+    model = TtagModel()
+    lines = [address(tag, 17, 1) for tag in range(1, 7)]
+    ways = [model.lookup(line).way for line in lines]
+    assert ways == [0, 1, 2, 3, 0, 1]
+    assert model.results[4].evicted == lines[0]
+    assert model.results[5].evicted == lines[1]
+    assert model.round_robin == [0, 2]
+
+
+def test_refetch_after_eviction():
+    model = TtagModel(predictor_enabled=False)
+    lines = [address(tag, 40, 0) for tag in range(1, 6)]
+    for line in lines:
+        model.lookup(line)
+    assert model.lookup(lines[0]).outcome == "miss"
+    assert model.miss_requests == lines + [lines[0]]
+    assert model.find(lines[1]) is None
+    assert model.lookup(lines[4]).outcome == "hit"
+
+
+def test_disabled_predictor_split_is_exact():
+    model = TtagModel(predictor_enabled=False)
+    lines = [address(tag, 2, 0) for tag in range(1, 3)]
+    for line in lines + lines:
+        model.lookup(line)
+    expected = model.expected_counters()
+    assert (expected.hits, expected.mispredicts, expected.misses) == (1, 1, 2)
+    model.set_predictor_enable(True)
+    assert model.expected_counters().hits is None
+
+
+def test_fill_writes_predictor_victim():
+    model = TtagModel()
+    lines = [address(tag, 8, 1) for tag in range(1, 3)]
+    for line in lines:
+        model.lookup(line)
+    assert model.predictor.read(lines[1]) == (1, False)
+    assert model.lookup(lines[1]).outcome == "hit"
+
+
+# PORT LAYOUT
+def test_address_and_fill_layout():
+    assert split_address(address(0xFFFFF, 63, 1)) == (0xFFFFF, 63, 1)
+    line = default_memory(123)
+    low, high = fill_beats(line)
+    assert line_word(low, 3) == line_word(line, 3)
+    assert line_word(high, 0) == line_word(line, 4)
+
+
+def test_load_return_delay():
+    assert load_return([5, 6, 7, 8]) == [None, None, 5, 6]
+
+
+def test_ring_layout():
+    image = RingImage(True, False, 0x11111111, 0x22222222, 0xFFFFFFFF)
+    value = encode_ring(image)
+    assert value >> 66 == 0xFFFFFFFF
+    assert (value >> 2) & 0xFFFFFFFF == 0x11111111
+    assert decode_ring(value) == image
+    assert ring_out_bits(value)[:2] == [1, 0]
+    assert len(ring_in_bits(value)) == 98
+    assert ring_after_capture(True) == 0b10
+    assert decode_ring(ring_after_load(True, Counters(1, 2, 3))) == RingImage(True, True, 1, 2, 3)
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                print(f"PASS {name}")
+            except AssertionError as error:
+                failures += 1
+                print(f"FAIL {name} {error}")
+    print(f"{failures} failed")
+    sys.exit(1 if failures else 0)

@@ -1,0 +1,333 @@
+from dataclasses import dataclass
+from typing import Callable, List, Optional, Tuple
+
+# SIZES
+BANKS = 2
+SETS_PER_BANK = 64
+WAYS = 4
+LANES = 16
+WORD_BITS = 32
+LINE_WORDS = 8
+LINE_BITS = LINE_WORDS * WORD_BITS
+TAG_BITS = 20
+COUNTER_BITS = 32
+COUNTER_MASK = (1 << COUNTER_BITS) - 1
+LOAD_RETURN_CYCLES = 2
+RING_BITS = 98
+
+
+def split_address(line_address: int) -> Tuple[int, int, int]:
+    """Return (tag, set in bank, bank) of a 27-bit line address."""
+    tag = (line_address >> 7) & ((1 << TAG_BITS) - 1)
+    set_index = (line_address >> 1) & (SETS_PER_BANK - 1)
+    bank = line_address & 1
+    return tag, set_index, bank
+
+
+def default_memory(line_address: int) -> int:
+    """Fixed contents for every line: one mixed 32-bit value per word."""
+    line = 0
+    for word in range(LINE_WORDS):
+        value = (line_address * 0x9E3779B1 + word * 0x85EBCA77) & 0xFFFFFFFF
+        value ^= value >> 15
+        value = (value * 0x2C1B3C6D) & 0xFFFFFFFF
+        value ^= value >> 12
+        line |= value << (WORD_BITS * word)
+    return line
+
+
+def line_word(line: int, word: int) -> int:
+    return (line >> (WORD_BITS * word)) & 0xFFFFFFFF
+
+
+def fill_beats(line: int) -> Tuple[int, int]:
+    """Beat 0 carries line bits [127:0], beat 1 bits [255:128]."""
+    low = line & ((1 << 128) - 1)
+    high = line >> 128
+    return low, high
+
+
+@dataclass(frozen=True)
+class Pair:
+    quad_id: int
+    line_valid: Tuple[bool, bool] = (False, False)
+    line_address: Tuple[int, int] = (0, 0)
+    lane_mask: Tuple[int, int] = (0, 0)
+    word_index: Tuple[int, int] = (0, 0)
+
+    def lane_word(self, lookup: int, lane: int) -> int:
+        return (self.word_index[lookup] >> (3 * lane)) & 7
+
+
+@dataclass(frozen=True)
+class Quad:
+    quad_id: int
+    lane_valid: int
+    data: int
+
+
+def lane_source(pair: Pair, lane: int) -> Optional[int]:
+    """The lookup that supplies a lane, or None for an empty lane (lookup 0 wins a tie)."""
+    for lookup in (0, 1):
+        if pair.line_valid[lookup] and (pair.lane_mask[lookup] >> lane) & 1:
+            return lookup
+    return None
+
+
+def assemble_quad(pair: Pair, lines: Tuple[Optional[int], Optional[int]]) -> Quad:
+    """Build the quad of a pair from the cached line of each valid lookup."""
+    lane_valid = 0
+    data = 0
+    for lane in range(LANES):
+        lookup = lane_source(pair, lane)
+        if lookup is None:
+            continue
+        word = line_word(lines[lookup], pair.lane_word(lookup, lane))
+        lane_valid |= 1 << lane
+        data |= word << (WORD_BITS * lane)
+    return Quad(pair.quad_id, lane_valid, data)
+
+
+# PREDICTOR
+def default_hash(tag: int, entries_per_set: int) -> int:
+    """Stand-in for the pipeline's tag hash, which only the specification fixes."""
+    folded = tag ^ (tag >> 5) ^ (tag >> 10) ^ (tag >> 15)
+    return folded % entries_per_set
+
+
+class Predictor:
+    """Entries of (way, confident), PRED_ENTRIES/128 per set of one bank."""
+
+    def __init__(self, entries: int = 512,
+                 hash_function: Callable[[int, int], int] = default_hash):
+        if entries % 128 or not 256 <= entries <= 640:
+            raise ValueError("predictor entries must be a multiple of 128 from 256 to 640")
+        self.entries_per_set = entries // 128
+        self.hash_function = hash_function
+        self.table = [(0, False)] * entries
+
+    def index(self, line_address: int) -> int:
+        tag, set_index, bank = split_address(line_address)
+        row = (set_index << 1) | bank
+        return row * self.entries_per_set + self.hash_function(tag, self.entries_per_set)
+
+    def read(self, line_address: int) -> Tuple[int, bool]:
+        return self.table[self.index(line_address)]
+
+    def write(self, line_address: int, way: int, confident: bool) -> None:
+        self.table[self.index(line_address)] = (way, confident)
+
+
+# COUNTERS
+@dataclass
+class Counters:
+    hits: int = 0
+    mispredicts: int = 0
+    misses: int = 0
+
+    def add(self, name: str) -> None:
+        setattr(self, name, (getattr(self, name) + 1) & COUNTER_MASK)
+
+
+@dataclass(frozen=True)
+class ExpectedCounters:
+    """What a bench can hold the ring's counters to. None marks a field that depends on timing."""
+    lookups: int
+    misses: int
+    hits: Optional[int]
+    mispredicts: Optional[int]
+
+    def check(self, hits: int, mispredicts: int, misses: int) -> List[str]:
+        faults = []
+        if misses != self.misses:
+            faults.append(f"misses {misses}, expected {self.misses}")
+        total = (hits + mispredicts + misses) & COUNTER_MASK
+        if total != self.lookups & COUNTER_MASK:
+            faults.append(f"lookups {total}, expected {self.lookups & COUNTER_MASK}")
+        if self.hits is not None and hits != self.hits:
+            faults.append(f"hits {hits}, expected {self.hits}")
+        if self.mispredicts is not None and mispredicts != self.mispredicts:
+            faults.append(f"mispredicts {mispredicts}, expected {self.mispredicts}")
+        return faults
+
+
+# CACHE
+@dataclass
+class Way:
+    valid: bool = False
+    tag: int = 0
+    line: int = 0
+
+
+@dataclass
+class LookupResult:
+    outcome: str  # hit, mispredict or miss
+    way: int
+    predicted_way: int
+    evicted: Optional[int] = None  # line address that the fill replaced
+
+
+class TtagModel:
+    """In-order transaction model of the tag and data pipeline."""
+
+    def __init__(self, memory: Callable[[int], int] = default_memory,
+                 predictor_entries: int = 512, predictor_enabled: bool = True,
+                 hash_function: Callable[[int, int], int] = default_hash):
+        self.memory = memory
+        self.predictor_entries = predictor_entries
+        self.hash_function = hash_function
+        self.predictor_enabled = predictor_enabled
+        self.reset()
+
+    def reset(self) -> None:
+        """Core reset. Predictor enable belongs to the ring and is kept."""
+        self.ways = [[[Way() for _ in range(WAYS)] for _ in range(SETS_PER_BANK)]
+                     for _ in range(BANKS)]
+        self.round_robin = [0] * BANKS
+        self.predictor = Predictor(self.predictor_entries, self.hash_function)
+        self.counters = Counters()
+        self.lookups = 0
+        self.split_exact = not self.predictor_enabled
+        self.miss_requests: List[int] = []
+        self.quads: List[Quad] = []
+        self.results: List[LookupResult] = []
+
+    def set_predictor_enable(self, enabled: bool) -> None:
+        self.predictor_enabled = enabled
+        if enabled:
+            self.split_exact = False
+
+    # LOOKUP
+    def find(self, line_address: int) -> Optional[int]:
+        tag, set_index, bank = split_address(line_address)
+        for way, entry in enumerate(self.ways[bank][set_index]):
+            if entry.valid and entry.tag == tag:
+                return way
+        return None
+
+    def victim(self, line_address: int) -> int:
+        _, set_index, bank = split_address(line_address)
+        for way, entry in enumerate(self.ways[bank][set_index]):
+            if not entry.valid:
+                return way
+        way = self.round_robin[bank]
+        self.round_robin[bank] = (way + 1) % WAYS
+        return way
+
+    def fill(self, line_address: int) -> Tuple[int, Optional[int]]:
+        tag, set_index, bank = split_address(line_address)
+        way = self.victim(line_address)
+        entry = self.ways[bank][set_index][way]
+        evicted = None
+        if entry.valid:
+            evicted = (entry.tag << 7) | (set_index << 1) | bank
+        self.ways[bank][set_index][way] = Way(True, tag, self.memory(line_address))
+        self.predictor.write(line_address, way, False)
+        return way, evicted
+
+    # Hit and mispredict writes follow the in-order view. With the predictor on,
+    # the pipeline's hit and mispredict split depends on timing, so only the sum is exact.
+    def lookup(self, line_address: int) -> LookupResult:
+        predicted_way = self.predictor.read(line_address)[0] if self.predictor_enabled else 0
+        self.lookups += 1
+        way = self.find(line_address)
+        if way is None:
+            self.miss_requests.append(line_address)
+            self.counters.add("misses")
+            way, evicted = self.fill(line_address)
+            result = LookupResult("miss", way, predicted_way, evicted)
+        elif way == predicted_way:
+            self.counters.add("hits")
+            self.predictor.write(line_address, way, True)
+            result = LookupResult("hit", way, predicted_way)
+        else:
+            self.counters.add("mispredicts")
+            self.predictor.write(line_address, way, False)
+            result = LookupResult("mispredict", way, predicted_way)
+        self.results.append(result)
+        return result
+
+    def read_line(self, line_address: int) -> int:
+        tag, set_index, bank = split_address(line_address)
+        return self.ways[bank][set_index][self.find(line_address)].line
+
+    # PAIRS
+    def accept(self, pair: Pair) -> Quad:
+        """Process an accepted pair in order and return its expected quad."""
+        lines: List[Optional[int]] = [None, None]
+        for lookup in (0, 1):
+            if pair.line_valid[lookup]:
+                self.lookup(pair.line_address[lookup])
+                lines[lookup] = self.read_line(pair.line_address[lookup])
+        quad = assemble_quad(pair, (lines[0], lines[1]))
+        self.quads.append(quad)
+        return quad
+
+    def expected_counters(self) -> ExpectedCounters:
+        hits = self.counters.hits if self.split_exact else None
+        mispredicts = self.counters.mispredicts if self.split_exact else None
+        return ExpectedCounters(self.lookups, self.counters.misses, hits, mispredicts)
+
+
+def pair_bank_cycles(pair: Pair) -> int:
+    """PB cycles a pair takes with no fill beat in the way."""
+    if all(pair.line_valid) and pair.line_address[0] & 1 == pair.line_address[1] & 1:
+        return 2
+    return 1
+
+
+# LOAD RETURN
+def load_return(values: List[int], reset_value: Optional[int] = None) -> List[Optional[int]]:
+    """Output seen at each edge for inputs sampled at successive edges."""
+    return [reset_value] * LOAD_RETURN_CYCLES + values[:len(values) - LOAD_RETURN_CYCLES]
+
+
+# RING
+@dataclass(frozen=True)
+class RingImage:
+    snapshot_valid: bool
+    predictor_enable: bool
+    hits: int
+    mispredicts: int
+    misses: int
+
+
+def encode_ring(image: RingImage) -> int:
+    value = int(image.snapshot_valid)
+    value |= int(image.predictor_enable) << 1
+    value |= (image.hits & COUNTER_MASK) << 2
+    value |= (image.mispredicts & COUNTER_MASK) << 34
+    value |= (image.misses & COUNTER_MASK) << 66
+    return value
+
+
+def decode_ring(value: int) -> RingImage:
+    if value >> RING_BITS:
+        raise ValueError("ring value wider than 98 bits")
+    return RingImage(
+        snapshot_valid=bool(value & 1),
+        predictor_enable=bool((value >> 1) & 1),
+        hits=(value >> 2) & COUNTER_MASK,
+        mispredicts=(value >> 34) & COUNTER_MASK,
+        misses=(value >> 66) & COUNTER_MASK,
+    )
+
+
+def ring_out_bits(value: int) -> List[int]:
+    """ring_out over 98 shifts: S[0] first."""
+    return [(value >> bit) & 1 for bit in range(RING_BITS)]
+
+
+def ring_in_bits(value: int) -> List[int]:
+    """ring_in over 98 shifts that leave S equal to value: S[0] goes in first."""
+    return [(value >> bit) & 1 for bit in range(RING_BITS)]
+
+
+def ring_after_capture(predictor_enable: bool) -> int:
+    """S right after a capture edge, before the snapshot loads."""
+    return int(predictor_enable) << 1
+
+
+def ring_after_load(predictor_enable: bool, counters: Counters) -> int:
+    return encode_ring(RingImage(True, predictor_enable, counters.hits,
+                                 counters.mispredicts, counters.misses))

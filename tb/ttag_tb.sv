@@ -1,0 +1,1433 @@
+`timescale 1ns/1ps
+
+module ttag_tb;
+  import ttag_tb_pkg::*;
+
+  // RUN SETTINGS
+  string test_name = "random";
+  int unsigned run_seed = 1;
+  real period_ns = 1.176;
+  real ring_period_ns = 10.0;
+  int core_reset_length = 64;   // clk cycles, raised if the clock is fast
+  logic [31:0] line_salt = 0;
+  logic [31:0] virus_base [4];
+
+  // PORTS
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  logic req_valid = 0;
+  logic req_ready;
+  logic [7:0] req_quad_id = 0;
+  logic [1:0] req_line_valid = 0;
+  logic [26:0] req_line_addr0 = 0;
+  logic [26:0] req_line_addr1 = 0;
+  logic [15:0] req_lane_mask0 = 0;
+  logic [15:0] req_lane_mask1 = 0;
+  logic [47:0] req_word_index0 = 0;
+  logic [47:0] req_word_index1 = 0;
+  logic quad_valid;
+  logic quad_ready = 0;
+  logic [7:0] quad_id;
+  logic [15:0] quad_lane_valid;
+  logic [511:0] quad_data;
+  logic miss_valid;
+  logic miss_ready = 0;
+  logic [26:0] miss_line_addr;
+  logic fill_valid = 0;
+  logic fill_ready;
+  logic [127:0] fill_data = 0;
+  logic [255:0] load_in_data = 0;
+  logic [255:0] load_out_data;
+  logic ring_in = 0;
+  logic ring_out;
+  logic ring_shift = 0;
+  logic ring_capture = 0;
+  logic ring_update = 0;
+  logic scan_en = 0;
+  logic [16:0] scan_in = 0;
+  logic [16:0] scan_out;
+
+  ttag dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_quad_id(req_quad_id),
+    .req_line_valid(req_line_valid),
+    .req_line_addr0(req_line_addr0),
+    .req_line_addr1(req_line_addr1),
+    .req_lane_mask0(req_lane_mask0),
+    .req_lane_mask1(req_lane_mask1),
+    .req_word_index0(req_word_index0),
+    .req_word_index1(req_word_index1),
+    .quad_valid(quad_valid),
+    .quad_ready(quad_ready),
+    .quad_id(quad_id),
+    .quad_lane_valid(quad_lane_valid),
+    .quad_data(quad_data),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_line_addr(miss_line_addr),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_data(fill_data),
+    .load_in_data(load_in_data),
+    .load_out_data(load_out_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .ring_shift(ring_shift),
+    .ring_capture(ring_capture),
+    .ring_update(ring_update),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock starts at an odd offset so that its edges drift against clk.
+  initial begin
+    #3.7;
+    forever begin
+      ring_clk = ~ring_clk;
+      #(ring_period_ns / 2.0);
+    end
+  end
+
+  // ERRORS
+  int error_count = 0;
+
+  function automatic void error(input string text);
+    error_count++;
+    $display("ERROR %s: cycle %0d, %0.3f ns: %s", test_name, cycle, $realtime, text);
+    if (error_count >= 10) begin
+      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fatal(input string text);
+    $display("ERROR %s: cycle %0d, %0.3f ns: %s", test_name, cycle, $realtime, text);
+    $display("BENCH FAIL: %s", text);
+    $finish;
+  endfunction
+
+  function automatic int unsigned below(input int unsigned limit);
+    return limit == 0 ? 0 : $urandom % limit;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return below(100) < percent;
+  endfunction
+
+  // MEMORY CONTENTS
+  function automatic logic [31:0] line_word(input logic [26:0] addr, input int word);
+    logic [31:0] flip;
+    if (addr[26]) begin
+      flip = {32{addr[6]}} ^ {32{word >= 4}};
+      return virus_base[word % 4] ^ flip;
+    end
+    return mix32(mix32({2'b00, addr, word[2:0]} ^ line_salt) + line_salt);
+  endfunction
+
+  function automatic logic [127:0] fill_beat(input logic [26:0] addr, input int beat);
+    logic [127:0] data;
+    for (int w = 0; w < 4; w++) begin
+      data[32 * w +: 32] = line_word(addr, 4 * beat + w);
+    end
+    return data;
+  endfunction
+
+  // CACHE MODEL
+  bit model_valid [2][SETS][WAYS];
+  logic [19:0] model_tag [2][SETS][WAYS];
+  logic [1:0] victim_pointer [2];
+  int unsigned model_hits_way0 = 0;
+  int unsigned model_hits_other = 0;
+  int unsigned model_misses = 0;
+  logic [26:0] expected_misses [$];
+
+  function automatic void model_clear();
+    for (int b = 0; b < 2; b++) begin
+      for (int s = 0; s < SETS; s++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          model_valid[b][s][w] = 0;
+          model_tag[b][s][w] = 0;
+        end
+      end
+      victim_pointer[b] = 0;
+    end
+    model_hits_way0 = 0;
+    model_hits_other = 0;
+    model_misses = 0;
+    expected_misses.delete();
+  endfunction
+
+  // Way of a present line, or -1.
+  function automatic int model_find(input logic [26:0] addr);
+    for (int w = 0; w < WAYS; w++) begin
+      if (model_valid[addr[0]][addr[6:1]][w] && model_tag[addr[0]][addr[6:1]][w] == addr[26:7]) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int model_access(input logic [26:0] addr, output bit hit);
+    int way;
+    int bank;
+    int set;
+    bank = addr[0];
+    set = addr[6:1];
+    way = model_find(addr);
+    hit = way >= 0;
+    if (hit) begin
+      if (way == 0) begin
+        model_hits_way0++;
+      end else begin
+        model_hits_other++;
+      end
+      return way;
+    end
+    model_misses++;
+    expected_misses.push_back(addr);
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (!model_valid[bank][set][w]) begin
+        way = w;
+      end
+    end
+    if (way < 0) begin
+      way = victim_pointer[bank];
+      victim_pointer[bank] = victim_pointer[bank] + 1;
+    end
+    model_valid[bank][set][way] = 1;
+    model_tag[bank][set][way] = addr[26:7];
+    return way;
+  endfunction
+
+  // SCOREBOARD
+  quad_t expected_quads [$];
+  longint unsigned cycle = 0;
+  int unsigned fills_done = 0;      // since the last core reset
+  int unsigned miss_handshakes = 0;
+  int unsigned retired_hits = 0;
+  int unsigned retired_misses = 0;
+  int unsigned worst_latency = 0;
+  int unsigned probe_count = 0;
+  int unsigned quads_total = 0;
+  longint unsigned window_first = 0;
+  longint unsigned window_last = 0;
+  int unsigned window_quads = 0;
+  int unsigned virus_quads = 0;
+  int unsigned virus_inverted = 0;
+  logic [511:0] last_quad_data = 0;
+
+  function automatic void scoreboard_accept(input pair_t pair);
+    quad_t quad;
+    bit hit [2];
+    int way [2];
+    logic [26:0] addr [2];
+    logic [15:0] mask [2];
+    logic [47:0] word [2];
+    addr[0] = pair.addr0;
+    addr[1] = pair.addr1;
+    mask[0] = pair.mask0;
+    mask[1] = pair.mask1;
+    word[0] = pair.word0;
+    word[1] = pair.word1;
+    quad.kind = pair.kind;
+    quad.id = pair.id;
+    quad.lane_valid = 0;
+    quad.data = 0;
+    quad.hits = 0;
+    quad.misses = 0;
+    quad.accept_cycle = cycle;
+    for (int k = 0; k < 2; k++) begin
+      hit[k] = 0;
+      way[k] = -1;
+      if (pair.line_valid[k]) begin
+        way[k] = model_access(addr[k], hit[k]);
+        if (hit[k]) begin
+          quad.hits++;
+        end else begin
+          quad.misses++;
+        end
+      end
+    end
+    quad.fills_needed = model_misses;
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (!quad.lane_valid[lane] && pair.line_valid[k] && mask[k][lane]) begin
+          quad.lane_valid[lane] = 1;
+          quad.data[32 * lane +: 32] = line_word(addr[k], word[k][3 * lane +: 3]);
+        end
+      end
+    end
+    quad.latency = (pair.line_valid == 2'b11 && pair.addr0[0] == pair.addr1[0]) ? 7 : 6;
+
+    // A probe must be a correctly predicted hit, which a sole line in way 0 always is.
+    if (pair.kind == PAIR_PROBE || pair.kind == PAIR_WINDOW) begin
+      for (int k = 0; k < 2; k++) begin
+        if (pair.line_valid[k] && !(hit[k] && way[k] == 0)) begin
+          fatal($sformatf("bench setup: probe line %h is not resident in way 0", addr[k]));
+        end
+      end
+    end
+    expected_quads.push_back(quad);
+  endfunction
+
+  function automatic void scoreboard_clear();
+    expected_quads.delete();
+    model_clear();
+    fills_done = 0;
+    miss_handshakes = 0;
+    retired_hits = 0;
+    retired_misses = 0;
+  endfunction
+
+  function automatic void check_quad();
+    quad_t quad;
+    string text;
+    int unsigned latency;
+    if (expected_quads.size() == 0) begin
+      error($sformatf("quad id %h handed over with no pair outstanding", s_quad_id));
+      return;
+    end
+    quad = expected_quads.pop_front();
+    quads_total++;
+    retired_hits += quad.hits;
+    retired_misses += quad.misses;
+    if (s_quad_id != quad.id) begin
+      error($sformatf("quad id %h, expected %h", s_quad_id, quad.id));
+    end
+    if (s_quad_lane_valid != quad.lane_valid) begin
+      error($sformatf("quad id %h lane_valid %h, expected %h", quad.id, s_quad_lane_valid, quad.lane_valid));
+    end else if (s_quad_data != quad.data) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        if (s_quad_data[32 * lane +: 32] != quad.data[32 * lane +: 32]) begin
+          text = $sformatf("quad id %h lane %0d data %h, expected %h", quad.id, lane, s_quad_data[32 * lane +: 32],
+                           quad.data[32 * lane +: 32]);
+          break;
+        end
+      end
+      error(text);
+    end
+    if (fills_done < quad.fills_needed) begin
+      error($sformatf("quad id %h left after %0d fills, but its lookups needed %0d", quad.id, fills_done, quad.fills_needed));
+    end
+
+    latency = cycle - quad.accept_cycle;
+    if (quad.kind == PAIR_PROBE) begin
+      probe_count++;
+      $display("probe: quad id %h latency %0d cycles", quad.id, latency);
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+      end
+      if (latency != quad.latency) begin
+        error($sformatf("hit latency of quad id %h is %0d cycles, expected %0d", quad.id, latency, quad.latency));
+      end
+    end
+    if (quad.kind == PAIR_WINDOW) begin
+      if (window_quads == 0) begin
+        window_first = cycle;
+      end
+      window_last = cycle;
+      window_quads++;
+    end
+    if (quad.kind == PAIR_VIRUS) begin
+      virus_quads++;
+      if (s_quad_data == ~last_quad_data) begin
+        virus_inverted++;
+      end
+    end
+    last_quad_data = s_quad_data;
+  endfunction
+
+  // TRAFFIC SETTINGS
+  int request_percent = 100;
+  int quad_ready_percent = 100;
+  int quad_ready_burst = 1;         // longest run of one quad_ready value
+  int miss_ready_percent = 100;
+  int fill_delay_min = 0;           // cycles from the miss handshake to beat 0
+  int fill_delay_max = 0;
+  int fill_gap_max = 0;             // idle cycles between the two beats
+  bit random_traffic = 0;
+  bit virus_mode = 0;
+  int traffic_sets = 4;             // random lines come from this many sets
+  int traffic_set_base = 0;
+  int traffic_tags = 6;
+  logic [19:0] traffic_tag_base = 20'h00100;
+  pair_t pending [$];
+  logic [7:0] next_id = 0;
+  int unsigned virus_count = 0;
+  int unsigned virus_misses = 0;
+
+  function automatic logic [26:0] random_line();
+    return line_address(traffic_tag_base + below(traffic_tags), traffic_set_base + below(traffic_sets), below(2));
+  endfunction
+
+  function automatic logic [15:0] random_mask();
+    case (below(6))
+      0: return 16'hffff;
+      1: return 16'h0000;
+      2: return 16'h00ff;
+      3: return 16'hff00;
+      default: return $urandom;
+    endcase
+  endfunction
+
+  function automatic pair_t make_pair(input logic [1:0] line_valid, input logic [26:0] addr0, input logic [26:0] addr1,
+                                      input logic [15:0] mask0, input logic [15:0] mask1);
+    pair_t pair;
+    pair.kind = PAIR_PLAIN;
+    pair.id = next_id;
+    next_id = next_id + 8'd1 + 8'(below(3));
+    pair.line_valid = line_valid;
+    pair.addr0 = line_valid[0] ? addr0 : 27'($urandom);
+    pair.addr1 = line_valid[1] ? addr1 : 27'($urandom);
+    pair.mask0 = mask0;
+    pair.mask1 = mask1;
+    pair.word0 = {$urandom, $urandom};
+    pair.word1 = {$urandom, $urandom};
+    return pair;
+  endfunction
+
+  function automatic pair_t random_pair();
+    logic [1:0] line_valid;
+    logic [26:0] addr0;
+    logic [26:0] addr1;
+    int pick;
+    pick = below(100);
+    line_valid = pick < 80 ? 2'b11 : pick < 88 ? 2'b01 : pick < 96 ? 2'b10 : 2'b00;
+    addr0 = random_line();
+    addr1 = random_line();
+    pick = below(100);
+    if (pick < 40) begin
+      addr1[0] = ~addr0[0];
+    end else if (pick < 70) begin
+      addr1[0] = addr0[0];
+    end else if (pick < 75) begin
+      addr1 = addr0;
+    end
+    return make_pair(line_valid, addr0, addr1, random_mask(), random_mask());
+  endfunction
+
+  // Polarity p of pair n picks sets whose top set bit is p, so that the data of consecutive quads are complements.
+  // Resident lines sit alone in sets p*32+0..15 of both banks, and misses fill new lines into sets p*32+16..31.
+  function automatic pair_t virus_pair();
+    pair_t pair;
+    int polarity;
+    int slot;
+    int miss_bank;
+    logic [47:0] words;
+    polarity = virus_count % 2;
+    slot = (virus_count / 2) % 16;
+    for (int lane = 0; lane < 16; lane++) begin
+      words[3 * lane +: 3] = 3'((5 * lane + 1) % 8);
+    end
+    pair = make_pair(2'b11, line_address(VIRUS_TAG, 32 * polarity + slot, 0), line_address(VIRUS_TAG, 32 * polarity + slot, 1),
+                     16'h00ff, 16'hff00);
+    if (virus_count % 3 == 2) begin
+      miss_bank = virus_misses % 2;
+      virus_misses++;
+      pair.addr0 = line_address(VIRUS_TAG + 20'(virus_misses), 32 * polarity + 16 + (virus_misses / 2) % 16, miss_bank);
+      pair.addr1 = line_address(VIRUS_TAG, 32 * polarity + slot, 1 - miss_bank);
+    end
+    pair.word0 = words;
+    pair.word1 = words;
+    pair.kind = PAIR_VIRUS;
+    virus_count++;
+    return pair;
+  endfunction
+
+  // CORE-SIDE RESET STATE
+  bit checks_on = 0;                // off until a reset has acted
+  bit random_start = 0;
+  int reset_hold = 0;               // drive points left with rst_n low
+  int reset_edges = 0;              // edges that saw rst_n low in the current reset
+  int release_edges = 0;            // edges that saw rst_n high since it rose
+  bit reset_window = 0;             // from rst_n low until req_ready returns
+  int core_resets = 0;
+
+  // MEMORY STATE
+  bit memory_busy = 0;              // an accepted miss waits for its beats
+  logic [26:0] memory_addr = 0;
+  int memory_beats = 0;
+  int memory_wait = 0;
+
+  // SAMPLES, TAKEN JUST BEFORE EACH EDGE
+  logic s_rst_n = 0;
+  logic s_req_valid = 0;
+  logic s_req_ready = 0;
+  logic s_quad_valid = 0;
+  logic s_quad_ready = 0;
+  logic [7:0] s_quad_id = 0;
+  logic [15:0] s_quad_lane_valid = 0;
+  logic [511:0] s_quad_data = 0;
+  logic s_miss_valid = 0;
+  logic s_miss_ready = 0;
+  logic [26:0] s_miss_line_addr = 0;
+  logic s_fill_valid = 0;
+  logic s_fill_ready = 0;
+  logic [255:0] s_load_out = 0;
+  logic [255:0] load_history [3];
+  int load_samples = 0;
+  bit quad_held = 0;
+  logic [7:0] held_id = 0;
+  logic [15:0] held_lane_valid = 0;
+  logic [511:0] held_data = 0;
+  bit miss_held = 0;
+  logic [26:0] held_miss_addr = 0;
+  pair_t presented;
+  int quad_ready_run = 0;
+  longint unsigned progress_cycle = 0;
+  int unsigned first_accesses = 0;
+
+  // CORE-SIDE LOOP
+  // Inputs change a quarter period after the rising edge and outputs are sampled a quarter period before the next one.
+  initial begin
+    bit request_fire;
+    bit quad_fire;
+    bit miss_fire;
+    bit fill_fire;
+    for (int i = 0; i < 3; i++) begin
+      load_history[i] = 0;
+    end
+    presented = 0;
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(period_ns / 4.0);
+
+      // Handshakes at this edge
+      request_fire = s_req_valid && s_req_ready;
+      quad_fire = s_quad_valid && s_quad_ready;
+      miss_fire = s_miss_valid && s_miss_ready;
+      fill_fire = s_fill_valid && s_fill_ready;
+      if (request_fire || quad_fire || miss_fire || fill_fire) begin
+        progress_cycle = cycle;
+      end
+      if (request_fire && checks_on && s_rst_n) begin
+        scoreboard_accept(presented);
+      end
+      if (quad_fire && checks_on) begin
+        check_quad();
+      end
+      if (miss_fire) begin
+        memory_busy = 1;
+        memory_addr = s_miss_line_addr;
+        memory_beats = 0;
+        memory_wait = fill_delay_min + below(fill_delay_max - fill_delay_min + 1);
+        miss_handshakes++;
+        if (checks_on && expected_misses.size() > 0) begin
+          void'(expected_misses.pop_front());
+        end
+      end
+      if (fill_fire) begin
+        memory_beats++;
+        memory_wait = below(fill_gap_max + 1);
+        if (memory_beats == 2) begin
+          memory_busy = 0;
+          fills_done++;
+        end
+      end
+
+      // Reset tracking: the block may still act at the first three edges of a reset, through its synchronizer.
+      if (!s_rst_n && cycle > 1) begin
+        if (reset_edges == 0) begin
+          core_resets++;
+        end
+        reset_edges++;
+        release_edges = 0;
+        reset_window = 1;
+        if (reset_edges == 3) begin
+          scoreboard_clear();
+          checks_on = 1;
+        end
+      end else if (reset_window) begin
+        release_edges++;
+      end
+
+      // Drive
+      rst_n = reset_hold > 0 ? 1'b0 : 1'b1;
+      if (reset_hold > 0) begin
+        reset_hold--;
+      end
+      drive_request(request_fire);
+      drive_quad_ready();
+      drive_memory(fill_fire);
+      load_in_data = virus_mode ? ~load_in_data : {8{$urandom}};
+
+      #(period_ns / 2.0);
+      sample_and_check();
+    end
+  end
+
+  task automatic drive_request(input bit fired);
+    if (req_valid && !fired) begin
+      return;
+    end
+    if (pending.size() == 0 && random_traffic) begin
+      pending.push_back(random_pair());
+    end
+    if (pending.size() == 0 && virus_mode) begin
+      pending.push_back(virus_pair());
+    end
+    if (pending.size() > 0 && chance(request_percent)) begin
+      presented = pending.pop_front();
+      req_valid = 1;
+    end else begin
+      presented = make_pair(2'($urandom), 27'($urandom), 27'($urandom), 16'($urandom), 16'($urandom));
+      req_valid = 0;
+    end
+    req_quad_id = presented.id;
+    req_line_valid = presented.line_valid;
+    req_line_addr0 = presented.addr0;
+    req_line_addr1 = presented.addr1;
+    req_lane_mask0 = presented.mask0;
+    req_lane_mask1 = presented.mask1;
+    req_word_index0 = presented.word0;
+    req_word_index1 = presented.word1;
+  endtask
+
+  task automatic drive_quad_ready();
+    if (quad_ready_run > 0) begin
+      quad_ready_run--;
+      return;
+    end
+    quad_ready = chance(quad_ready_percent);
+    quad_ready_run = below(quad_ready_burst);
+  endtask
+
+  // The memory shares rst_n, so it drops an accepted miss and its beats while rst_n is low.
+  task automatic drive_memory(input bit fired);
+    if (!rst_n) begin
+      memory_busy = 0;
+      fill_valid = 0;
+      miss_ready = 0;
+      return;
+    end
+    miss_ready = chance(miss_ready_percent);
+    if (fill_valid && !fired) begin
+      return;
+    end
+    fill_valid = 0;
+    if (memory_busy && memory_beats < 2) begin
+      if (memory_wait > 0) begin
+        memory_wait--;
+      end else begin
+        fill_valid = 1;
+        fill_data = fill_beat(memory_addr, memory_beats);
+      end
+    end
+    if (!fill_valid) begin
+      fill_data = {4{$urandom}};
+    end
+  endtask
+
+  task automatic sample_and_check();
+    bit quiet;
+    bit work;
+    s_rst_n = rst_n;
+    s_req_valid = req_valid;
+    s_req_ready = req_ready;
+    s_quad_valid = quad_valid;
+    s_quad_ready = quad_ready;
+    s_quad_id = quad_id;
+    s_quad_lane_valid = quad_lane_valid;
+    s_quad_data = quad_data;
+    s_miss_valid = miss_valid;
+    s_miss_ready = miss_ready;
+    s_miss_line_addr = miss_line_addr;
+    s_fill_valid = fill_valid;
+    s_fill_ready = fill_ready;
+    s_load_out = load_out_data;
+
+    // Load-return bus, two cycles in every cycle
+    if (load_samples >= 3 && s_load_out != load_history[1]) begin
+      error($sformatf("load_out_data %h, expected load_in_data of two cycles before %h", s_load_out, load_history[1]));
+    end
+    load_history[1] = load_history[0];
+    load_history[0] = load_in_data;
+    load_samples++;
+
+    if (!checks_on) begin
+      return;
+    end
+
+    // Quiet during reset and the tag clear
+    quiet = reset_window && reset_edges >= 3;
+    if (quiet && (s_quad_valid || s_miss_valid || s_fill_ready)) begin
+      error($sformatf("during reset or tag clear: quad_valid %b miss_valid %b fill_ready %b", s_quad_valid, s_miss_valid,
+                      s_fill_ready));
+    end
+    if (quiet && s_req_ready && (!s_rst_n || release_edges < 64)) begin
+      error($sformatf("req_ready high %0d cycles after rst_n rose, before the tag clear can end", release_edges));
+    end
+    if (reset_window && s_rst_n && s_req_ready && release_edges >= 64) begin
+      reset_window = 0;
+      reset_edges = 0;
+      if (s_req_valid) begin
+        first_accesses++;
+      end
+    end
+    if (reset_window && s_rst_n && release_edges > 80) begin
+      fatal($sformatf("req_ready still low %0d cycles after rst_n rose", release_edges));
+    end
+
+    // Outputs held while stalled
+    if (quad_held && !reset_window) begin
+      if (!s_quad_valid || s_quad_id != held_id || s_quad_lane_valid != held_lane_valid || s_quad_data != held_data) begin
+        error($sformatf("quad id %h changed or withdrawn while quad_ready was low", held_id));
+      end
+    end
+    quad_held = s_quad_valid && !s_quad_ready;
+    held_id = s_quad_id;
+    held_lane_valid = s_quad_lane_valid;
+    held_data = s_quad_data;
+    if (miss_held && !reset_window && (!s_miss_valid || s_miss_line_addr != held_miss_addr)) begin
+      error($sformatf("miss for line %h changed or withdrawn while miss_ready was low", held_miss_addr));
+    end
+    miss_held = s_miss_valid && !s_miss_ready;
+    held_miss_addr = s_miss_line_addr;
+
+    // Miss and fill ports. The memory forgets its miss as soon as rst_n falls.
+    if (!reset_window && s_rst_n) begin
+      if (s_quad_valid && expected_quads.size() == 0) begin
+        error("quad_valid high with no pair outstanding");
+      end
+      if (s_miss_valid && memory_busy) begin
+        error($sformatf("miss for line %h raised while the miss for %h still waits for beats", s_miss_line_addr, memory_addr));
+      end
+      if (s_miss_valid && expected_misses.size() == 0) begin
+        error($sformatf("miss for line %h, which the cache holds or has already fetched", s_miss_line_addr));
+      end else if (s_miss_valid && s_miss_line_addr != expected_misses[0]) begin
+        error($sformatf("miss for line %h, expected %h", s_miss_line_addr, expected_misses[0]));
+      end
+      if (s_fill_ready && !memory_busy) begin
+        error($sformatf("fill_ready high with no miss waiting for beats (busy %0d beats %0d handshakes %0d)", memory_busy, memory_beats, miss_handshakes));
+      end
+    end
+
+    // Watchdog
+    work = expected_quads.size() > 0 || pending.size() > 0 || req_valid || memory_busy;
+    if (!work) begin
+      progress_cycle = cycle;
+    end
+    if (cycle - progress_cycle > 4000) begin
+      fatal($sformatf("no handshake for 4000 cycles with %0d quads and %0d misses outstanding", expected_quads.size(),
+                      expected_misses.size()));
+    end
+  endtask
+
+  // CORE-SIDE TASKS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit core_idle();
+    return pending.size() == 0 && !req_valid && expected_quads.size() == 0 && !memory_busy && !reset_window &&
+           reset_hold == 0 && expected_misses.size() == 0;
+  endfunction
+
+  task automatic wait_idle();
+    random_traffic = 0;
+    virus_mode = 0;
+    while (!core_idle()) begin
+      @(posedge clk);
+    end
+    wait_cycles(12);
+  endtask
+
+  task automatic wait_reset_done();
+    wait_cycles(2);
+    while (reset_window || reset_hold > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic core_reset(input int length);
+    reset_hold = length;
+  endtask
+
+  task automatic set_calm();
+    request_percent = 100;
+    quad_ready_percent = 100;
+    quad_ready_burst = 1;
+    miss_ready_percent = 100;
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    fill_gap_max = 0;
+  endtask
+
+  task automatic set_rough();
+    request_percent = 50 + below(51);
+    quad_ready_percent = 40 + below(61);
+    quad_ready_burst = 1 + below(12);
+    miss_ready_percent = 30 + below(71);
+    fill_delay_min = 0;
+    fill_delay_max = below(12);
+    fill_gap_max = below(4);
+  endtask
+
+  task automatic send(input pair_t pair);
+    pending.push_back(pair);
+  endtask
+
+  // RING CONTROLLER
+  bit ring_enable = 1;              // the value of U that the bench expects
+  int unsigned ring_edges = 0;
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+  end
+
+  task automatic ring_step();
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
+  endtask
+
+  task automatic ring_command(input bit capture, input bit shift, input bit update, input bit data);
+    ring_capture = capture;
+    ring_shift = shift;
+    ring_update = update;
+    ring_in = data;
+    ring_step();
+    ring_capture = 0;
+    ring_shift = 0;
+    ring_update = 0;
+    ring_in = 0;
+  endtask
+
+  // S[0] leaves first, and the bit shifted in k-th ends in S[k].
+  task automatic ring_shift_out(input logic [97:0] shift_in, output logic [97:0] bits);
+    for (int i = 0; i < 98; i++) begin
+      bits[i] = ring_out;
+      ring_command(0, 1, 0, shift_in[i]);
+    end
+  endtask
+
+  // Counter bounds of a snapshot taken between a capture and the first shift
+  int unsigned low_hits = 0;
+  int unsigned low_misses = 0;
+  int unsigned high_hits = 0;
+  int unsigned high_misses = 0;
+  int unsigned snapshot_resets = 0;
+  bit snapshot_enable = 1;          // U at the capture
+
+  task automatic ring_reset();
+    ring_rst_n = 0;
+    repeat (6) ring_step();
+    ring_rst_n = 1;
+    ring_enable = 1;
+  endtask
+
+  // Commands at the first two edges after the release must be absorbed, so an update there must not load U from S.
+  task automatic ring_after_reset_capture();
+    ring_command(0, 0, 1, 0);
+    ring_command(0, 0, 1, 0);
+    ring_capture_edge();
+  endtask
+
+  task automatic ring_capture_edge();
+    low_hits = retired_hits;
+    low_misses = miss_handshakes > retired_misses ? miss_handshakes : retired_misses;
+    snapshot_resets = core_resets;
+    snapshot_enable = ring_enable;
+    ring_command(1, 0, 0, 0);
+  endtask
+
+  task automatic ring_read(input int wait_cycles, output logic [97:0] bits);
+    logic [97:0] shift_in;
+    repeat (wait_cycles - 1) ring_step();
+    high_hits = model_hits_way0 + model_hits_other;
+    high_misses = model_misses;
+    shift_in = 0;
+    shift_in[1] = ring_enable;
+    ring_shift_out(shift_in, bits);
+    ring_command(0, 0, 1, 0);
+  endtask
+
+  task automatic ring_write_enable(input bit enable);
+    logic [97:0] bits;
+    ring_capture_edge();
+    ring_enable = enable;
+    ring_read(6, bits);
+    check_snapshot(bits, "enable write", 0);
+  endtask
+
+  // exact: the core is idle, so every count is known
+  function automatic void check_snapshot(input logic [97:0] bits, input string what, input bit exact);
+    logic [31:0] hits;
+    logic [31:0] mispredicts;
+    logic [31:0] misses;
+    hits = bits[33:2];
+    mispredicts = bits[65:34];
+    misses = bits[97:66];
+    $display("ring %s: valid %0d enable %0d hits %0d mispredicts %0d misses %0d", what, bits[0], bits[1], hits, mispredicts,
+             misses);
+    if (!bits[0]) begin
+      error($sformatf("ring %s: snapshot not valid", what));
+      return;
+    end
+    if (bits[1] !== snapshot_enable) begin
+      error($sformatf("ring %s: predictor enable %b, expected %b", what, bits[1], snapshot_enable));
+    end
+    if (exact) begin
+      if (hits + mispredicts != model_hits_way0 + model_hits_other || misses != model_misses) begin
+        error($sformatf("ring %s: hits + mispredicts %0d and misses %0d, expected %0d and %0d", what, hits + mispredicts, misses,
+                        model_hits_way0 + model_hits_other, model_misses));
+      end
+    end else if (snapshot_resets == core_resets) begin
+      if (hits + mispredicts < low_hits || hits + mispredicts > high_hits || misses < low_misses || misses > high_misses) begin
+        error($sformatf("ring %s: hits + mispredicts %0d not in %0d..%0d or misses %0d not in %0d..%0d", what, hits + mispredicts,
+                        low_hits, high_hits, misses, low_misses, high_misses));
+      end
+    end
+  endfunction
+
+  // Snapshot with the core idle, checked exactly
+  task automatic ring_check_idle(input string what);
+    logic [97:0] bits;
+    wait_idle();
+    ring_capture_edge();
+    ring_read(6, bits);
+    check_snapshot(bits, what, 1);
+  endtask
+
+  // Snapshot in mid-traffic, checked against bounds
+  task automatic ring_check_busy(input string what);
+    logic [97:0] bits;
+    ring_capture_edge();
+    ring_read(6, bits);
+    check_snapshot(bits, what, 0);
+  endtask
+
+  // WARMING AND PROBES
+  logic [26:0] probe_line [3];
+
+  task automatic warm_probe_lines();
+    probe_line[0] = line_address(VIRUS_TAG, 62, 0);
+    probe_line[1] = line_address(VIRUS_TAG, 63, 0);
+    probe_line[2] = line_address(VIRUS_TAG, 63, 1);
+    send(make_pair(2'b11, probe_line[0], probe_line[2], 16'hffff, 16'h0000));
+    send(make_pair(2'b01, probe_line[1], 0, 16'h5a5a, 16'h0000));
+  endtask
+
+  task automatic probe(input logic [1:0] line_valid, input logic [26:0] addr0, input logic [26:0] addr1);
+    pair_t pair;
+    wait_idle();
+    pair = make_pair(line_valid, addr0, addr1, 16'h0f0f, 16'hf0f0);
+    pair.kind = PAIR_PROBE;
+    send(pair);
+  endtask
+
+  task automatic run_probes();
+    bit was_random;
+    int saved_quad_ready;
+    was_random = random_traffic;
+    saved_quad_ready = quad_ready_percent;
+    quad_ready_percent = 100;
+    wait_idle();
+    wait_cycles(4);
+    for (int i = 0; i < 2; i++) begin
+      probe(2'b11, probe_line[0], probe_line[2]);
+      probe(2'b11, probe_line[2], probe_line[1]);
+      probe(2'b11, probe_line[0], probe_line[1]);
+      probe(2'b01, probe_line[1], 0);
+    end
+    wait_idle();
+    quad_ready_percent = saved_quad_ready;
+    random_traffic = was_random;
+  endtask
+
+  // START OF EVERY RUN
+  // Both resets start at time 0 at their least length. A random start runs traffic without any reset first.
+  task automatic start_run();
+    logic [97:0] bits;
+    if (random_start) begin
+      rst_n = 1;
+      ring_rst_n = 1;
+      set_rough();
+      random_traffic = 1;
+      for (int i = 0; i < 15; i++) begin
+        ring_command(chance(30), chance(50), chance(30), chance(50));
+      end
+      random_traffic = 0;
+      pending.delete();
+      reset_hold = core_reset_length;
+      ring_rst_n = 0;
+      ring_reset();
+    end else begin
+      reset_hold = core_reset_length;
+      ring_reset();
+    end
+    set_calm();
+    warm_probe_lines();
+    ring_after_reset_capture();
+    wait_reset_done();
+    repeat (6) ring_step();
+    ring_read(1, bits);
+    check_snapshot(bits, "after reset", 0);
+    run_probes();
+  endtask
+
+  task automatic finish_run();
+    logic [97:0] bits;
+    ring_check_idle("final");
+    if (probe_count == 0) begin
+      error("no latency probe completed");
+    end
+    $display("%0d quads checked, %0d core resets, %0d accesses in the first cycle after a reset", quads_total, core_resets,
+             first_accesses);
+    $display("FIGURE hit_latency_cycles %0d", worst_latency);
+    if (error_count > 0) begin
+      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int quads;
+    int inverted;
+    real start_ns;
+    set_calm();
+
+    // Warm one line alone in way 0 of every resident set
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        send(make_pair(2'b11, line_address(VIRUS_TAG, 32 * polarity + slot, 0), line_address(VIRUS_TAG, 32 * polarity + slot, 1),
+                       16'hffff, 16'hffff));
+      end
+    end
+    wait_idle();
+
+    // Throughput on correctly predicted hits in both banks
+    for (int i = 0; i < 1000; i++) begin
+      pair_t pair;
+      pair = make_pair(2'b11, line_address(VIRUS_TAG, 32 * (i % 2) + (i / 2) % 16, 0),
+                       line_address(VIRUS_TAG, 32 * ((i / 7) % 2) + (i / 3) % 16, 1), 16'($urandom), 16'hffff);
+      pair.kind = PAIR_WINDOW;
+      send(pair);
+    end
+    wait_idle();
+    $display("throughput window: %0d quads in cycles %0d to %0d", window_quads, window_first, window_last);
+    $display("FIGURE hit_quads_per_kcycle %0d", (window_quads * 1000) / (window_last - window_first + 1));
+    if (window_quads != 1000 || window_last - window_first + 1 != 1000) begin
+      error("hit pairs in both banks did not leave one quad a cycle");
+    end
+
+    // Power virus: hit pairs and misses, answered at once, quads and load-return data inverting every cycle
+    virus_mode = 1;
+    wait_cycles(60);
+    start_ns = $realtime;
+    quads = virus_quads;
+    inverted = virus_inverted;
+    $display("FIGURE virus_start_ns %0.1f", start_ns);
+    while ($realtime - start_ns < 3000.0) begin
+      @(posedge clk);
+    end
+    $display("FIGURE virus_end_ns %0.1f", $realtime);
+    $display("virus window: %0d quads, %0d of them the complement of the one before, %0d misses so far", virus_quads - quads,
+             virus_inverted - inverted, virus_misses);
+    wait_idle();
+  endtask
+
+  task automatic test_random();
+    for (int round = 0; round < 4; round++) begin
+      set_rough();
+      traffic_sets = 2 + below(4);
+      traffic_set_base = below(60);
+      traffic_tags = traffic_sets * 4 + below(6);
+      random_traffic = 1;
+      wait_cycles(1500);
+      ring_check_busy("mid-traffic");
+      wait_cycles(500);
+      ring_check_idle("round end");
+    end
+  endtask
+
+  // Mis-train predictor entries by filling more lines into a set than it has ways, then reissue bursts over the resident
+  // lines with the request register kept full, so that replays flush again while a pair waits.
+  task automatic replay_bursts(input int count, input bit other_ways_only);
+    logic [26:0] lines [$];
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int set = 0; set < 8; set++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          if (model_valid[bank][set][way] && (!other_ways_only || way != 0)) begin
+            lines.push_back({model_tag[bank][set][way], 6'(set), 1'(bank)});
+          end
+        end
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      send(make_pair(2'b11, lines[below(lines.size())], lines[below(lines.size())], random_mask(), random_mask()));
+    end
+  endtask
+
+  task automatic test_replay();
+    logic [97:0] first_bits;
+    logic [97:0] second_bits;
+    set_calm();
+    for (int round = 0; round < 3; round++) begin
+      for (int set = 0; set < 8; set++) begin
+        for (int n = 0; n < 6; n++) begin
+          send(make_pair(2'b11, line_address(20'h00200 + 20'(8 * round + n), set, 0), line_address(20'h00300 + 20'(8 * round + n), set, 1),
+                         16'hffff, 16'h0000));
+        end
+      end
+      wait_idle();
+      quad_ready_percent = round == 0 ? 100 : 85;
+      quad_ready_burst = round == 0 ? 1 : 4;
+      replay_bursts(400, 0);
+      wait_idle();
+      set_calm();
+    end
+    ring_check_idle("after enabled bursts");
+
+    // With the predictor off every hit outside way 0 is a mispredict, counted exactly
+    ring_write_enable(0);
+    ring_capture_edge();
+    ring_read(6, first_bits);
+    check_snapshot(first_bits, "disabled, before", 1);
+    mark_split();
+    replay_bursts(300, 1);
+    quad_ready_percent = 90;
+    quad_ready_burst = 3;
+    wait_idle();
+    ring_capture_edge();
+    ring_read(6, second_bits);
+    check_snapshot(second_bits, "disabled, after", 1);
+    check_split(first_bits, second_bits);
+    ring_write_enable(1);
+  endtask
+
+  int unsigned split_way0_base = 0;
+  int unsigned split_other_base = 0;
+
+  function automatic void mark_split();
+    split_way0_base = model_hits_way0;
+    split_other_base = model_hits_other;
+  endfunction
+
+  function automatic void check_split(input logic [97:0] first_bits, input logic [97:0] second_bits);
+    int unsigned hits;
+    int unsigned mispredicts;
+    hits = second_bits[33:2] - first_bits[33:2];
+    mispredicts = second_bits[65:34] - first_bits[65:34];
+    if (hits != model_hits_way0 - split_way0_base || mispredicts != model_hits_other - split_other_base) begin
+      error($sformatf("predictor off: %0d hits and %0d mispredicts, expected %0d and %0d", hits, mispredicts,
+                      model_hits_way0 - split_way0_base, model_hits_other - split_other_base));
+    end
+    if (mispredicts == 0) begin
+      error("predictor off: no mispredict was exercised");
+    end
+  endfunction
+
+  // Lookups to a line in the cycles around its tag write, over a spread of fill timings
+  task automatic test_fill_race();
+    int tag;
+    set_calm();
+    tag = 0;
+    for (int delay = 0; delay < 6; delay++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        logic [26:0] line;
+        logic [26:0] neighbour;
+        logic [26:0] other;
+        int set;
+        set = (delay * 3 + gap) % 24;
+        neighbour = line_address(20'h00400 + 20'(tag), set, tag % 2);
+        other = line_address(20'h00400 + 20'(tag), set, 1 - tag % 2);
+        send(make_pair(2'b11, neighbour, other, 16'hffff, 16'hffff));
+        wait_idle();
+        tag++;
+        line = line_address(20'h00400 + 20'(tag), set, neighbour[0]);
+        fill_delay_min = delay;
+        fill_delay_max = delay;
+        fill_gap_max = gap;
+        send(make_pair(2'b11, line, other, 16'h00ff, 16'hff00));
+        for (int n = 0; n < 8; n++) begin
+          send(make_pair(2'b11, n % 2 ? neighbour : line, n % 3 ? line : other, random_mask(), random_mask()));
+          send(make_pair(2'b01, line, 0, 16'hffff, 0));
+        end
+        wait_idle();
+        tag++;
+      end
+    end
+
+    // The same with random back-pressure
+    set_rough();
+    traffic_sets = 2;
+    traffic_set_base = 40;
+    traffic_tags = 12;
+    random_traffic = 1;
+    wait_cycles(3000);
+    wait_idle();
+  endtask
+
+  task automatic test_predictor();
+    logic [97:0] first_bits;
+    logic [97:0] second_bits;
+    set_rough();
+    traffic_sets = 3;
+    traffic_set_base = 10;
+    traffic_tags = 8;
+    random_traffic = 1;
+    wait_cycles(800);
+    ring_write_enable(0);
+    wait_cycles(1200);
+    ring_check_busy("disabled mid-traffic");
+    ring_write_enable(1);
+    wait_cycles(800);
+    ring_write_enable(0);
+    wait_cycles(300);
+    ring_write_enable(1);
+    wait_cycles(400);
+    ring_check_idle("after toggling");
+
+    // Exact split with the predictor off from idle to idle
+    ring_write_enable(0);
+    wait_idle();
+    ring_capture_edge();
+    ring_read(6, first_bits);
+    check_snapshot(first_bits, "disabled, before", 1);
+    mark_split();
+    set_rough();
+    random_traffic = 1;
+    wait_cycles(2500);
+    wait_idle();
+    ring_capture_edge();
+    ring_read(6, second_bits);
+    check_snapshot(second_bits, "disabled, after", 1);
+    check_split(first_bits, second_bits);
+    ring_write_enable(1);
+  endtask
+
+  // Core reset alone in mid-traffic: with a miss waiting for its handshake, accepted and waiting for beats,
+  // and with beat 0 accepted
+  task automatic test_core_reset();
+    for (int reset_case = 0; reset_case < 4; reset_case++) begin
+      set_rough();
+      traffic_sets = 3;
+      traffic_set_base = 20 + 2 * reset_case;
+      traffic_tags = 16;
+      fill_delay_min = 20;
+      fill_delay_max = 40;
+      fill_gap_max = 20;
+      miss_ready_percent = reset_case == 0 ? 5 : 100;
+      random_traffic = 1;
+      wait_cycles(200);
+      case (reset_case)
+        0: while (!(miss_valid && !miss_ready)) @(posedge clk);
+        1: while (!(memory_busy && memory_beats == 0)) @(posedge clk);
+        2: while (!(memory_busy && memory_beats == 1)) @(posedge clk);
+        default: wait_cycles(below(50));
+      endcase
+      core_reset(core_reset_length);
+      wait_reset_done();
+      set_rough();
+      fill_delay_max = 4;
+      wait_cycles(1200);
+      ring_check_idle("after core reset");
+    end
+  endtask
+
+  // Ring reset alone in mid-traffic, and in each ring cycle of a capture handshake
+  task automatic test_ring_reset();
+    logic [97:0] bits;
+    set_rough();
+    random_traffic = 1;
+    ring_write_enable(0);
+    wait_cycles(300);
+    ring_reset();
+    ring_after_reset_capture();
+    ring_read(12, bits);
+    check_snapshot(bits, "after ring reset", 0);
+    for (int offset = 0; offset < 8; offset++) begin
+      ring_write_enable(0);
+      ring_capture_edge();
+      repeat (offset) ring_step();
+      ring_reset();
+      ring_after_reset_capture();
+      ring_read(12, bits);
+      check_snapshot(bits, $sformatf("ring reset %0d cycles into a capture", offset), 0);
+      wait_cycles(100);
+    end
+    ring_check_idle("after ring resets");
+  endtask
+
+  // Both resets together at their least length, in mid-traffic with a miss waiting and a capture in flight
+  task automatic test_both_resets();
+    logic [97:0] bits;
+    for (int round = 0; round < 3; round++) begin
+      set_rough();
+      traffic_sets = 3;
+      traffic_tags = 14;
+      fill_delay_min = 10;
+      fill_delay_max = 30;
+      random_traffic = 1;
+      wait_cycles(300);
+      while (!memory_busy) @(posedge clk);
+      ring_capture_edge();
+      repeat (round) ring_step();
+      core_reset(core_reset_length);
+      ring_reset();
+      ring_after_reset_capture();
+      wait_reset_done();
+      repeat (6) ring_step();
+      ring_read(1, bits);
+      check_snapshot(bits, "after both resets", 0);
+      wait_cycles(600);
+      ring_check_idle("after both resets, idle");
+    end
+  endtask
+
+  // Core reset in each ring cycle of a capture handshake, a capture during a core reset, and too early a shift
+  task automatic test_capture_reset();
+    logic [97:0] bits;
+
+    // Shift at the edge after the capture: invalid, with nothing loaded
+    set_rough();
+    random_traffic = 1;
+    ring_capture_edge();
+    ring_read(1, bits);
+    if (bits[0] || bits[1] !== ring_enable || bits[97:2] != 0) begin
+      error($sformatf("shift one cycle after a capture gave %h, expected only the enable bit", bits));
+    end
+    repeat (12) ring_step();
+
+    // Shift three cycles after: either not valid and empty, or valid and within bounds
+    ring_capture_edge();
+    ring_read(3, bits);
+    if (bits[0]) begin
+      check_snapshot(bits, "early shift", 0);
+    end else if (bits[1] !== ring_enable || bits[97:2] != 0) begin
+      error($sformatf("early shift gave %h, not valid but not empty", bits));
+    end
+    repeat (12) ring_step();
+
+    for (int offset = 0; offset < 8; offset++) begin
+      random_traffic = 1;
+      wait_cycles(150);
+      ring_capture_edge();
+      repeat (offset) ring_step();
+      core_reset(core_reset_length);
+      repeat (offset < 6 ? 6 - offset : 1) ring_step();
+      ring_read(1, bits);
+      if (bits[1] !== ring_enable) begin
+        error($sformatf("capture %0d cycles before a core reset: predictor enable %b", offset, bits[1]));
+      end
+      wait_reset_done();
+      repeat (12) ring_step();
+      ring_check_idle($sformatf("after core reset %0d cycles into a capture", offset));
+    end
+
+    // Capture while the core is held in reset: no answer, so the shift sees an invalid snapshot
+    random_traffic = 1;
+    wait_cycles(200);
+    core_reset(400);
+    repeat (3) ring_step();
+    ring_capture_edge();
+    ring_read(6, bits);
+    if (bits[0] || bits[97:2] != 0 || bits[1] !== ring_enable) begin
+      error($sformatf("capture during a core reset gave %h, expected not valid and empty", bits));
+    end
+    wait_reset_done();
+    repeat (12) ring_step();
+    ring_check_idle("after capture during core reset");
+  endtask
+
+  // Lane rules, empty pairs, one-bank pairs and invalid lookups
+  task automatic test_lanes();
+    logic [26:0] a;
+    logic [26:0] b;
+    logic [26:0] c;
+    set_calm();
+    a = line_address(20'h00500, 5, 0);
+    b = line_address(20'h00501, 6, 1);
+    c = line_address(20'h00502, 5, 0);
+    send(make_pair(2'b00, 0, 0, 16'hffff, 16'hffff));
+    send(make_pair(2'b11, a, b, 16'hffff, 16'hffff));
+    send(make_pair(2'b11, a, b, 16'h0000, 16'h0000));
+    send(make_pair(2'b11, a, c, 16'h0ff0, 16'hff00));
+    send(make_pair(2'b01, a, b, 16'h00ff, 16'hffff));
+    send(make_pair(2'b10, a, b, 16'hffff, 16'h0f0f));
+    send(make_pair(2'b00, a, b, 16'hffff, 16'hffff));
+    send(make_pair(2'b11, b, b, 16'haaaa, 16'h5555));
+    send(make_pair(2'b11, c, a, 16'h1234, 16'hfedc));
+    wait_idle();
+    for (int i = 0; i < 400; i++) begin
+      pair_t pair;
+      pair = random_pair();
+      if (i % 10 == 0) begin
+        pair.line_valid = 0;
+      end
+      send(pair);
+    end
+    quad_ready_percent = 70;
+    quad_ready_burst = 5;
+    wait_idle();
+    set_rough();
+    traffic_sets = 2;
+    traffic_tags = 10;
+    random_traffic = 1;
+    wait_cycles(2000);
+    wait_idle();
+  endtask
+
+  // GLOBAL TIME LIMIT
+  initial begin
+    #2_000_000;
+    fatal("run did not finish in 2 ms of simulated time");
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", run_seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_start = $test$plusargs("random_start");
+    void'($urandom(run_seed));
+    line_salt = mix32(run_seed * 32'h9e3779b9 + 32'd17);
+    for (int i = 0; i < 4; i++) begin
+      virus_base[i] = mix32(line_salt + 32'(i));
+    end
+    next_id = 8'($urandom);
+    if (core_reset_length * period_ns < 6 * ring_period_ns) begin
+      core_reset_length = $rtoi(6 * ring_period_ns / period_ns) + 1;
+    end
+    model_clear();
+    $display("run %s seed %0d period %0.3f ns", test_name, run_seed, period_ns);
+
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "replay": test_replay();
+      "fill_race": test_fill_race();
+      "predictor": test_predictor();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      "capture_reset": test_capture_reset();
+      "lanes": test_lanes();
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
