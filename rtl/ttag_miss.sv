@@ -131,9 +131,8 @@ module ttag_miss (
   assign beat_set = miss_line_addr[6:1];
 
   // The new tag row is the row read at the miss with the victim way replaced.
-  always_comb begin
-    beat_row = held_row;
-    beat_row[21 * beat_way +: 21] = {1'b1, miss_line_addr[26:7]};
+  for (genvar way = 0; way < 4; way++) begin : g_row
+    assign beat_row[21 * way +: 21] = (beat_way == 2'(way)) ? {1'b1, miss_line_addr[26:7]} : held_row[21 * way +: 21];
   end
 
 
