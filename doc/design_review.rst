@@ -4,13 +4,14 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it. Each finding below was shown with a failing
 case. The fixes are in the specification, and no requirement was eased. A
-second review of the specification itself added S1 to S4.
+second review of the specification itself added S1 to S4. Testbench runs are
+named by their ``+test`` argument, and every named run passes on the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 12 32 18
+   :widths: 5 29 11 29 26
 
-   * - #
+   * - ID
      - Failing case
      - Severity
      - Fix
@@ -23,15 +24,17 @@ second review of the specification itself added S1 to S4.
      - Replay reissues at once after every flush, a lookup to a line being
        fetched misses again without a new request, and fill beats take their
        bank ahead of lookups.
-     - test=workload, and the script that shows every data macro enabled in every
-       cycle of the virus window (not yet written)
+     - ``test=workload`` (the virus window). The script that shows every data
+       macro enabled in every cycle of the window does not exist yet.
    * - R2
      - A flush takes PB, RD, CK and the pair in RQ while a new pair is
        accepted. A second flush during replay needs 9 entries in a buffer of 8.
      - breaks function
      - Only issued lookups (at most six) are flushed, and a pair in RQ waits
        until no entry waits to be reissued.
-     - test=replay (mispredict during replay with a pair in RQ), ``make model``
+     - ``test=replay`` (bursts with RQ kept full, so a mispredict during
+       replay with a pair in RQ is very likely but not seen at the ports),
+       ``make model`` (cover point for that case)
    * - R3
      - ``quad_ready`` falls, the stall holds CK, and the macro reads the next
        address or, with ``ce`` low, drives X. The held lookup is checked
@@ -39,8 +42,8 @@ second review of the specification itself added S1 to S4.
      - breaks function
      - A stall at CK flushes CK and every younger lookup without a predictor
        write, and replay resumes when it clears. No SRAM read is held.
-     - test=random seeds with random ``quad_ready`` and the scoreboard on every
-       quad, ``make model``
+     - ``test=random seed=1`` and ``seed=2`` (random ``quad_ready``, stalls
+       reaching CK, every quad checked), ``make model``
    * - R4
      - Counted register by register, a two-bank pair takes 6 cycles and a
        one-bank pair 7, not 5 or 6, and any replayed or stalled pair exceeds 9.
@@ -48,14 +51,16 @@ second review of the specification itself added S1 to S4.
      - The count is written out by register, no register is added between
        the ports without a new count, and latency is defined for correctly
        predicted hits never flushed or stalled.
-     - FIGURE ``hit_latency_cycles`` in every bench run, limit 9
+     - FIGURE ``hit_latency_cycles`` in every bench run, limit 9.
+       The testbench measures 6 cycles for a two-bank pair and 7 for a
+       one-bank pair.
    * - R5
      - 16 chains of 450 flops hold 7,200, fewer than the flops planned.
      - blocks the scan target
      - 16 balanced chains on ``clk`` with no cap on length, and one chain on
        ``ring_clk``.
-     - floorplan and scan target check, scan shift simulation (neither
-       written yet)
+     - The scan shift simulation through every chain and the floorplan and
+       scan target check. Neither exists yet.
    * - R6
      - A miss is accepted, ``rst_n`` falls, the clear ends, a new miss goes
        out, and the old miss's beats arrive and are written as the new line.
@@ -63,14 +68,16 @@ second review of the specification itself added S1 to S4.
      - breaks function
      - The memory side shares ``rst_n`` and drops an accepted miss and its
        unsent beats. The testbench memory does the same.
-     - test=resets (core reset alone with a miss outstanding), ``make model``
+     - ``test=core_reset`` (core reset alone with a miss not yet accepted,
+       accepted, after beat 0 and at a random moment), ``test=both_resets``,
+       ``make model`` (message model)
    * - R7
      - The kit Liberty already charges about 2.4 mW a macro and sign-off adds
        ``macro_mw`` on top, so 0.8 mW for a 64x28 macro cannot be reached.
      - wrong IR figure
      - Sign-off reads run-time copies of the Liberty files without internal
        power and leakage, and ``macro_mw`` gives 3.0 and 0.8 mW.
-     - sign-off power check, ``macro_power_mw`` = 16.8
+     - sign-off power check, ``macro_power_mw`` = 16.8, at the first IR run
    * - R8
      - The unit estimates summed to 32,700 plus 8,000 from the flow, not the
        stated 41,000 and 48,000.
@@ -78,22 +85,25 @@ second review of the specification itself added S1 to S4.
      - Table redone (30,500 before the flow, 41,500 placed at 512 entries),
        ``PRED_ENTRIES`` set from the first synthesis count, nothing added to
        reach a size.
-     - first synthesis count and placed cell count in the run records (not
-       yet run)
+     - The first synthesis count and the placed cell count in the run
+       records. Neither exists yet. A trial mapping of the RTL gives about
+       30,000 cells before the flow.
    * - R9
      - The predictor-to-address budget left out uncertainty, and the address
        ran about 130 um to two stacked macros, leaving about 90 ps.
      - costs margin
      - Budgets restated with uncertainty, upper macros flipped so address pins
        meet mid-column, no hold buffers on the way bits.
-     - placed timing of that path at SS in the first trial run (not yet run)
+     - Placed timing of that path at SS in the first placed trial, which has
+       not been run yet.
    * - R10
      - With the predictor disabled, a lookup that misses its predicted way
        replays and reads the same way again, forever.
      - breaks function
      - A mispredicted lookup carries the way found at CK and reads it.
-     - test=ring (predictor enable cleared in mid-traffic), ``make model`` with
-       the predictor disabled
+     - ``test=predictor`` (enable cleared and set through the ring in
+       mid-traffic, exact split), ``test=replay`` (predictor disabled, exact
+       split), ``make model`` with the predictor disabled
    * - R11
      - A fill writes the tag row with beat 1 and frees the miss. A lookup that
        read the row just before reaches CK, sees a miss with nothing
@@ -101,35 +111,45 @@ second review of the specification itself added S1 to S4.
      - breaks function
      - The outstanding miss is held one cycle after the tag write, so that
        lookup is flushed again.
-     - test=edge (hit to the filling line in each of the three cycles around
-       the tag write), ``make model``
+     - ``test=fill_race`` (lookups to a line around its tag write, fill delay
+       0 to 5 and beat gap 0 to 2, so the case is very likely but not seen at
+       the ports), ``make model`` (cover point for a lookup flushed in the
+       cycle after the tag write)
    * - S1
      - A pair with no valid lookup has no bank and no lookup to carry its quad
        ID, so it can lose its quad or overtake an older pair.
      - breaks function
      - It is issued as one empty slot, with no bank, takes one replay entry,
-       and returns its quad ID with no valid lanes, in order.
-     - test=random seeds (empty pairs in the mix), ``make model``
+       and returns its quad ID with no valid lanes, in order. Its latency is
+       6 cycles, as for a two-bank hit pair.
+     - ``test=lanes`` (empty pairs among ordinary ones), ``make model``
    * - S2
      - A late counter snapshot arrives while the controller is already
        shifting and overwrites ring data in mid-shift.
      - breaks function
      - A shift cancels a pending load, S[0] is a snapshot-valid bit, and the
        controller waits at least 6 ``ring_clk`` cycles from capture to shift.
-     - test=ring (shift in each cycle after a capture)
+       A shift at ring edges 1 to 3 after the capture reads S[0] = 0 and zero
+       data, and from edge 4 the snapshot is valid.
+     - ``test=capture_reset`` (a shift one cycle after a capture reads an
+       invalid, empty snapshot)
    * - S3
      - A core reset during a capture drops the core's handshake flop, which
        the ring can take for an acknowledge and load a cleared snapshot.
      - breaks function
      - Four-phase level handshake, reset forces the acknowledge low, the
        snapshot register has no reset, and the minimum core reset is longer
-       than the ring's load.
-     - test=resets (core reset in each cycle of a capture handshake)
+       than the ring's load. With a 64-cycle core reset starting 0 to 47 ``clk``
+       cycles after a capture the load always happened, at worst 14 ring
+       edges after the capture, with data the core had served.
+     - ``test=capture_reset`` (core reset in each ring cycle of a capture,
+       then a fresh valid capture), ``test=both_resets``
    * - S4
      - A lookup that misses, replays and misses again during one fetch is
        counted each time, so the miss counter exceeds the miss requests.
      - wrong counts
      - Each lookup is counted once, by its first check result that no older
        flush or stall discards, with a counted bit in its replay entry.
-     - test=random seeds (sum and miss count against the reference model),
-       ``make model``
+     - ``test=fill_race`` and ``test=random`` (miss count exact against the
+       scoreboard, lookups that miss again during their own fetch),
+       ``make model`` (pipeline model, counts against a reference)

@@ -51,10 +51,14 @@ either clock, and in any order.
      - 6 ``ring_clk`` cycles
      - both running
 
-After ``rst_n`` rises the block clears its tags for 64 cycles and raises
-``req_ready`` when done. After ``ring_rst_n`` rises the ring takes commands
-from the third ``ring_clk`` edge that samples it high. The load-return bus has
-no reset and keeps passing data during either reset.
+While the synchronized core reset is active, ``req_ready``, ``quad_valid``,
+``miss_valid`` and ``fill_ready`` are forced low, so no port transfers. After
+``rst_n`` rises the block clears its tags for 64 cycles, and ``req_ready``
+rises after the 66th ``clk`` edge that samples ``rst_n`` high (2 synchronizer
+edges and the 64 clear writes). After ``ring_rst_n`` rises the ring ignores
+commands at the first two ``ring_clk`` edges that sample it high and takes
+them from the third. The load-return bus has no reset and keeps passing data
+during either reset.
 
 The memory side shares ``rst_n``
 --------------------------------
@@ -74,11 +78,16 @@ A controller must keep to these rules.
 
 - Wait at least 6 ``ring_clk`` cycles between ``ring_capture`` and the first
   ``ring_shift``. A shift that comes earlier cancels the load, and the
-  controller reads S[0] = 0 for an invalid snapshot.
+  controller reads S[0] = 0 for an invalid snapshot. With ``clk`` at 850 MHz
+  the load comes by the 4th ``ring_clk`` edge after the capture, so the rule
+  leaves 2 edges of margin.
 - Wait at least 12 ``ring_clk`` cycles between two captures.
 - Only one command acts at an edge, in the order capture, shift, update.
 - Check S[0] in every snapshot read. It is 1 only for a complete, consistent
-  snapshot of all three counters.
+  snapshot of all three counters. A core reset during a capture can delay the
+  load to 14 ``ring_clk`` edges after the capture, and a capture during a
+  core reset is served only after it, so a controller that reads S[0] = 0
+  captures again.
 - To write predictor enable, shift the new value into S[1] and then update.
   An update right after a ring reset, with no shift, clears predictor enable,
   because S[1] resets to 0.
@@ -124,9 +133,11 @@ Port budgets and edges
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output
 to drive 5 fF. The chip must keep its own wire and buffer delays to the block
-within these figures. ``req_ready`` and ``fill_ready`` come from registered
-state, and ``quad_ready`` and ``miss_ready`` are registered at the port, so no
-combinational path runs through the block between two ports.
+within these figures. ``req_ready`` is formed from registers only. The other
+outputs leave flops through at most the output queue's read mux and one gate
+with the synchronized reset. ``quad_ready``, ``miss_ready``, ``req_valid`` and
+``fill_valid`` feed only registers. So no combinational path runs through the
+block between two ports.
 
 The load-return bus belongs to the shader core. The block only owns its two
 register stages, and the chip must count them in the core's load pipeline.

@@ -243,10 +243,15 @@ mask and word index of an invalid lookup are ignored. A valid lookup is looked
 up, counted and, if its line is absent, fetched, even when its lane mask is
 zero. Both lookups of a pair may name the same line.
 
-``req_ready`` is formed from registered state only. It is low during a reset
-and the tag clear, and it can be low in any other cycle. With quad output
-ready and a stream of correctly predicted hits whose two lookups are in
-different banks, it stays high, and one pair is accepted in every cycle.
+``req_ready`` is formed from registers only, never from a flush in the same
+cycle. It is low during a reset and the tag clear. After that it is high when
+the request register is empty or the whole pair in it is issued in this cycle.
+A pair waits in the register, and holds ``req_ready`` low, while lookups wait
+to be reissued after a flush, while the quad output is stalled, or while a
+fill beat holds the bank it needs. A pair whose two lookups are in one bank
+holds the port low for a second cycle. With quad output ready and a stream of
+correctly predicted hits whose two lookups are in different banks,
+``req_ready`` stays high, and one pair is accepted in every cycle.
 
 Quads
 -----
@@ -255,7 +260,9 @@ Every accepted pair gives one quad, and quads leave in the order in
 which their pairs were accepted. ``quad_id`` is the pair's ``req_quad_id``.
 Once ``quad_valid`` is high it stays high, and every ``quad_*`` output stays
 stable, until an edge at which ``quad_ready`` is high. ``quad_ready`` may stay
-low for any number of cycles.
+low for any number of cycles. The block holds up to three quads in an output
+queue at the port. ``quad_ready`` goes only into registers, so the pipeline
+sees it one cycle late.
 
 Each lane takes its texel from the first rule that applies.
 
@@ -306,6 +313,10 @@ register, never flushed and never stalled, with ``quad_ready`` high.
      - end of cycle 0
      - cycle 7
      - 7 cycles
+   * - no valid lookup
+     - end of cycle 0
+     - cycle 6
+     - 6 cycles
 
 The limit is 9 cycles. Misses, mispredicts, stalls, fills and reissues from
 the replay buffer add latency without limit, but never change data or order.
@@ -327,6 +338,10 @@ held in two ways.
 
    * - Rule
      - Outcome
+   * - ``miss_valid`` rising
+     - one cycle after the check stage finds a miss for the oldest lookup in
+       flight, and only when the quad output is not stalled and no miss is
+       outstanding
    * - ``miss_valid`` high
      - stays high with ``miss_line_addr`` stable until an edge with
        ``miss_ready`` high, unless a core reset drops it
@@ -334,7 +349,9 @@ held in two ways.
      - the 27-bit line address of the missing lookup
    * - misses outstanding
      - at most one, so after a miss handshake ``miss_valid`` stays low until
-       that line's two fill beats have been accepted
+       that line's two fill beats have been accepted and for two cycles more.
+       The next ``miss_valid`` can rise 3 cycles after beat 1 is accepted at
+       the earliest.
    * - ``fill_ready``
      - high from the cycle after the miss handshake until the edge that
        accepts beat 1, and low at every other time, in reset and in the tag clear
@@ -428,7 +445,9 @@ Every valid lookup is counted exactly once, by its first check result that no
 older flush or stall discards. Its reissues are not counted again. So the sum
 of the three counters equals the number of valid lookups that have passed the
 check, and the miss counter equals the number of miss requests sent, which is
-the reference model's miss count.
+the reference model's miss count. The increments are registered, so a counter
+shows a check result one cycle after the check, and a snapshot copies these
+registered values.
 
 With predictor enable at 0, every lookup that has not been found in another
 way reads way 0, so a hit in way 0 counts as a hit and a hit in ways 1 to 3 as
@@ -512,22 +531,60 @@ The capture and the load use a four-phase level handshake between the clocks.
    waits to see it low before it starts another handshake.
 
 A capture during an unfinished handshake is remembered. The ring completes
-the running handshake without a load and then starts a new one.
+the running handshake without a load and then starts a new one. A capture is
+never lost.
 
 .. list-table:: Ring timing for a controller
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Load after a capture, both clocks running, core out of reset
+   * - Load after a capture, both clocks running at full speed, core out of
+       reset
      - by the 4th ``ring_clk`` edge after the capture edge
    * - Capture to first shift
      - at least 6 ``ring_clk`` cycles
    * - Capture to next capture
      - at least 12 ``ring_clk`` cycles
+   * - First command after a ring reset
+     - the 3rd ``ring_clk`` edge that samples ``ring_rst_n`` high
 
 A controller that shifts earlier reads S[0] = 0 and never a mix of old and new
 data. The snapshot is always a copy of all three counters at one ``clk`` edge.
+
+We measured these figures by directed simulation of the ring.
+
+.. list-table:: Measured ring timing
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - Load after the capture edge
+     - at the 3rd ``ring_clk`` edge with ``clk`` at 850 MHz in every trial,
+       and at the 4th with ``clk`` at 5 or 6.6 ns. A metastable first
+       synchronizer stage can add one edge, so the load comes by the 4th edge
+       at 850 MHz.
+   * - Shift at edge d after a capture
+     - d = 1 to 3 gives S[0] = 0, S[1] = U and zero data, never mixed data.
+       From d = 4 the snapshot is always valid (d = 5 with ``clk`` slow). The
+       6-cycle rule has 2 edges of margin.
+   * - Handshake idle again
+     - edge 5 after the capture (7 with ``clk`` slow)
+   * - Second capture g edges after the first
+     - for g up to 5 the load comes 9 edges after the first capture, and for
+       g of 6 or more 3 edges after its own. No capture is lost, and the
+       12-cycle rule holds.
+   * - ``ring_update`` to predictor enable in the core
+     - 2 ``clk`` edges after the ``ring_clk`` edge that sets U (3 with a
+       metastable first stage)
+   * - Ring reset
+     - S = 0, U = 1, request low. Commands at edges 1 and 2 with
+       ``ring_rst_n`` high are ignored, and commands from edge 3 are honoured.
+   * - Core reset of 64 ``clk`` cycles, starting 0 to 47 ``clk`` cycles after a
+       capture
+     - the load always happens, at worst 14 ``ring_clk`` edges after the
+       capture, and the data is always a value the core served
 
 .. list-table:: Ring cases
    :header-rows: 1
@@ -547,8 +604,13 @@ data. The snapshot is always a copy of all three counters at one ``clk`` edge.
        acknowledge. If the ring has already seen the acknowledge, it loads the
        snapshot copied before the reset, which the reset leaves unchanged.
        Otherwise the core serves the request after its reset with the counts
-       since the reset. Either way S[0] = 1 and the three counts are from one
-       edge.
+       since the reset. Either way the load happens and the three counts are
+       from one edge. The load can come as late as 14 ``ring_clk`` edges
+       after the capture, so a controller that shifts after 6 cycles can read
+       S[0] = 0 and must capture again.
+   * - Capture while the core is in reset
+     - The request is served only after the core reset ends. A controller that
+       shifts before that reads S[0] = 0.
    * - Ring reset during the handshake
      - The request drops, S and U take their reset values, and the core
        drops its acknowledge. A capture after the reset waits until the ring
@@ -571,8 +633,8 @@ a reset two edges after the first edge that samples it.
    * - ``rst_n``
      - 64 ``clk`` cycles and at least 6 ``ring_clk`` cycles, with both clocks
        running
-     - pipeline, request register, replay buffer, output register and skid
-       buffer, outstanding miss, counters, predictor (every entry to way 0,
+     - pipeline, request register, replay buffer, output queue, outstanding
+       miss, counters, predictor (every entry to way 0,
        not confident), victim pointers, every tag (by the tag clear)
      - ring, U, snapshot register, load-return bus
    * - ``ring_rst_n``
@@ -584,9 +646,10 @@ Core reset
 ^^^^^^^^^^
 
 Let edge k be the first ``clk`` edge that samples ``rst_n`` low. Transfers at
-edges k and k+1 still complete. From edge k+2 until the tag clear ends,
-``req_ready``, ``quad_valid``, ``miss_valid`` and ``fill_ready`` are low, so no
-port transfers. Every pair accepted before the reset whose quad has not been
+edges k and k+1 still complete. ``req_ready``, ``quad_valid``, ``miss_valid``
+and ``fill_ready`` are forced low in every cycle in which the synchronized
+reset is active and stay low until the tag clear ends, so no port transfers
+from edge k+2 on while the logic behind it is in reset. Every pair accepted before the reset whose quad has not been
 handed over is dropped without a quad, and an accepted miss and its unsent
 beats are dropped.
 
@@ -597,8 +660,10 @@ The testbench memory model does the same.
 After ``rst_n`` rises the block writes zero into all 64 rows of every tag
 macro. Let edge r be the first ``clk`` edge that samples ``rst_n`` high. The
 synchronized reset ends after edge r+1, the 64 clear writes take edges r+2 to
-r+65, and ``req_ready`` is high from edge r+65 when nothing else holds it low,
-so the first pair can be accepted at edge r+66. A testbench should not rely on
+r+65, and ``req_ready`` rises after edge r+65, the 66th edge that samples
+``rst_n`` high, when nothing else holds it low. So the first pair can be
+accepted at edge r+66. ``fill_ready``, ``miss_valid`` and ``quad_valid`` stay
+low throughout. A testbench should not rely on
 the exact edge. It must check that no port transfers before the clear ends and
 offer a pair in the first cycle in which ``req_ready`` is high.
 
@@ -606,9 +671,9 @@ Ring reset
 ^^^^^^^^^^
 
 Commands are honoured from the third rising ``ring_clk`` edge at which
-``ring_rst_n`` is sampled high. The first two are absorbed by the synchronizer.
-Traffic on ``clk`` continues, with predictor enable at 1 once U's new value
-has passed the synchronizer.
+``ring_rst_n`` is sampled high. Commands at the first two are ignored, because
+those edges are absorbed by the synchronizer. Traffic on ``clk`` continues,
+with predictor enable at 1 once U's new value has passed the synchronizer.
 
 Both resets together
 ^^^^^^^^^^^^^^^^^^^^

@@ -42,7 +42,7 @@ Pipeline
      - second crossbar level, quad assembly
      - assembly register
    * - OUT
-     - output register and two-entry skid buffer
+     - output queue of three quads, read through a one-hot mux
      - ``quad_*`` ports
 
 The line address splits into tag [26:7], set in bank [6:1] and bank [0]. Each
@@ -50,8 +50,8 @@ bank holds 64 sets of four ways. Its tag row is 84 bits over three 64x28
 macros, way w in bits [21w+20:21w] as {valid, tag}. Its data row address is
 {set, way}, and its two 256x128 macros hold line bits [127:0] and [255:128].
 The predictor holds ``PRED_ENTRIES`` entries of {way, confident}, with
-``PRED_ENTRIES``/128 entries for each of the 128 sets, chosen by a small hash
-of the tag.
+``PRED_ENTRIES``/128 entries for each of the 128 sets, chosen by a hash of the
+tag.
 
 Hit latency
 ^^^^^^^^^^^
@@ -75,13 +75,15 @@ banks, accepted at the end of cycle 0 and never flushed or stalled.
    * - 5
      - assembly register (XB)
    * - 6
-     - output register (OUT), ``quad_valid`` high in cycle 6
+     - output queue entry and ``quad_valid`` (OUT), ``quad_valid`` high in
+       cycle 6
    * - 7
      - quad handshake
 
 That is 6 cycles from handshake to handshake, and 7 for a pair in one bank,
-whose lookup 1 is issued one cycle later. The limit is 9. No register may be
-added between the two ports without a new count.
+whose lookup 1 is issued one cycle later. A pair with no valid lookup also
+takes 6. The limit is 9. No register may be added between the two ports
+without a new count.
 
 Rules
 ^^^^^
@@ -101,8 +103,11 @@ Issue and banks
   else lookup 1's word under the same condition, else it is invalid and zero.
 - The replay buffer issues ahead of RQ. RQ issues only when no entry of the
   buffer waits to be reissued. In a stall cycle PB issues nothing.
-- ``req_ready`` comes from registered state only (RQ empty, or RQ's remaining
-  lookups issue this cycle), never from the flush of the same cycle.
+- ``req_ready`` is formed from registers only, never from the flush of the
+  same cycle. It is high when RQ is empty or its whole remaining pair issues
+  in this cycle. A pair therefore waits in RQ while replay entries wait to be
+  reissued, during a stall, or while a fill beat holds a bank it needs, and a
+  pair in one bank holds the port low for a second cycle.
 
 Check, flush and replay
 
@@ -122,42 +127,57 @@ Check, flush and replay
 - Replay select is part of the one-cycle mispredict loop. The replay head
   enters PB in the cycle after the flush and reads the predictor entry written
   at that flush.
-- A mispredicted lookup carries the way found at CK and reads that way when
-  reissued, whatever the predictor holds or whether it is enabled. It keeps
-  the carried way until it completes.
+- Only the failing lookup takes a carried way, and only when it mispredicted.
+  It reads the way found at CK when reissued, whatever the predictor holds or
+  whether it is enabled, and keeps it until it completes or fails again. The
+  younger lookups flushed behind it carry no way. They read the predictor
+  again, or way 0 when the predictor is disabled.
 - The replay buffer reissues at once after every flush. A lookup whose line is
   still being fetched misses again at CK and is flushed again with its younger
   lookups, without a second miss request. Both banks stay busy during a miss.
 
 Predictor
 
+- A lookup's entry is {set, hash} in the half of its bank. The hash XORs the
+  five 4-bit nibbles of the tag and takes the result modulo
+  ``PRED_ENTRIES``/128. It is formed when the pair is loaded into RQ, so it
+  adds nothing to the PB path.
 - With predictor enable at 1 a lookup without a carried way reads its
   predictor entry. With enable at 0 it reads way 0. Writes continue either way.
 - At CK a correctly predicted hit sets its entry confident. A mispredict on a
-  confident entry clears confident and keeps the way. A mispredict on an entry
-  that is not confident writes the found way. A miss writes {victim way, not
-  confident} to its line's entry when it is raised at CK.
-- The predictor is split by bank, each half with one read port and one write
-  port. Every write comes from CK, and CK holds at most one lookup of a bank,
-  so one write port is enough. The entry of a missing line is written before
-  its fill. That is safe because until the fill is complete every lookup that
-  reaches CK is the missing lookup or younger than it, and is flushed.
+  confident entry only clears confident and keeps the way. A mispredict on an
+  entry that is not confident writes the found way. A miss writes {victim way,
+  not confident} to its line's entry when it raises its miss request, not at
+  the fill.
+- The predictor is split by bank. Each half has its own read port and its own
+  write port, so there are two write ports in all, where the first plan had
+  one. Each half is written from its bank's slot at CK, and CK holds at most
+  one lookup of a bank. Writing the entry of a missing line at the miss gives
+  the same contents as writing it at the fill, because until the fill is
+  complete every lookup that reaches CK is the missing lookup or younger than
+  it, and is flushed.
 
 Miss and fill
 
-- A miss sends its line address on the miss port, only when no miss is
-  outstanding. The failing lookup's captured 84-bit tag row is kept with the
-  miss, and the victim is chosen then. It is the lowest invalid way, or else
-  the way named by the bank's round-robin pointer, which then advances.
+- A miss sends its line address on the miss port. ``miss_valid`` rises one
+  cycle after CK finds the miss, and only for the failing lookup, only when
+  there is no stall and only when the miss unit is idle. The failing lookup's
+  captured 84-bit tag row is kept with the miss, and the victim is chosen
+  then. It is the lowest invalid way, or else the way named by the bank's
+  round-robin pointer, which advances when the miss is raised.
+- ``fill_ready`` rises in the cycle after the miss handshake and falls right
+  after the edge that accepts beat 1. Beats may arrive back to back.
 - Each fill beat is registered at the port and takes its bank in PB in the next
   cycle, ahead of any lookup, which waits in PB as in a bank conflict. Beat 0
   writes the low data macro at {set, victim}. Beat 1 writes the high data macro
   and the whole tag row, the kept copy with the victim way replaced, since the
   macros have no write mask.
-- The outstanding miss is held one cycle after its tag row is written. A
-  lookup that read the row just before the write reaches CK in that cycle,
-  finds its line still outstanding and is flushed again, instead of raising a
-  second miss for the same line (review finding R11).
+- The miss unit stays busy for two cycles after beat 1 is accepted, the
+  cycle in which beat 1 writes the tag row and one cycle of hold. A lookup
+  that read the row just before the write reaches CK in the hold cycle, finds
+  its line still outstanding and is flushed again, instead of raising a second
+  miss for the same line (review finding R11). The next ``miss_valid`` can
+  therefore rise 3 cycles after beat 1 is accepted at the earliest.
 - Between beat 0 and beat 1 the victim way's tag and its low data disagree. No
   lookup can complete on that row in that time, because the missing lookup is
   the oldest one in flight and flushes every younger lookup until it hits
@@ -170,17 +190,20 @@ Counting
   counted, so its reissues are not counted again. A counted miss is the result
   that sends the miss request, so the miss counter equals the number of miss
   requests.
+- The increments are registered, so the counters lag the check result by one
+  cycle. A snapshot copies these registered values.
 
 Stall
 
-- ``quad_ready`` is registered at the port. The stall is formed from that
-  register and the occupancy of the assembly register, output register and
-  skid buffer, so it reaches the pipeline one cycle after the port, and the
-  skid buffer covers that cycle.
-- A stall at CK flushes CK and every younger issued lookup into the replay
-  buffer without a predictor write, a count or a miss request. Replay resumes
-  when the stall clears. The SRAM read of a stalled lookup is never held, since
-  with ``ce`` low the macro output is undefined.
+- The output stage is a queue of three quads with a one-hot read pointer.
+  ``quad_ready`` feeds only the queue count and a stall register, so the
+  pipeline sees it one cycle late. The stall is high while the queue holds
+  three quads.
+- During a stall the check result and assembly registers hold and PB issues
+  nothing. Lookups that reach CK go back to the replay buffer with every
+  younger issued lookup, without a predictor write, a count or a miss request.
+  Replay resumes when the stall clears. The SRAM read of a stalled lookup is
+  never held, since with ``ce`` low the macro output is undefined.
 - Fill beats are not stalled.
 
 Reset
@@ -188,9 +211,13 @@ Reset
 - No flop has an asynchronous reset, because the kit's scan flops have no reset
   pin. Each reset input passes a two-flop ``ttag_sync`` and is then a
   synchronous reset.
+- ``req_ready``, ``fill_ready``, ``miss_valid`` and ``quad_valid`` are forced
+  low in every cycle in which the synchronized core reset is active, so no
+  port accepts a transfer while the logic behind it is in reset.
 - After ``rst_n`` is released the block writes zeros into all 64 rows of every
-  tag macro, and ``req_ready``, ``fill_ready``, ``miss_valid`` and
-  ``quad_valid`` stay low until that ends.
+  tag macro. ``req_ready`` rises after the 66th rising ``clk`` edge that
+  samples ``rst_n`` high (2 synchronizer edges and 64 clear writes), and
+  ``fill_ready``, ``miss_valid`` and ``quad_valid`` stay low until then.
 - The memory side shares ``rst_n`` and drops an accepted miss and every fill
   beat not yet sent (review finding R6), so no beat of a miss from before a
   reset can be written as the line of a later one.
@@ -198,7 +225,8 @@ Reset
   cycles. The second figure makes the reset longer than the ring's load, so a
   ring that saw the acknowledge before the reset loads the snapshot before the
   core can copy the counters again. The ring reset is at least 6 ``ring_clk``
-  cycles.
+  cycles, and the ring honours commands from the 3rd rising ``ring_clk`` edge
+  that samples ``ring_rst_n`` high.
 
 Units
 -----
@@ -236,7 +264,7 @@ Flops are counted on ``clk`` unless marked.
      - 500
      - 250
    * - ``ttag_crossbar``, ``ttag_assemble``
-     - second crossbar level, assembly register, output register, skid buffer
+     - second crossbar level, assembly register, three-entry output queue
      - 11,400
      - 2,150
    * - ``ttag_load_return``
@@ -259,10 +287,23 @@ about 2,200 cells and 384 flops, so 640 entries gives about 44,000. We set
 ``PRED_ENTRIES`` from the first synthesis count to come nearest 48,000, and if
 the design is still short we correct the planned size here and add nothing.
 
-Our flop count comes to about 8,100 on ``clk`` at 512 entries, above the first
-architecture figure of 7,400. The difference is the 1,024 first-level texel
-flops and the three quads of the output stage. It changes the chain length and
-the clock tree's sink count, not the outline.
+A trial mapping of the finished RTL, before the flow, gives about 30,000 cells
+with 7,499 flops, 145 clock gates and the ten SRAMs. It is not the flow's
+synthesis count, so the outline and ``PRED_ENTRIES`` still wait for that.
+
+The instances inside ``ttag`` are ``u_reset_sync``, ``u_request``,
+``u_replay``, ``u_predictor``, ``u_probe``, ``u_check``, ``u_miss``,
+``u_crossbar``, ``u_assemble``, ``u_load_return``, ``u_counters`` and
+``u_ring``. The flow finds the macros at
+``u_tag_bank{0,1}/u_part{0,1,2}/u_sram`` and
+``u_data_bank{0,1}/u_half{0,1}/u_sram``.
+
+Our flop estimate came to about 8,100 on ``clk`` at 512 entries, above the
+first architecture figure of 7,400, because of the 1,024 first-level texel
+flops and the three quads of the output stage. The trial mapping counts 7,499
+flops. The figures below for the clock tree and the chains still use 8,100
+until the flow's synthesis count replaces them. The difference changes the
+chain length and the clock tree's sink count, not the outline.
 
 Floorplan
 ---------
@@ -309,7 +350,7 @@ Regions
    | miss and fill      | D0  |  fill   | D1  | load-return stage 1        |
    | request register   | hi  |  reg    | hi  | crossbar                   |
  W | predictor          |     | SRAM    |     | quad assembly              |  E
-   | tag macros x6      |-----| channel |-----| output register and skid   |
+   | tag macros x6      |-----| channel |-----| output queue               |
    | check, replay      | D0  | 16 um   | D1  |                            |
    | counters           | lo  |         | lo  |                            |
    +--------------------+-----+---------+-----+----------------------------+
@@ -378,7 +419,7 @@ measured from the mean clock arrival.
      - Budget
    * - ``req_*`` input to its register, ``req_ready`` out
      - 1176 - 530 - 35 = 611 ps
-   * - output register to ``quad_*``, ``quad_ready`` in
+   * - output queue through its read mux to ``quad_*``, ``quad_ready`` in
      - 1176 - 470 - 35 = 671 ps
    * - ``miss_*`` and ``fill_ready`` out
      - 1176 - 590 - 35 = 551 ps
@@ -408,6 +449,10 @@ the tag capture flops, 140 ps for the four 21-bit compares, 90 ps for the
 results and the choice of the failing lookup, 60 ps for the flush vector,
 180 ps of fanout to about 130 valid bits and the replay pointers, and 250 ps for the predictor write decode and the group clock
 gate enables. The outstanding-miss compare runs beside the tag compare.
+
+The quad outputs leave the queue flops through one AND-OR level of the one-hot
+read mux, and the four handshake outputs through one gate with the
+synchronized reset. Both sit inside their port budgets.
 
 Setup is checked at SS and hold at SS and FF, in both modes, with 5% OCV and
 10% derate on the SRAMs, whose views are typical only. SLVT cells are at most
@@ -444,7 +489,7 @@ rises until the ring drops its request.
 Clock tree
 ^^^^^^^^^^
 
-``clk`` has about 8,100 flops, the ten macros and about 150 clock gates as
+``clk`` has about 8,100 flops, the ten macros and 145 clock gates as
 sinks. The target is 80 ps of skew at SS over all of them, and the SRAM clock
 pins join the register tree rather than a tree of their own. The tree must
 also place its buffers so that they do not stack under the channel, where the
@@ -454,10 +499,24 @@ Clock gating
 ^^^^^^^^^^^^
 
 Clock gates are ICGx1 cells behind ``ttag_clock_gate``, with the test enable on
-``scan_en`` so that every flop shifts in ``shift``. They sit on the predictor
-entries (one gate per set, 128 gates), the replay entries, the
-tag and line capture registers and the assembly register. Their enables come
-from the mispredict loop and are inside its budget.
+``scan_en`` so that every flop shifts in ``shift``. Their enables come from the
+mispredict loop and are inside its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+   * - predictor entries, one gate per set of each bank
+     - 128
+   * - replay entries
+     - 8
+   * - check result register, assembly register, three output queue entries
+     - 5
+   * - capture registers of the two tag banks and the two data banks
+     - 4
+   * - total
+     - 145
 
 Scan
 ^^^^
@@ -520,8 +579,109 @@ crossbar, the predictor and the load-return flops switch beside them. It is
 cleared with straps, vias and clock-buffer placement, never by cutting
 activity or the clock. The power-virus run is the testbench's ``workload`` run.
 
-Protocol model results
-----------------------
+Verification
+------------
+
+The testbench drives and watches only the ports. It checks every quad (ID,
+lanes, data and order) and every miss address against a reference that serves
+the lookups one at a time in acceptance order, the valid/ready rules of every
+port, the load-return delay, and that no port transfers in a reset or the tag
+clear. Every run prints FIGURE ``hit_latency_cycles``, the worst latency of its
+correctly predicted hit pairs, against the limit of 9. Every run below passes
+on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it covers
+   * - ``+test=workload``
+     - Warm-up, then the throughput window (FIGURE ``hit_quads_per_kcycle``,
+       1000 quads in 1000 cycles), then the power-virus window between FIGUREs
+       ``virus_start_ns`` and ``virus_end_ns`` (R1, R4)
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Random traffic with misses, evictions, one-bank pairs and lane masks,
+       random ``quad_ready``, ``miss_ready`` and fill timing, so stalls reach
+       CK (R3), and a ring capture in mid-traffic
+   * - ``+test=replay +seed=3``
+     - Sets overfilled to mis-train the predictor, bursts with RQ kept full
+       (R2), then the predictor disabled with the exact split checked (R10)
+   * - ``+test=fill_race +seed=4``
+     - Lookups to a line around its tag write, with fill delays of 0 to 5
+       cycles and gaps of 0 to 2 cycles between beats (R11)
+   * - ``+test=predictor +seed=5``
+     - Predictor enable cleared and set through the ring in mid-traffic, then
+       the exact split checked (R10)
+   * - ``+test=core_reset +seed=6``
+     - Core reset alone (64 cycles) with a miss not yet accepted, accepted,
+       after beat 0 and at a random moment (R6), the tag clear, and a pair
+       offered in the first cycle of ``req_ready``
+   * - ``+test=ring_reset +seed=7``
+     - Ring reset alone (6 cycles) and in each of the 8 ring cycles of a
+       capture. Updates at release edges 1 and 2 are ignored and a capture at
+       edge 3 is honoured.
+   * - ``+test=both_resets +seed=8 +random_start``
+     - Random start state (with Verilator's random initial values) and traffic
+       before the first reset, then both resets together at minimum length,
+       three times in mid-traffic with a miss and a capture in flight
+   * - ``+test=capture_reset +seed=9``
+     - A shift one cycle after a capture (invalid and empty) and three cycles
+       after, a core reset in each of the 8 ring cycles of a capture followed by
+       a fresh valid capture, and a capture during a 400-cycle core reset
+       (invalid)
+   * - ``+test=lanes +seed=10``
+     - Empty pairs, lanes in both masks and in neither, invalid lookups with
+       junk fields, one-bank pairs and pairs on one line
+
+.. list-table:: Measured on the RTL
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - correctly predicted hit pair, two banks
+     - 6 cycles
+   * - correctly predicted hit pair, one bank
+     - 7 cycles
+   * - pair with no valid lookup
+     - 6 cycles
+   * - single lookup that mispredicts once (not a latency case)
+     - 9 cycles
+   * - hit pairs in both banks, back to back
+     - 1000 quads in 1000 cycles
+
+The ring timing figures in the interface note come from directed simulation of
+the ring with the core running at 850 MHz and slower.
+
+What the testbench cannot see:
+
+- It sees only the ports, so the R2 case (a flush during replay with a pair in
+  RQ) and the R11 case (a lookup reaching CK in the hold cycle) are made very
+  likely by the traffic but not shown to occur. The pipeline model reaches
+  both as cover points.
+- With the predictor enabled it checks only the sum of hits and mispredicts,
+  and the miss count. The split is checked only with the predictor disabled.
+- Snapshots taken in mid-traffic are checked against bounds only. Snapshots
+  taken with the block idle are checked exactly.
+- The random-start run does not check the ring before its first reset.
+- It cannot show that every data macro is enabled in every cycle of the
+  virus window. That needs a script on the window's activity file, which is
+  not written yet.
+
+Four-state check
+^^^^^^^^^^^^^^^^
+
+A short Icarus simulation of the RTL in four states, in ``tests/xcheck``,
+resets the block and fails if any control output is unknown after the reset
+and the tag clear. Run with ``rst_n`` held unknown (``--unknown-reset``) it
+fails, as it must.
+
+The scan shift simulation through every chain and the check of the placed
+design against the floorplan and scan targets wait for the flow and are not
+written yet.
+
+Protocol models
+^^^^^^^^^^^^^^^
 
 We checked the miss and fill exchange and the PB, RD and CK pipeline with two
 Murphi models before the RTL, at the smallest size at which requests collide.
@@ -572,7 +732,7 @@ What the models leave out, to stay below five minutes:
 
 - One set per bank, two ways, four lines (three sharing the set of bank 0, one
   in bank 1), one predictor entry per bank, and three pairs per run.
-- XB, OUT and the skid buffer. The stall is a free input rather than a
+- XB and the output queue. The stall is a free input rather than a
   function of output occupancy, and lanes and word indices are not modelled,
   since every lane of a lookup reads the same line.
 - The core reset and tag clear in the pipeline model. They are in the message
