@@ -1,0 +1,40 @@
+# cashmere-ttag build, checks and sign-off
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+NUM_THREADS ?= 8
+SIGNOFF_CORES ?= 8
+BUILD := build/ttag
+CONFIG := signoff/ttag.toml
+
+.PHONY: all ci lock bench mutants early model model-test xcheck signoff views clean
+
+all: place
+
+# FLOW STAGES
+include flow/flow.mk
+
+# FUNCTION AND PROJECT CHECKS
+lock:
+	signoff lock
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+early: $(BUILD)/4_place/ttag.odb
+	signoff run $(CONFIG) --early $(BUILD)/4_place/ttag.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+model-test:
+	python3 -m pytest -q model
+
+xcheck:
+	tests/xcheck/run.sh
+
+include model/murphi/model.mk
+
+# CI: function checks, the flow through global placement, early sign-off and the floorplan check
+ci:
+	scripts/ci.sh

@@ -1,0 +1,58 @@
+# PLATFORM
+export DESIGN_NAME := ttag
+export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Cells come in RVT and LVT. SLVT stays out of synthesis, so its share starts at zero against the 25% limit.
+VT_TAGS := R L
+vt_libs = $(foreach vt,$(VT_TAGS),$(subst VT,$(vt)VT,$(1)))
+
+CORNER_LIBS = $(LIB_DIR)/asap7sc7p5t_AO_VT_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_VT_$(1)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_VT_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_VT_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_VT_$(1)_nldm_220123.lib
+
+MACRO_NAMES := fakeram_256x128 fakeram7_64x28
+export MACRO_LIB_FILES := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+export MACRO_LEF_FILES := $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)
+
+export SLOW_LIB_FILES := $(call vt_libs,$(call CORNER_LIBS,SS)) $(MACRO_LIB_FILES)
+export FAST_LIB_FILES := $(call vt_libs,$(call CORNER_LIBS,FF)) $(MACRO_LIB_FILES)
+
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEF_FILES := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, so flops map to DFFHQNx1 and the scan swap to SDFHx1 is like for like.
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQN* DHL* DLL*
+export SYNTH_DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export CLOCK_PERIOD_PS := 1176
+export TIEHI_CELL := TIEHIx1_ASAP7_75t_R
+export TIELO_CELL := TIELOx1_ASAP7_75t_R
+
+# FLOORPLAN
+export CORE_UTILIZATION := 0.50
+export CORE_ASPECT := 1.4
+export CORE_MARGIN := 2.16
+export SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_R
+export MACRO_HALO := 2.0
+export DATA_CHANNEL := 16.0
+export TAG_SPACING := 4.0
+export PIN_LAYER_HORIZONTAL := M4
+export PIN_LAYER_VERTICAL := M5
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+export MIN_CLOCK_LAYER := M4
+
+# PLACEMENT
+export PLACE_DENSITY := 0.62
+export MAX_FANOUT := 24
+# Flops keep the size synthesis gave them until the scan swap has replaced them.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*
+export SCAN_FLOP := SDFHx1
+export PLAIN_FLOP := DFFHQNx1
