@@ -33,7 +33,12 @@ model-test:
 xcheck:
 	tests/xcheck/run.sh
 
+virus-enables:
+	python3 tests/activity/check_virus_enables.py
+
 include model/murphi/model.mk
+include scripts/targets.mk
+-include tests/scan/scan.mk
 
 # CI: function checks, the flow through global placement, early sign-off and the floorplan check
 ci:

@@ -44,7 +44,8 @@
       "+test=ring_reset +seed=7",
       "+test=both_resets +seed=8 +random_start +verilator+rand+reset+2",
       "+test=capture_reset +seed=9",
-      "+test=lanes +seed=10"
+      "+test=lanes +seed=10",
+      "+test=spaced +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,8 +24,11 @@ named by their ``+test`` argument, and every named run passes on the RTL.
      - Replay reissues at once after every flush, a lookup to a line being
        fetched misses again without a new request, and fill beats take their
        bank ahead of lookups.
-     - ``test=workload`` (the virus window). The script that shows every data
-       macro enabled in every cycle of the window does not exist yet.
+     - ``test=workload`` (the virus window) and
+       ``tests/activity/check_virus_enables.py``, which fails: the data SRAMs
+       are enabled in 85 to 90% of the window's cycles, because the reissued
+       missing lookup waits in PB while its own fill beat holds its bank.
+       Still open.
    * - R2
      - A flush takes PB, RD, CK and the pair in RQ while a new pair is
        accepted. A second flush during replay needs 9 entries in a buffer of 8.

@@ -144,11 +144,17 @@ Predictor
   adds nothing to the PB path.
 - With predictor enable at 1 a lookup without a carried way reads its
   predictor entry. With enable at 0 it reads way 0. Writes continue either way.
-- At CK a correctly predicted hit sets its entry confident. A mispredict on a
-  confident entry only clears confident and keeps the way. A mispredict on an
-  entry that is not confident writes the found way. A miss writes {victim way,
-  not confident} to its line's entry when it raises its miss request, not at
-  the fill.
+- At CK a hit that matches the way in its entry sets the entry confident. A
+  hit in another way on a confident entry only clears confident and keeps the
+  way. A hit in another way on an entry that is not confident writes the found
+  way. A miss writes {victim way, not confident} to its line's entry when it
+  raises its miss request, not at the fill. A lookup reissued with its carried
+  way read no prediction, so its hit writes nothing, and the entry keeps the
+  result of the mispredict.
+- Each update is made from the entry as its lookup read it in PB. In a pair in
+  one bank, lookup 1 reads the entry before lookup 0 is checked. Where both
+  share an entry and lookup 0 passes, lookup 1's update is made from the older
+  value and replaces lookup 0's. This changes only later predictions.
 - The predictor is split by bank. Each half has its own read port and its own
   write port, so there are two write ports in all, where the first plan had
   one. Each half is written from its bank's slot at CK, and CK holds at most
@@ -626,13 +632,21 @@ on the RTL.
        before the first reset, then both resets together at minimum length,
        three times in mid-traffic with a miss and a capture in flight
    * - ``+test=capture_reset +seed=9``
-     - A shift one cycle after a capture (invalid and empty) and three cycles
-       after, a core reset in each of the 8 ring cycles of a capture followed by
+     - Shifts one, two and three cycles after a capture while the counters are
+       not zero (invalid and empty, and a pattern shifted in on ``ring_in``
+       comes out intact 98 shifts later), a core reset in each of the 8 ring cycles of a capture followed by
        a fresh valid capture, and a capture during a 400-cycle core reset
        (invalid)
    * - ``+test=lanes +seed=10``
      - Empty pairs, lanes in both masks and in neither, invalid lookups with
        junk fields, one-bank pairs and pairs on one line
+   * - ``+test=spaced +seed=11``
+     - One pair at a time, with a predictor model from the rules above. Sets
+       hold seven lines over all four entries, so entries are overwritten and
+       mispredicts fall in ways 1 to 3. A correctly predicted pair must take
+       exactly 6 cycles (7 in one bank), any other longer, and the three
+       counters are read exactly at each checkpoint. It ends with a pass with
+       the predictor disabled.
 
 .. list-table:: Measured on the RTL
    :header-rows: 1
@@ -659,14 +673,20 @@ What the testbench cannot see:
   RQ) and the R11 case (a lookup reaching CK in the hold cycle) are made very
   likely by the traffic but not shown to occur. The pipeline model reaches
   both as cover points.
-- With the predictor enabled it checks only the sum of hits and mispredicts,
-  and the miss count. The split is checked only with the predictor disabled.
+- With the predictor enabled and traffic pipelined it checks only the sum of
+  hits and mispredicts, and the miss count. The split is checked exactly in
+  ``+test=spaced`` and with the predictor disabled.
 - Snapshots taken in mid-traffic are checked against bounds only. Snapshots
   taken with the block idle are checked exactly.
 - The random-start run does not check the ring before its first reset.
 - It cannot show that every data macro is enabled in every cycle of the
-  virus window. That needs a script on the window's activity file, which is
-  not written yet.
+  virus window. ``tests/activity/check_virus_enables.py`` records the data
+  SRAM chip enables in the workload run and reads them from the activity
+  file. The data SRAMs of bank 0 are enabled in 90.0% and those of bank 1 in
+  85.0% of the window's 2,551 cycles, so the check fails. After each miss the
+  reissued missing lookup waits in PB while its own fill beat holds its bank,
+  which leaves the other bank idle for a cycle. The rules of the plan allow no
+  traffic that avoids it.
 
 Four-state check
 ^^^^^^^^^^^^^^^^

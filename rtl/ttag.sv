@@ -234,6 +234,7 @@ module ttag #(
   logic [1:0]                read_last;
   logic [1:0]                read_counted;
   logic [1:0][2:0]           read_entry;
+  logic [1:0]                read_carried;
   logic [1:0][1:0]           read_way;
 
   ttag_probe #(
@@ -299,6 +300,7 @@ module ttag #(
     .read_last(read_last),
     .read_counted(read_counted),
     .read_entry(read_entry),
+    .read_carried(read_carried),
     .read_way(read_way)
   );
 
@@ -387,6 +389,7 @@ module ttag #(
     .read_last(read_last),
     .read_counted(read_counted),
     .read_entry(read_entry),
+    .read_carried(read_carried),
     .read_way(read_way),
     .tag_row(tag_row),
     .miss_idle(miss_idle),

@@ -19,6 +19,7 @@ module ttag_check #(
   input  logic [1:0]                     read_last,
   input  logic [1:0]                     read_counted,
   input  logic [1:0][2:0]                read_entry,
+  input  logic [1:0]                     read_carried,
   input  logic [1:0][1:0]                read_way,
 
   // CAPTURED TAG ROWS
@@ -71,6 +72,7 @@ module ttag_check #(
   logic [1:0]            check_last;
   logic [1:0]            check_counted;
   logic [1:0][2:0]       check_entry;
+  logic [1:0]            check_carried;
   logic [1:0][1:0]       check_way;
 
   logic [1:0][3:0]       match;
@@ -116,6 +118,7 @@ module ttag_check #(
     check_last <= read_last;
     check_counted <= read_counted;
     check_entry <= read_entry;
+    check_carried <= read_carried;
     check_way <= read_way;
   end
 
@@ -176,6 +179,7 @@ module ttag_check #(
 
   // PREDICTOR UPDATE
   // Entry is {way, confident}. A miss installs its victim; a wrong confident entry first loses confidence.
+  // A lookup that reissues with its carried way read no prediction, so its hit leaves the entry alone.
   for (genvar bank = 0; bank < 2; bank++) begin : g_update
     logic [1:0] entry_way;
     logic       confident;
@@ -190,10 +194,10 @@ module ttag_check #(
         predictor_write[bank] = raise[bank];
         predictor_entry[bank] = {victim[bank], 1'b0};
       end else if (entry_match) begin
-        predictor_write[bank] = check_valid[bank] & ~discard[bank] & ~confident;
+        predictor_write[bank] = check_valid[bank] & ~discard[bank] & ~check_carried[bank] & ~confident;
         predictor_entry[bank] = {entry_way, 1'b1};
       end else begin
-        predictor_write[bank] = check_valid[bank] & ~discard[bank];
+        predictor_write[bank] = check_valid[bank] & ~discard[bank] & ~check_carried[bank];
         predictor_entry[bank] = confident ? {entry_way, 1'b0} : {hit_way[bank], 1'b0};
       end
     end

@@ -74,6 +74,7 @@ module ttag_probe #(
   output logic [1:0]                     read_last,
   output logic [1:0]                     read_counted,
   output logic [1:0][2:0]                read_entry,
+  output logic [1:0]                     read_carried,
   output logic [1:0][1:0]                read_way
 );
 
@@ -240,6 +241,7 @@ module ttag_probe #(
     read_counted <= slot_counted;
     read_entry <= predictor_entry;
     read_way <= slot_way;
+    read_carried <= slot_carried;
   end
 
 

@@ -158,6 +158,14 @@ module ttag_tb;
   int unsigned model_misses = 0;
   logic [26:0] expected_misses [$];
 
+  // PREDICTOR MODEL
+  // Exact only while one pair at a time is in flight, so that lookups reach the check stage in order.
+  logic [1:0] predictor_way [2][SETS][PREDICTOR_HASHES];
+  bit predictor_confident [2][SETS][PREDICTOR_HASHES];
+  int unsigned model_hits = 0;
+  int unsigned model_mispredicts = 0;
+  bit split_exact = 0;              // the hit and mispredict counts are known since the last core reset
+
   function automatic void model_clear();
     for (int b = 0; b < 2; b++) begin
       for (int s = 0; s < SETS; s++) begin
@@ -167,7 +175,15 @@ module ttag_tb;
         end
       end
       victim_pointer[b] = 0;
+      for (int s = 0; s < SETS; s++) begin
+        for (int h = 0; h < PREDICTOR_HASHES; h++) begin
+          predictor_way[b][s][h] = 0;
+          predictor_confident[b][s][h] = 0;
+        end
+      end
     end
+    model_hits = 0;
+    model_mispredicts = 0;
     model_hits_way0 = 0;
     model_hits_other = 0;
     model_misses = 0;
@@ -184,19 +200,46 @@ module ttag_tb;
     return -1;
   endfunction
 
-  function automatic int model_access(input logic [26:0] addr, output bit hit);
+  // The line is present and the way read is the one that holds it.
+  function automatic bit model_predicts(input logic [26:0] addr);
+    int way;
+    logic [1:0] read_way;
+    way = model_find(addr);
+    read_way = ring_enable ? predictor_way[addr[0]][addr[6:1]][predictor_hash(addr[26:7])] : 2'd0;
+    return way >= 0 && 2'(way) == read_way;
+  endfunction
+
+  // predicted: the lookup is a correctly predicted hit at its first check
+  function automatic int model_access(input logic [26:0] addr, output bit hit, output bit predicted);
     int way;
     int bank;
     int set;
+    int hash;
     bank = addr[0];
     set = addr[6:1];
+    hash = predictor_hash(addr[26:7]);
     way = model_find(addr);
     hit = way >= 0;
+    predicted = model_predicts(addr);
     if (hit) begin
       if (way == 0) begin
         model_hits_way0++;
       end else begin
         model_hits_other++;
+      end
+      if (predicted) begin
+        model_hits++;
+      end else begin
+        model_mispredicts++;
+      end
+
+      // The first check trains the entry. A mispredict is reissued with the found way, which writes nothing.
+      if (predictor_way[bank][set][hash] == 2'(way)) begin
+        predictor_confident[bank][set][hash] = 1;
+      end else if (predictor_confident[bank][set][hash]) begin
+        predictor_confident[bank][set][hash] = 0;
+      end else begin
+        predictor_way[bank][set][hash] = 2'(way);
       end
       return way;
     end
@@ -213,6 +256,10 @@ module ttag_tb;
     end
     model_valid[bank][set][way] = 1;
     model_tag[bank][set][way] = addr[26:7];
+
+    // The miss writes the victim way, not confident, and its reissue after the fill hits there and sets confident.
+    predictor_way[bank][set][hash] = 2'(way);
+    predictor_confident[bank][set][hash] = 1;
     return way;
   endfunction
 
@@ -236,6 +283,9 @@ module ttag_tb;
   function automatic void scoreboard_accept(input pair_t pair);
     quad_t quad;
     bit hit [2];
+    bit predicted [2];
+    logic [1:0] entry_way_read;
+    bit entry_confident_read;
     int way [2];
     logic [26:0] addr [2];
     logic [15:0] mask [2];
@@ -253,11 +303,26 @@ module ttag_tb;
     quad.hits = 0;
     quad.misses = 0;
     quad.accept_cycle = cycle;
+    quad.late = 0;
     for (int k = 0; k < 2; k++) begin
       hit[k] = 0;
       way[k] = -1;
       if (pair.line_valid[k]) begin
-        way[k] = model_access(addr[k], hit[k]);
+        // Lookup 1 of a pair in one bank reads its entry before lookup 0 is checked. If lookup 0 passes,
+        // lookup 1 is not flushed, and its update is made from the entry as it read it.
+        if (k == 1 && pair.line_valid[0] && addr[0][0] == addr[1][0] && addr[0][6:1] == addr[1][6:1] &&
+            predictor_hash(addr[0][26:7]) == predictor_hash(addr[1][26:7]) && hit[0] && predicted[0]) begin
+          predictor_way[addr[1][0]][addr[1][6:1]][predictor_hash(addr[1][26:7])] = entry_way_read;
+          predictor_confident[addr[1][0]][addr[1][6:1]][predictor_hash(addr[1][26:7])] = entry_confident_read;
+        end
+        if (k == 0) begin
+          entry_way_read = predictor_way[addr[0][0]][addr[0][6:1]][predictor_hash(addr[0][26:7])];
+          entry_confident_read = predictor_confident[addr[0][0]][addr[0][6:1]][predictor_hash(addr[0][26:7])];
+        end
+        way[k] = model_access(addr[k], hit[k], predicted[k]);
+        if (!predicted[k]) begin
+          quad.late = 1;
+        end
         if (hit[k]) begin
           quad.hits++;
         end else begin
@@ -328,6 +393,19 @@ module ttag_tb;
     end
 
     latency = cycle - quad.accept_cycle;
+    if (quad.kind == PAIR_SPACED) begin
+      if (!quad.late && latency > worst_latency) begin
+        worst_latency = latency;
+      end
+      if (!quad.late && latency != quad.latency) begin
+        error($sformatf("spaced pair quad id %h of correctly predicted hits took %0d cycles, expected %0d", quad.id, latency,
+                        quad.latency));
+      end
+      if (quad.late && latency <= quad.latency) begin
+        error($sformatf("spaced pair quad id %h took %0d cycles, but the predictor model has a lookup that is not a correctly predicted hit",
+                        quad.id, latency));
+      end
+    end
     if (quad.kind == PAIR_PROBE) begin
       probe_count++;
       $display("probe: quad id %h latency %0d cycles", quad.id, latency);
@@ -884,7 +962,12 @@ module ttag_tb;
     if (bits[1] !== snapshot_enable) begin
       error($sformatf("ring %s: predictor enable %b, expected %b", what, bits[1], snapshot_enable));
     end
-    if (exact) begin
+    if (exact && split_exact) begin
+      if (hits != model_hits || mispredicts != model_mispredicts || misses != model_misses) begin
+        error($sformatf("ring %s: hits %0d mispredicts %0d misses %0d, the predictor model expects %0d, %0d and %0d", what, hits,
+                        mispredicts, misses, model_hits, model_mispredicts, model_misses));
+      end
+    end else if (exact) begin
       if (hits + mispredicts != model_hits_way0 + model_hits_other || misses != model_misses) begin
         error($sformatf("ring %s: hits + mispredicts %0d and misses %0d, expected %0d and %0d", what, hits + mispredicts, misses,
                         model_hits_way0 + model_hits_other, model_misses));
@@ -1217,6 +1300,153 @@ module ttag_tb;
     ring_write_enable(1);
   endtask
 
+  // SPACED TRAFFIC
+  // One pair at a time, so that the predictor model knows the way every lookup reads and the latency of every pair.
+  task automatic send_spaced(input pair_t pair);
+    pair.kind = PAIR_SPACED;
+    send(pair);
+    wait_cycles(1);
+    while (!core_idle()) begin
+      @(posedge clk);
+    end
+    wait_cycles(3);
+  endtask
+
+  // Seven lines for each set of a bank: three share one predictor entry, two the entry whose hash differs in bit 0,
+  // and one each the other two entries. The first hash turns with the set and the bank.
+  function automatic logic [26:0] spaced_line(input int bank, input int set, input int number);
+    int hash;
+    logic [19:0] tag;
+    hash = (set + 3 * bank) % PREDICTOR_HASHES;
+    if (number >= 3) begin
+      hash = hash ^ (number < 5 ? 1 : number - 3);
+    end
+    for (int candidate = 0; candidate < 64; candidate++) begin
+      tag = 20'h06000 + 20'(128 * number + candidate);
+      if (predictor_hash(tag) == hash) begin
+        break;
+      end
+    end
+    return line_address(tag, set, bank);
+  endfunction
+
+  // The first line of the set whose entry is hash
+  function automatic logic [26:0] spaced_hash_line(input int bank, input int set, input int hash);
+    int offset;
+    offset = hash ^ ((set + 3 * bank) % PREDICTOR_HASHES);
+    return spaced_line(bank, set, offset == 0 ? 0 : offset == 1 ? 3 : offset + 3);
+  endfunction
+
+  task automatic spaced_round(input int set, input int count);
+    pair_t pair;
+    int pick;
+    int bank;
+    int number;
+    logic [26:0] first;
+    logic [26:0] second;
+    for (int i = 0; i < count; i++) begin
+      pick = below(100);
+      bank = below(2);
+      number = below(7);
+      first = spaced_line(bank, set, number);
+      second = spaced_line(bank, set, below(7));
+
+      // A lookup 1 on the entry of a failing lookup 0 reads it between lookup 0's writes, so it is moved to another
+      // entry of the set.
+      if (predictor_hash(second[26:7]) == predictor_hash(first[26:7]) && !model_predicts(first)) begin
+        second = spaced_line(bank, set, number < 3 ? 3 + below(4) : below(3));
+      end
+      if (pick < 35) begin
+        second = spaced_line(1 - bank, set, below(7));
+        pair = make_pair(2'b11, first, second, random_mask(), random_mask());
+      end else if (pick < 65) begin
+        pair = make_pair(2'b11, first, second, random_mask(), random_mask());
+      end else if (pick < 72) begin
+        pair = make_pair(2'b11, first, model_predicts(first) ? first : second, random_mask(), random_mask());
+      end else if (pick < 84) begin
+        pair = make_pair(2'b01, first, 0, random_mask(), random_mask());
+      end else if (pick < 96) begin
+        pair = make_pair(2'b10, 0, first, random_mask(), random_mask());
+      end else begin
+        pair = make_pair(2'b00, 0, 0, random_mask(), random_mask());
+      end
+      send_spaced(pair);
+    end
+  endtask
+
+  // Every resident line of the set twice, in pairs of random order, so that every entry with a resident line is read
+  task automatic spaced_revisit(input int set);
+    logic [26:0] lines [$];
+    for (int pass = 0; pass < 2; pass++) begin
+      lines.delete();
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int number = 0; number < 7; number++) begin
+          if (model_find(spaced_line(bank, set, number)) >= 0) begin
+            lines.push_back(spaced_line(bank, set, number));
+          end
+        end
+      end
+      lines.shuffle();
+      for (int i = 0; i + 1 < lines.size(); i += 2) begin
+        if (lines[i][0] == lines[i + 1][0] && predictor_hash(lines[i][26:7]) == predictor_hash(lines[i + 1][26:7]) &&
+            !model_predicts(lines[i])) begin
+          send_spaced(make_pair(2'b01, lines[i], 0, random_mask(), random_mask()));
+          send_spaced(make_pair(2'b10, 0, lines[i + 1], random_mask(), random_mask()));
+        end else begin
+          send_spaced(make_pair(2'b11, lines[i], lines[i + 1], random_mask(), random_mask()));
+        end
+      end
+      if (lines.size() % 2 == 1) begin
+        send_spaced(make_pair(2'b01, lines[lines.size() - 1], 0, random_mask(), random_mask()));
+      end
+    end
+  endtask
+
+  // Every lookup checked against the predictor model: latency of every pair, and the exact split at every snapshot
+  task automatic test_spaced();
+    set_calm();
+    core_reset(core_reset_length);
+    wait_reset_done();
+    split_exact = 1;
+
+    // Every set of both banks, then every set again after the other sets have written their entries
+    for (int set = 0; set < SETS; set++) begin
+      spaced_round(set, 24);
+      if (set % 16 == 15) begin
+        ring_check_idle($sformatf("spaced, sets to %0d", set));
+      end
+    end
+    for (int set = 0; set < SETS; set++) begin
+      spaced_revisit(set);
+    end
+    ring_check_idle("spaced, second pass");
+
+    // From empty sets the fill order sets the way of every entry's line, once with hash 0 in way 0 and once with
+    // hash 0 in way 3, so that every entry is seen holding a way other than 0.
+    for (int shift = 0; shift < 2; shift++) begin
+      core_reset(core_reset_length);
+      wait_reset_done();
+      for (int set = 0; set < SETS; set++) begin
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int way = 0; way < WAYS; way++) begin
+            send_spaced(make_pair(2'b11, spaced_hash_line(0, set, (way + shift) % PREDICTOR_HASHES),
+                                  spaced_hash_line(1, set, (way + shift) % PREDICTOR_HASHES), random_mask(), random_mask()));
+          end
+        end
+      end
+      ring_check_idle($sformatf("spaced, fill order %0d", shift));
+    end
+
+    // Predictor off: every lookup without a found way reads way 0. The model does not follow the entries written
+    // meanwhile, so no traffic with the predictor on follows.
+    ring_write_enable(0);
+    for (int set = 0; set < SETS; set += 4) begin
+      spaced_round(set, 12);
+    end
+    ring_check_idle("spaced, predictor off");
+    ring_write_enable(1);
+  endtask
+
   // Core reset alone in mid-traffic: with a miss waiting for its handshake, accepted and waiting for beats,
   // and with beat 0 accepted
   task automatic test_core_reset();
@@ -1296,6 +1526,39 @@ module ttag_tb;
     end
   endtask
 
+  // A shift at edge delay after a capture cancels the load even though the counters are not zero. The first shift
+  // may be followed by a pause, in which a load that was not cancelled would show. The pattern shifted in must then
+  // come out intact.
+  task automatic ring_early_shift(input int delay, input int pause);
+    logic [97:0] pattern;
+    logic [97:0] first;
+    logic [97:0] second;
+    logic [97:0] expected;
+    pattern = {2'($urandom), $urandom, $urandom, $urandom};
+    expected = 0;
+    expected[1] = ring_enable;
+    ring_capture_edge();
+    repeat (delay - 1) ring_step();
+    for (int i = 0; i < 98; i++) begin
+      first[i] = ring_out;
+      ring_command(0, 1, 0, pattern[i]);
+      if (i == 0) begin
+        repeat (pause) ring_step();
+      end
+    end
+    for (int i = 0; i < 98; i++) begin
+      second[i] = ring_out;
+      ring_command(0, 1, 0, pattern[i]);
+    end
+    if (first != expected) begin
+      error($sformatf("shift at edge %0d after a capture, pause %0d: %h, expected %h", delay, pause, first, expected));
+    end
+    if (second != pattern) begin
+      error($sformatf("shift at edge %0d after a capture, pause %0d: pattern %h came back as %h", delay, pause, pattern, second));
+    end
+    repeat (12) ring_step();
+  endtask
+
   // Core reset in each ring cycle of a capture handshake, a capture during a core reset, and too early a shift
   task automatic test_capture_reset();
     logic [97:0] bits;
@@ -1319,6 +1582,13 @@ module ttag_tb;
       error($sformatf("early shift gave %h, not valid but not empty", bits));
     end
     repeat (12) ring_step();
+
+    // Too early a shift with counts to load
+    for (int delay = 1; delay <= 3; delay++) begin
+      ring_early_shift(delay, 10);
+    end
+    ring_early_shift(2, 0);
+    ring_check_busy("after early shifts");
 
     for (int offset = 0; offset < 8; offset++) begin
       random_traffic = 1;
@@ -1425,6 +1695,7 @@ module ttag_tb;
       "both_resets": test_both_resets();
       "capture_reset": test_capture_reset();
       "lanes": test_lanes();
+      "spaced": test_spaced();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

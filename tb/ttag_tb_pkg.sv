@@ -4,13 +4,15 @@ package ttag_tb_pkg;
   localparam int SETS = 64;
   localparam int WAYS = 4;
   localparam logic [19:0] VIRUS_TAG = 20'h80000;  // tag bit 19 marks lines whose words follow a fixed pattern
+  localparam int PREDICTOR_HASHES = 4;             // PRED_ENTRIES / 128 at the default of 512
 
   // KINDS OF PAIR
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PAIR_PLAIN,
     PAIR_PROBE,
     PAIR_WINDOW,
-    PAIR_VIRUS
+    PAIR_VIRUS,
+    PAIR_SPACED
   } pair_kind_t;
 
   typedef struct packed {
@@ -35,10 +37,18 @@ package ttag_tb_pkg;
     int unsigned misses;
     longint unsigned accept_cycle;
     int unsigned latency;          // expected latency of a probe
+    bit late;                      // a spaced pair with a lookup that is not a correctly predicted hit
   } quad_t;
 
   function automatic logic [26:0] line_address(input logic [19:0] tag, input int set, input int bank);
     return {tag, set[5:0], bank[0]};
+  endfunction
+
+  // XOR of the five tag nibbles, modulo the entries per set
+  function automatic int predictor_hash(input logic [19:0] tag);
+    logic [3:0] folded;
+    folded = tag[3:0] ^ tag[7:4] ^ tag[11:8] ^ tag[15:12] ^ tag[19:16];
+    return folded % PREDICTOR_HASHES;
   endfunction
 
   function automatic logic [31:0] mix32(input logic [31:0] value);

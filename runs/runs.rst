@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per flow run. Slacks are at SS with 5% OCV, 10% on the SRAMs and
+35 ps of setup uncertainty. Before the clock tree they use ideal clocks and
+placement parasitics, and they rest on the kit's typical-only SRAM views, so
+they are estimates. Area is standard-cell area without taps. The records
+beside this table give the tools' lines and the diagnosis of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - c644f10
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 11,106 (with SRAMs)
+     - synthesis.rst
+   * - place-1
+     - before c644f10
+     - detailed placement failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - placement.rst
+   * - place-2
+     - before c644f10
+     - placed
+     - +6.6
+     - 0
+     - not read
+     -
+     -
+     - 5,975
+     - placement.rst
+   * - place-3
+     - c644f10
+     - placed
+     - -45.8
+     - -549
+     - +18.9
+     -
+     -
+     - 5,931
+     - placement.rst
+
+Verification runs (bench, mutants, models) are recorded in
+function.rst.
