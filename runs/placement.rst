@@ -94,3 +94,22 @@ a copy with ``quad_data[7]`` moved to the west edge::
         quad_data[7] on the west edge, expected east
 
 Not yet checked: hold at FF, shift mode timing, routing and IR drop.
+
+Run 4
+-----
+
+The same flow on the RTL of commit bc2c565, in which a lookup reissued with
+its carried way no longer writes the predictor (four more flops carry that
+flag from PB to CK). Synthesis gave 7,505 flops, and detailed placement
+43,551 cells::
+
+    setup_wns_ps -35.1
+    setup_tns_ps -473.4
+    hold_wns_ps 19.1
+    Startpoint: u_replay.read[0]$_SDFFE_PN1P_
+    Endpoint: read_word_index[85]$_DFF_P_        -35.1   slack (VIOLATED)
+
+The worst paths still start at the replay read pointer, now ending at the
+word-index bits of the RD stage register. The slack is within the 59 ps
+allowed before the clock tree, and repair after the tree closes it (the run
+record of the clock tree and routing gives the figures).

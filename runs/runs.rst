@@ -60,6 +60,16 @@ beside this table give the tools' lines and the diagnosis of each run.
      -
      - 5,931
      - placement.rst
+   * - place-4
+     - bc2c565
+     - placed
+     - -35.1
+     - -473
+     - +19.1
+     -
+     -
+     - 5,947
+     - placement.rst
 
 Verification runs (bench, mutants, models) are recorded in
 function.rst.
