@@ -22,7 +22,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/mutants
 
 early: $(BUILD)/4_place/ttag.odb
 	signoff run $(CONFIG) --early $(BUILD)/4_place/ttag.odb -j $(SIGNOFF_CORES) --out build/signoff/early
@@ -39,6 +39,11 @@ virus-enables:
 include model/murphi/model.mk
 include scripts/targets.mk
 -include tests/scan/scan.mk
+-include flow/views.mk
+
+# WHOLE SIGN-OFF: every stage to GDS, the sign-off command and the project's own checks
+signoff:
+	scripts/signoff.sh
 
 # CI: function checks, the flow through global placement, early sign-off and the floorplan check
 ci:

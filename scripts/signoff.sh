@@ -1,0 +1,41 @@
+#!/bin/bash
+# Rebuilds every stage to GDS, then runs the whole sign-off and the project's own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+names=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: PASS"
+    else
+        failed=$((failed + 1))
+        names+=("$name")
+        echo "=== $name: FAIL"
+    fi
+}
+
+# BUILD
+step build make final sram-libs
+
+# SIGN-OFF
+step signoff signoff run signoff/ttag.toml -j "${SIGNOFF_CORES:-8}" --out build/signoff/ttag
+
+# PROJECT CHECKS
+step xcheck make xcheck
+step scan make scan-check
+step targets make check-targets
+step floorplan make check-floorplan
+step virus-enables make virus-enables
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${names[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
