@@ -56,3 +56,24 @@ export MAX_FANOUT := 24
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*
 export SCAN_FLOP := SDFHx1
 export PLAIN_FLOP := DFFHQNx1
+
+# SCAN
+export SCAN_CHAINS_CLK := 16
+export SCAN_PORT_BUFFER := BUFx2_ASAP7_75t_R
+
+# CLOCK TREE AND REPAIR
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE := 24
+export CTS_CLUSTER_DIAMETER := 40
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 10
+export TNS_END_PERCENT := 100
+
+# FINISHING
+# Fill goes in after routing, where decap cells could break spacing to the
+# wires, so only plain fillers are used.
+export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export GDS_FILES := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit's fakeram macros have no layout, so they stream as empty cells.
+export GDS_ALLOW_EMPTY := fakeram.*

@@ -15,7 +15,7 @@ OPENROAD_PYTHON := openroad -no_splash -threads $(NUM_THREADS) -python -exit
 STAMP := python3 flow/stamp.py
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
-.PHONY: synth floorplan pdn place flow-ci check-floorplan sram-libs FORCE
+.PHONY: synth floorplan pdn place scan cts groute route final layout-image flow-ci check-floorplan sram-libs FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -23,6 +23,11 @@ synth: $(BUILD)/1_synth/ttag.v
 floorplan: $(BUILD)/2_floorplan/ttag.odb
 pdn: $(BUILD)/3_pdn/ttag.odb
 place: $(BUILD)/4_place/ttag.odb
+scan: $(BUILD)/5_scan/ttag.odb
+cts: $(BUILD)/6_cts/ttag.odb
+groute: $(BUILD)/7_groute/ttag.odb
+route: $(BUILD)/8_route/ttag.odb
+final: $(BUILD)/final/ttag.gds
 
 # SYNTHESIS
 SYNTH_SETTINGS := DESIGN_NAME SLOW_LIB_FILES SYNTH_DONT_USE SYNTH_DFF_LIB CLOCK_PERIOD_PS TIEHI_CELL TIELO_CELL
@@ -81,6 +86,76 @@ $(BUILD)/4_place/ttag.odb: $(BUILD)/4_place/scan.sha
 	    $(OPENROAD) -log $(@D)/detail_place.log flow/detail_place.tcl > /dev/null || (tail -20 $(@D)/detail_place.log; exit 1)
 	@cat $(@D)/summary.rpt
 
+# SCAN CHAINS
+$(BUILD)/5_scan/inputs.sha: $(BUILD)/4_place/ttag.odb FORCE
+	@mkdir -p $(@D)
+	@echo '$(call settings,SCAN_FLOP SCAN_CHAINS_CLK SCAN_PORT_BUFFER)' | $(STAMP) $@ $< flow/scan_stitch.py flow/session.py
+
+$(BUILD)/5_scan/ttag.odb: $(BUILD)/5_scan/inputs.sha
+	$(OPENROAD_PYTHON) flow/scan_stitch.py $(BUILD)/4_place/ttag.odb $@ $(@D) > $(@D)/scan_stitch.log 2>&1 \
+	    || (tail -20 $(@D)/scan_stitch.log; exit 1)
+	@grep "^scan_stitch" $(@D)/scan_stitch.log
+
+# CLOCK TREE
+CTS_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MAX_FANOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+    CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT
+
+$(BUILD)/6_cts/inputs.sha: $(BUILD)/5_scan/ttag.odb FORCE
+	@mkdir -p $(@D)
+	@echo '$(call settings,$(CTS_SETTINGS))' | $(STAMP) $@ $< flow/cts.tcl flow/load_corners.tcl flow/stage_report.tcl $(SDC_FILES)
+
+$(BUILD)/6_cts/ttag.odb: $(BUILD)/6_cts/inputs.sha
+	STAGE_INPUT=$(BUILD)/5_scan/ttag.odb STAGE_OUTPUT=$@ STAGE_DIR=$(@D) SDC_FILE=$(FUNC_SDC) \
+	    $(OPENROAD) -log $(@D)/cts.log flow/cts.tcl > $(@D)/cts.out 2>&1 || (tail -20 $(@D)/cts.out; exit 1)
+	@cat $(@D)/summary.rpt
+
+# GLOBAL ROUTE
+$(BUILD)/7_groute/inputs.sha: $(BUILD)/6_cts/ttag.odb FORCE
+	@mkdir -p $(@D)
+	@echo '$(call settings,$(CTS_SETTINGS))' | $(STAMP) $@ $< flow/global_route.tcl flow/load_tree.tcl flow/load_corners.tcl flow/clock_skew.tcl \
+	    flow/stage_report.tcl $(SDC_FILES)
+
+$(BUILD)/7_groute/ttag.odb: $(BUILD)/7_groute/inputs.sha
+	STAGE_INPUT=$(BUILD)/6_cts/ttag.odb STAGE_OUTPUT=$@ STAGE_DIR=$(@D) SDC_FILE=$(FUNC_SDC) \
+	    $(OPENROAD) -log $(@D)/global_route.log flow/global_route.tcl > $(@D)/global_route.out 2>&1 \
+	    || (tail -20 $(@D)/global_route.out; exit 1)
+	@cat $(@D)/summary.rpt
+
+# DETAILED ROUTE
+$(BUILD)/8_route/inputs.sha: $(BUILD)/7_groute/ttag.odb FORCE
+	@mkdir -p $(@D)
+	@echo '$(call settings,SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER)' \
+	    | $(STAMP) $@ $< flow/detail_route.tcl flow/load_corners.tcl
+
+$(BUILD)/8_route/ttag.odb: $(BUILD)/8_route/inputs.sha
+	STAGE_INPUT=$(BUILD)/7_groute/ttag.odb STAGE_OUTPUT=$@ STAGE_DIR=$(@D) SDC_FILE=$(FUNC_SDC) \
+	    $(OPENROAD) -log $(@D)/detail_route.log flow/detail_route.tcl > $(@D)/detail_route.out 2>&1 \
+	    || (tail -20 $(@D)/detail_route.out; exit 1)
+	@grep -E "Total wire length|Total number of vias|violations" $(@D)/detail_route.log | tail -3
+
+# FILL, HAND-OFF VIEWS AND GDS
+$(BUILD)/final/inputs.sha: $(BUILD)/8_route/ttag.odb FORCE
+	@mkdir -p $(@D)
+	@echo '$(call settings,SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY)' \
+	    | $(STAMP) $@ $< flow/finish.tcl flow/load_corners.tcl flow/stage_report.tcl flow/clock_skew.tcl $(SDC_FILES)
+
+$(BUILD)/final/ttag.odb: $(BUILD)/final/inputs.sha
+	STAGE_INPUT=$(BUILD)/8_route/ttag.odb STAGE_OUTPUT=$@ STAGE_DIR=$(@D) SDC_FILE=$(FUNC_SDC) \
+	    $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl > $(@D)/finish.out 2>&1 || (tail -20 $(@D)/finish.out; exit 1)
+	@cat $(@D)/summary.rpt
+
+# The technology file finds the LEFs relative to the DEF's folder.
+$(BUILD)/final/ttag.gds: $(BUILD)/final/ttag.odb
+	python3 /opt/orfs/flow/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(@D)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES) --reference-dir $(realpath $(@D))
+	GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY) klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(realpath $(@D))/ttag.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r /opt/orfs/flow/util/def2stream.py \
+	    > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; exit 1)
+	@grep -E "ERROR|WARNING" $(@D)/stream.log | head -5 || true
+
+layout-image: $(BUILD)/final/ttag.gds
+	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/layout.png -r flow/layout_image.py
+
 # CI: THROUGH GLOBAL PLACEMENT
 # Functional mode gets every check. Shift mode only has its names checked,
 # because OpenSTA leaves registers behind a clock gate with SE held high untimed.
@@ -92,9 +167,9 @@ flow-ci: $(BUILD)/4_place/1_global.odb
 	    $(OPENROAD) -log $(BUILD)/4_place/ci_shift.log flow/ci_checks.tcl > /dev/null; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/4_place/ci_shift.log; [ $$status -eq 0 ]
 
-check-floorplan: $(BUILD)/4_place/ttag.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $< > $(BUILD)/4_place/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/4_place/check_floorplan.log; exit $$status
+check-floorplan: $(BUILD)/5_scan/ttag.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $< $(BUILD)/2_floorplan/ttag.odb > $(BUILD)/5_scan/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/5_scan/check_floorplan.log; exit $$status
 
 # SRAM VIEWS FOR THE IR RUN
 SRAM_LIB_DIR := $(BUILD)/sram_lib

@@ -73,3 +73,13 @@ beside this table give the tools' lines and the diagnosis of each run.
 
 Verification runs (bench, mutants, models) are recorded in
 function.rst.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit bc2c565, after the bench, the mutants, coverage
+(100% of lines and branches) and placement had run on it. From then on an RTL
+change needs a reason from a report, a review or a failing test. The outline
+joins the limits at freeze: a die of 134.406 x 186.570 um (25,076 um2) around
+a core of 130.086 x 182.250 um (23,708 um2), aspect 1.401, sized for 50%
+utilization by the scan-replaced synthesized cells and the macros.

@@ -295,32 +295,77 @@ for inst in block.getInsts():
         if behind_buffers(inst.findITerm("SE").getNet()) != scan_enable:
             problems.append(f"{inst.getName()}/SE is not on scan_en")
 own = sum(1 for inst in flops.values() if inst.findITerm("SI").getNet() == inst.findITerm("QN").getNet())
+ports = sum(1 for bterm in block.getBTerms() if bterm.getName().startswith("scan_in["))
+if ports != SCAN_CHAINS_CLK + 1:
+    problems.append(f"{ports} scan inputs, expected {SCAN_CHAINS_CLK + 1} chains")
 if own == len(flops):
-    print(f"     chains not stitched yet: all {len(flops)} scan flops hold SI on their own QN")
+    problems.append(f"chains not stitched: all {len(flops)} scan flops hold SI on their own QN")
 else:
-    def next_flop(net):
+    # Hold buffers may stand between two flops of a chain, beside repair
+    # buffers on the same net, so the search goes through every buffer.
+    def search(net, found):
+        nets = [net]
         for hop in range(8):
-            if net is None:
-                return None
-            for iterm in net.getITerms():
-                if iterm.getMTerm().getName() == "SI":
-                    return iterm.getInst()
-            buffers = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()
-                       and iterm.getInst().getMaster().getName().startswith(("BUF", "HB"))]
-            if not buffers:
-                return None
-            net = [iterm for iterm in buffers[0].getITerms() if iterm.isOutputSignal()][0].getNet()
+            following = []
+            for net in nets:
+                if net is None:
+                    continue
+                result = found(net)
+                if result is not None:
+                    return result
+                for iterm in net.getITerms():
+                    if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "HB")):
+                        following += [item.getNet() for item in iterm.getInst().getITerms() if item.isOutputSignal()]
+            nets = following
         return None
 
+    def next_flop(net):
+        return search(net, lambda net: next((iterm.getInst() for iterm in net.getITerms()
+                                             if iterm.getMTerm().getName() == "SI"), None))
+
+    def port_after(net):
+        return search(net, lambda net: net.getBTerms()[0].getName() if net.getBTerms() else None)
+
+    def clock_port(net):
+        for hop in range(64):
+            if net is None:
+                return None
+            if net.getBTerms():
+                return net.getBTerms()[0].getName()
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if not drivers:
+                return None
+            inst = drivers[0].getInst()
+            pin = "CLK" if inst.getMaster().getName().startswith("ICG") else "A"
+            if inst.findITerm(pin) is None:
+                return None
+            net = inst.findITerm(pin).getNet()
+        return None
+
+    # A chain ends at its own scan_out, stays in one clock domain, and never
+    # ends on a synchronizer's first stage.
     lengths = []
     for index in range(SCAN_CHAINS_CLK + 1):
+        expected_clock = "clk" if index < SCAN_CHAINS_CLK else "ring_clk"
         inst = next_flop(block.findBTerm(f"scan_in[{index}]").getNet())
         seen = set()
+        last = None
         while inst is not None and inst.getName() not in seen:
             seen.add(inst.getName())
+            clock = clock_port(inst.findITerm("CLK").getNet())
+            if clock != expected_clock:
+                problems.append(f"chain {index} holds {inst.getName()} on {clock}, expected {expected_clock}")
+            last = inst
             inst = next_flop(inst.findITerm("QN").getNet())
         if inst is not None:
             problems.append(f"chain {index} loops at {inst.getName()}")
+        if last is None:
+            problems.append(f"chain {index} is empty")
+        else:
+            if port_after(last.findITerm("QN").getNet()) != f"scan_out[{index}]":
+                problems.append(f"chain {index} does not end at scan_out[{index}]")
+            if last.getName().endswith("first_stage$_DFF_P_"):
+                problems.append(f"chain {index} ends on the synchronizer stage {last.getName()}")
         lengths.append(len(seen))
     clk_lengths = lengths[:SCAN_CHAINS_CLK]
     if max(clk_lengths) - min(clk_lengths) > 1:
