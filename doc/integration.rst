@@ -169,27 +169,58 @@ with the hand-off views.
 Hand-off views
 --------------
 
-``make`` builds these from a clean checkout.
+The views are written by ``make views`` into ``build/ttag/views``, from the
+final database as it stands. The target rebuilds no stage, so the flow must
+have run to the final stage first. A view is written again only when the
+content of the final database or of its own script changes, not on a newer
+date alone.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the routed block
-   * - LEF
-     - abstract with pins, obstructions and the M9 power pins under the bumps
-   * - Liberty
-     - port timing of the block at SS, TT and FF
-   * - netlist
-     - scan-inserted Verilog netlist
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - one constraint file per mode (``func``, ``shift``)
-   * - scan chain order
+     - Made by
+   * - ``ttag.gds``
+     - the routed and filled block
+     - copied from the final stage's stream
+   * - ``ttag.lef``
+     - abstract with the signal pins, the M9 supply pins under the bumps and
+       an obstruction over the whole die on M1 to M9
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``ttag_SS.lib``, ``ttag_TT.lib``, ``ttag_FF.lib``
+     - port timing of the block in ``func`` at each corner
+     - ``write_timing_model``, one session a corner
+   * - ``ttag.v``
+     - scan-inserted netlist
+     - ``write_verilog``
+   * - ``ttag_power.v``
+     - the same netlist with its supply connections
+     - ``write_verilog -include_pwr_gnd``
+   * - ``ttag_SS.spef``, ``ttag_TT.spef``, ``ttag_FF.spef``
+     - extracted parasitics
+     - ``extract_parasitics`` with the platform's rules, then ``write_spef``
+   * - ``ttag_func.sdc``, ``ttag_shift.sdc``
+     - the constraints of each mode as the flow reads them
+     - ``write_sdc``
+   * - ``scan_chains.tsv``
      - flop order of the 17 chains
+     - copied from the scan stage
+
+Each timing model is written in a session that loads only its own corner's
+libraries. With several corners loaded, every model would get the slow
+clock-to-output and hide hold misses at the top. The models are also written
+from a copy of the functional constraints without ``set_driving_cell``,
+because ``write_timing_model`` counts the clock port's driver into every arc
+(about 25 ps on ASAP7). The top's own drivers take its place. The SDC files
+keep the driving cell.
+
+The ASAP7 extraction rules hold one process corner, so the three SPEF files
+carry the same parasitics and only the libraries differ between corners.
+
+The target ends with a check that every file is non-empty, that each model
+and the LEF have all the block's ports, and that the LEF's size equals the
+die. ``make views-check`` runs it alone.
 
 Supply bumps
 ------------

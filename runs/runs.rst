@@ -70,6 +70,16 @@ beside this table give the tools' lines and the diagnosis of each run.
      -
      - 5,947
      - placement.rst
+   * - groute-2
+     - bc2c565
+     - global route, detailed route running
+     - +3.6
+     - 0
+     - +8.3 (SS), +4.5 (FF)
+     - 0
+     - 15,594 after the first pass
+     - 6,739
+     - routing.rst
 
 Verification runs (bench, mutants, models) are recorded in
 function.rst.

@@ -1,0 +1,300 @@
+Scan, clock tree and routing
+============================
+
+These runs continue from the placed database through scan stitching, the
+clock tree, global and detailed routing, fill and the GDS. Timing is read in
+functional mode with 5% OCV, 10% on the SRAMs and 35 ps of setup and 8 ps of
+hold uncertainty. Setup is read at SS, hold at SS and FF. Up to global routing
+the parasitics are estimates (placement, then global routes), and after
+routing they are extracted with the kit's OpenRCX rules. Every slack rests on
+the kit's typical-only SRAM views, so it is an estimate.
+
+The stages and their files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Database
+     - Other outputs
+   * - ``make scan``
+     - ``build/ttag/5_scan/ttag.odb``
+     - ``scan_chains.tsv``, ``ttag.v`` (scan-inserted netlist)
+   * - ``make cts``
+     - ``build/ttag/6_cts/ttag.odb``
+     - ``summary.rpt``, ``clock_skew.rpt``, ``clock_latency.rpt``
+   * - ``make groute``
+     - ``build/ttag/7_groute/ttag.odb``
+     - ``summary.rpt``, ``sink_skew.rpt``
+   * - ``make route``
+     - ``build/ttag/8_route/ttag.odb``
+     - ``drc.rpt``
+   * - ``make final``
+     - ``build/ttag/final/ttag.odb``
+     - ``ttag.gds``, ``ttag.def``, ``ttag.v``, ``ttag.spef``
+   * - ``make layout-image``
+     -
+     - ``doc/layout.png``
+
+Results
+-------
+
+Run 1 used the RTL of the third placement run. Run 2 used the RTL after the
+changes to the request, probe and check units, and was rebuilt from synthesis
+by make.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Clock skew SS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - 1
+     - clock tree and repair
+     - +8.5
+     - 0
+     - +6.6 / -26.3
+     - 120.5
+     -
+     -
+     - 53,032
+     - 6,776
+   * - 1
+     - global route and repair
+     - +7.2
+     - 0
+     - +11.3 / +5.8
+     - 121.0
+     - 0
+     -
+     - 53,483
+     - 6,809
+   * - 1
+     - detailed route, stopped in the first pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 2
+     - placed (ideal clocks)
+     - -35.1
+     - -473
+     - +19.1
+     -
+     -
+     -
+     - 43,551
+     - 5,947
+   * - 2
+     - clock tree and repair
+     - +9.2
+     - 0
+     - +7.5 / +5.5
+     -
+     -
+     -
+     - 51,992
+     - 6,705
+   * - 2
+     - global route and repair
+     - +3.6
+     - 0
+     - +8.3 / +4.5
+     - 104.7
+     - 0
+     -
+     - 52,424
+     - 6,739
+
+Cells exclude taps and fill. Clock skew is the spread of the mean clock
+arrival over the flops and SRAM clock pins of ``clk`` (7,409 sinks in run
+2). The clock gates are left out of that figure, because they stand higher in
+the tree ahead of their own branches.
+
+Scan chains
+-----------
+
+The chains are stitched by location on the placed database. The flops of
+``clk`` are cut by x into 16 strips of equal count, and each chain runs north
+up the west half of its strip and back south down the east half, so both of
+its ends lie near the scan ports on the south edge. The 106 flops of
+``ring_clk`` form chain 16 in the same way. Each scan port gets a BUFx2 beside
+its pin, and the outputs leave the tie net that the RTL gave them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Lengths (run 2)
+   * - 0 to 6
+     - ``clk``
+     - 463
+   * - 7 to 15
+     - ``clk``
+     - 462
+   * - 16
+     - ``ring_clk``
+     - 106
+
+No chain ends on a synchronizer's first stage. A first stage that would come
+last is moved one place up its chain, so that its output never reaches a scan
+output. In run 2 the five first stages lie at positions 127 (chain 0), 461 of
+463 (chain 3), 3 (chain 4), and 2 and 17 (chain 16).
+
+The scan flop has only QN, so a chain inverts at every flop. The chain view
+``scan_chains.tsv`` lists chain, position (0 next to ``scan_in``), instance,
+clock and ``inverted``, which is 1 where the flop holds the complement of the
+bit shifted in. ``scan_out`` carries the last flop's QN, so a chain of 463
+flops gives the complement of its input, and one of 462 or 106 gives it
+unchanged.
+
+The floorplan and scan check now traces every chain from ``scan_in``
+through any hold buffers to ``scan_out``, and fails on an unstitched design, a
+missing or looping chain, a chain of the wrong clock, an unbalanced set, or a
+chain that ends on a synchronizer's first stage. It passes on runs 1 and 2 and
+failed, as it must, on a copy with one flop of chain 0 swapped with one of
+chain 16::
+
+    FAIL scan: 2 problems
+        chain 0 holds u_ring.u_acknowledge_sync.first_stage$_DFF_P_ on ring_clk, expected clk
+        chain 16 holds u_predictor.g_bank\[1\].g_set\[19\].set_entry\[2\]\[1\]$_DFFE_PP_ on clk, expected ring_clk
+
+Clock tree
+----------
+
+The tree is built of BUFx12 (LVT) with clusters of 24 sinks within 40 um, and
+the wire estimate for the clock nets is M5's. The ten SRAM clock pins are
+taken off the net for the build and then joined to the nearest leaf net of
+the ungated register tree, 5 to 19 um from its buffer. After the tree the
+constraints are read again, so the port budgets count from the built tree's
+mean arrival.
+
+The skew target of 80 ps is missed: 104.7 ps at SS over the register sinks in
+run 2 (76.1 ps at FF). The arrivals spread from 264 to 369 ps, with the late
+end in the region of the bank 0 tag macros, the probe and the check logic.
+OpenSTA's own skew report reads 259.5 ps, because it pairs a flop with a
+clock gate's clock pin::
+
+    Clock clk
+      368.1 source latency u_check.check_valid[0]$_SDFF_PN0_/CLK ^
+     -143.6 target latency u_assemble.u_result_gate.u_icg/CLK ^
+       35.0 clock uncertainty
+    --------------
+      259.5 setup skew
+
+We tried these builds of the tree on the scan database of run 1, without
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Skew SS (ps)
+   * - 24 sinks within 40 um (the flow's setting)
+     - 120.1
+   * - the same without ``-balance_levels`` (the tool calls it obsolete)
+     - 120.1
+   * - the same with ``-obstruction_aware`` and two clustering levels
+     - 120.1
+   * - 40 sinks within 80 um
+     - 107.2
+   * - 12 sinks within 20 um
+     - 109.3
+   * - SRAM pins one level up, on the leaf buffer's input net
+     - 431.0
+
+Moving the SRAM pins one level up put them on long upper-level wires and made
+them the latest sinks by far. Changing the clusters gained at most 13 ps. The
+skew has to be taken out by hand after the tree (buffers on the early leaves
+in the wide, flop-dense east region) or by a tree that is built by region,
+and that is still open.
+
+Hold repair
+-----------
+
+Hold repair after the tree inserted 7,407 buffers in run 2 (8,578 in run 1),
+all BUFx2, and global routing added 413. That brings the cells from about
+43,500 placed to 52,400, against the planned 48,000. Of the 7,820 hold buffers in
+run 2's global-routed database, 3,803 are the last in front of a scan input,
+146 in front of an SRAM input and about 1,980 in front of a flop's data input
+or a port. The other 1,890 stand earlier in strings of buffers. The scan paths
+go straight from QN to the next SI, and the chain order by location does not
+follow the clock tree's leaves, so the skew between neighbours in a chain
+counts in full at FF. Ordering each chain by leaf cluster after the tree
+should remove most of these buffers.
+
+``scan_en`` is held by case analysis in both sign-off modes, so its paths are
+never timed there. The flow leaves the port free so that the scan input paths
+are repaired for hold, and sets a false path from ``scan_en`` so that repair
+does not try to meet the functional period on the enable tree. Without it,
+the first repair after the tree started from -497 ps on 5,951 SE pins.
+
+Routing
+-------
+
+Global routing of run 2 had no overflow, and the incremental route after
+repair kept it so::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              483017        125289           25.94%             0 /  0 /  0
+    M3              650887        263477           40.48%             0 /  0 /  0
+    M4              498225         45224            9.08%             0 /  0 /  0
+    M5              547368        134862           24.64%             0 /  0 /  0
+    M6              406972         53192           13.07%             0 /  0 /  0
+    M7              414216         29340            7.08%             0 /  0 /  0
+    Total          3000685        651384           21.71%             0 /  0 /  0
+
+The worst setup path after global routing ends at ``req_ready``, from the
+replay read pointer, at +3.6 ps. ASAP7 has no antenna rules, so no antenna
+repair runs.
+
+Run 1's detailed route was started, then stopped in its first pass once the
+RTL had changed, to free the cores for run 2.
+
+Run 2's detailed route takes about 25 minutes a pass on 8 threads and 17 GB.
+The first pass left 15,594 markers, most of them end-of-line keep-outs and
+spacing on M2 and M3, and no wire above M7::
+
+    [INFO DRT-0199]   Number of violations = 15594.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0      0    824      0    235      0     45      0      5
+    Metal Spacing       46      0    348      0   1127      0     77      0    135
+    Short                0      1   1091     28    496     14     33     21    193
+    eolKeepOut           0      0   5349      0    715      0    197      0     90
+    Total wire length = 381980 um.
+    Total number of vias = 533622.
+
+The second pass was down to 8,693 markers at 60%, so the route is
+converging. It was still running when this record was written, and its
+marker count, the extracted timing and the GDS are not in this record yet.
+
+Fill uses only the plain FILLER cells of both flavors, since the LVT cells
+need LVT fill (the first try stopped with DPL-0050, no fillers for LVTN) and
+decap cells placed after routing could break spacing to the wires.
+
+Not yet checked
+---------------
+
+- The FF Liberty file of the simple cells is a later release than the SS one,
+  and with both corners in one session OpenSTA finds no matching FF arc for
+  the XOR and XNOR cells (28 warnings STA-1111). The flow's hold figures at FF
+  through those cells are therefore uncertain. Sign-off reads one corner a
+  session.
+
+- Shift mode timing after the tree. The flow repairs the scan paths with
+  ``scan_en`` free, in functional mode.
+- The clock slew limit at every tree pin, and sign-off's own skew and port
+  skew figures.
+- DRC and LVS of the GDS.

@@ -17,13 +17,13 @@ SRAMs in a column in the west region, and the standard cells around them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1176 ps (850 MHz), no negative slack | WNS -35.1 ps after placement with ideal clocks, within the 59 ps allowed before the tree | place-4, bc2c565 |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | +19.1 ps at SS after placement; FF not yet measured on this commit | place-4, bc2c565 |
-| Core clock skew over all clk sinks | 80 ps | 233 ps (clock wires as M5) on the first clock tree: not met | clock tree of commit 70c4553's RTL, `scripts/check_targets.py skew` |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1176 ps (850 MHz), no negative slack | WNS -35.1 ps after placement with ideal clocks (59 ps allowed before the tree); +3.6 ps after the tree and global routing | place-4 and groute, bc2c565 |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | +8.3 ps at SS and +4.5 ps at FF after global routing (estimated parasitics) | groute, bc2c565 |
+| Core clock skew over all clk sinks | 80 ps | 225 ps (placement parasitics, clock wires as M5): not met | groute, bc2c565, `scripts/check_targets.py skew` |
 | SLVT share | at most 25% of cells | 0% | place-4, bc2c565 |
 | Outline | rectangle about 1.4 times as tall as wide, 50% starting utilization | core 130.09 x 182.25 um (aspect 1.401), 49.9% at the floorplan | place-4, bc2c565 |
 | SRAM macros | four 256x128, six 64x28 | 10 placed, 6,144.6 um2 | place-4, bc2c565 |
-| Placed cells | about 48,000 | 43,551 after placement, before the clock tree and hold repair | place-4, bc2c565 |
+| Placed cells | about 48,000 | 43,551 after placement; 52,424 with the clock tree and repair after global routing | place-4 and groute, bc2c565 |
 | Throughput on predicted hits to both banks | 1000 quads per 1000 cycles | 1000 | bench, bc2c565 |
 | Predicted hit latency | at most 9 cycles | 7 (6 for a pair in two banks) | bench, bc2c565 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | mutants, bc2c565 |
@@ -35,7 +35,30 @@ Slacks rest on the kit's typical-only SRAM views and are estimates until the rou
 
 ## Status
 
-STATUS_TEXT
+The block is not signed off. No whole sign-off run has been made yet.
+
+Closed:
+
+- Full-size RTL of every unit, with the specification, interface and integration notes, the design
+  review table and two Rumur protocol models (`make model`).
+- The self-checking bench passes all 12 runs on the RTL, with mutants (28 of 30 and 19 of 20 caught)
+  and coverage (100% of lines and branches) in CI.
+- The flow through synthesis, floorplan, power grid, placement, scan swap and stitching, clock tree and
+  global routing. Placed timing at SS is within the 59 ps allowed before the clock tree (WNS -35.1 ps),
+  and after global routing setup is +3.6 ps with hold +8.3 ps at SS and +4.5 ps at FF (commit
+  bc2c565, runs/routing.rst).
+- Scan: 16 chains of 462 or 463 flops on `clk` and one of 106 on `ring_clk`, each traced and shifted by
+  `make scan-check`.
+- RTL freeze at commit bc2c565 (runs/runs.rst).
+
+Open (each listed in `signoff/pending` where a check measures it):
+
+- Detailed routing, GDS and the whole sign-off run in both modes, with IR drop of both rails.
+- Core clock skew: 225 ps over all `clk` sinks against 80 ps. The clock gates are clocked about
+  one gate delay ahead of their flops.
+- The virus window enables each data SRAM in 85 to 90% of its cycles, not every cycle, because the
+  reissued missing lookup waits behind its own fill beat.
+- The hand-off views (`make views`) are built only once the routed database exists.
 
 ## Using the repository
 
