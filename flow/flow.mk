@@ -15,7 +15,7 @@ OPENROAD_PYTHON := openroad -no_splash -threads $(NUM_THREADS) -python -exit
 STAMP := python3 flow/stamp.py
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
-.PHONY: synth floorplan pdn place scan cts groute route final layout-image flow-ci check-floorplan sram-libs FORCE
+.PHONY: synth floorplan pdn place scan cts groute route final placed-image layout-image flow-ci check-floorplan sram-libs FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -152,6 +152,12 @@ $(BUILD)/final/ttag.gds: $(BUILD)/final/ttag.odb
 	    -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r /opt/orfs/flow/util/def2stream.py \
 	    > $(@D)/stream.log 2>&1 || (tail -20 $(@D)/stream.log; exit 1)
 	@grep -E "ERROR|WARNING" $(@D)/stream.log | head -5 || true
+
+# The placed picture shows the stitched placement before the clock tree.
+placed-image: $(BUILD)/5_scan/ttag.odb
+	echo 'read_db $<; write_def $(BUILD)/5_scan/ttag.def' | $(OPENROAD) > /dev/null
+	klayout -zz -rd design=$(BUILD)/5_scan/ttag.def -rd lefs="$(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)" \
+	    -rd out=doc/layout_placed.png -r flow/placed_image.py
 
 layout-image: $(BUILD)/final/ttag.gds
 	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/layout.png -r flow/layout_image.py

@@ -8,10 +8,11 @@ It also carries the shader core's 256-bit load-return bus through two register s
 register ring on its own clock for predictor enable and event counters. The block is implemented
 flat in ASAP7 at 850 MHz with ten SRAM macros (four 256x128 data, six 64x28 tag).
 
-![Placed ttag](doc/layout.png)
+![Placed ttag](doc/layout_placed.png)
 
-The picture shows the placed design: the four data SRAMs in two columns in the middle, the six tag
-SRAMs in a column in the west region, and the standard cells around them.
+The placed and stitched design of commit bc2c565 (`make placed-image`, power straps hidden): the four
+data SRAMs (black) in two columns in the middle, flush with the south edge, the six tag SRAMs in a
+column in the west region, and the rows of standard cells around them. North is up.
 
 ## Targets and results
 
