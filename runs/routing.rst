@@ -116,6 +116,16 @@ by make.
      -
      - 52,424
      - 6,739
+   * - 2
+     - detailed route, ended in the second pass
+     -
+     -
+     -
+     -
+     -
+     - 15,594 after pass 1, 8,693 at 60% of pass 2
+     -
+     -
 
 Cells exclude taps and fill. Clock skew is the spread of the mean clock
 arrival over the flops and SRAM clock pins of ``clk`` (7,409 sinks in run
@@ -276,9 +286,13 @@ spacing on M2 and M3, and no wire above M7::
     Total wire length = 381980 um.
     Total number of vias = 533622.
 
-The second pass was down to 8,693 markers at 60%, so the route is
-converging. It was still running when this record was written, and its
-marker count, the extracted timing and the GDS are not in this record yet.
+The second pass was down to 8,693 markers at 60%, so the route was
+converging, but the run ended there at about 23:48, 53 minutes in, without a
+status line: the process was stopped from outside, not by the router. There is
+no routed database, so the final marker count, the extracted timing and the
+GDS are still to come. A pass takes 25 to 35 minutes, so the next routing run
+needs about two hours with the final stage. The end-of-line keep-outs on M2
+are the first thing to read when it is rerun.
 
 Fill uses only the plain FILLER cells of both flavors, since the LVT cells
 need LVT fill (the first try stopped with DPL-0050, no fillers for LVTN) and

@@ -72,12 +72,12 @@ beside this table give the tools' lines and the diagnosis of each run.
      - placement.rst
    * - groute-2
      - bc2c565
-     - global route, detailed route running
+     - global route; detailed route ended in its second pass
      - +3.6
      - 0
      - +8.3 (SS), +4.5 (FF)
      - 0
-     - 15,594 after the first pass
+     - 15,594 after pass 1, 8,693 at 60% of pass 2
      - 6,739
      - routing.rst
 
