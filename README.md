@@ -18,16 +18,16 @@ column in the west region, and the rows of standard cells around them. North is 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1176 ps (850 MHz), no negative slack | WNS -35.1 ps after placement with ideal clocks (59 ps allowed before the tree); +3.6 ps after the tree and global routing | place-4 and groute, bc2c565 |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | +8.3 ps at SS and +4.5 ps at FF after global routing (estimated parasitics) | groute, bc2c565 |
-| Core clock skew over all clk sinks | 80 ps | 225 ps (placement parasitics, clock wires as M5): not met | groute, bc2c565, `scripts/check_targets.py skew` |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1176 ps (850 MHz), no negative slack | WNS -35.1 ps after placement with ideal clocks (59 ps allowed before the tree); +3.6 ps after the tree and global routing | place-4 and groute-2, bc2c565 |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | +8.3 ps at SS and +4.5 ps at FF after global routing (estimated parasitics) | groute-2, bc2c565 |
+| Core clock skew over all clk sinks | 80 ps | 225 ps (placement parasitics, clock wires as M5): not met | groute-2, bc2c565, `scripts/check_targets.py skew` |
 | SLVT share | at most 25% of cells | 0% | place-4, bc2c565 |
 | Outline | rectangle about 1.4 times as tall as wide, 50% starting utilization | core 130.09 x 182.25 um (aspect 1.401), 49.9% at the floorplan | place-4, bc2c565 |
 | SRAM macros | four 256x128, six 64x28 | 10 placed, 6,144.6 um2 | place-4, bc2c565 |
-| Placed cells | about 48,000 | 43,551 after placement; 52,424 with the clock tree and repair after global routing | place-4 and groute, bc2c565 |
-| Throughput on predicted hits to both banks | 1000 quads per 1000 cycles | 1000 | bench, bc2c565 |
-| Predicted hit latency | at most 9 cycles | 7 (6 for a pair in two banks) | bench, bc2c565 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | mutants, bc2c565 |
+| Placed cells | about 48,000 | 43,551 after placement; 52,424 with the clock tree and repair after global routing | place-4 and groute-2, bc2c565 |
+| Throughput on predicted hits to both banks | 1000 quads per 1000 cycles | 1000 | bench (runs/function.rst), bc2c565 |
+| Predicted hit latency | at most 9 cycles | 7 (6 for a pair in two banks) | bench (runs/function.rst), bc2c565 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | mutants round 2 (runs/function.rst), bc2c565 |
 | Data SRAMs enabled in the virus window | every cycle | 85.0% (bank 1) and 90.0% (bank 0) of 2,551 cycles: not met | `tests/activity/check_virus_enables.py`, bc2c565 |
 | Static IR drop per rail at 1.25 times virus power | 3% (2.4% at virus power) | not run yet | |
 | Routing layers | signals M1 to M7, M8 and M9 power only | set in the flow; not routed yet on this commit | |
@@ -69,7 +69,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/as
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with mutants, the reference model tests, the four-state check, the flow through placement, early sign-off on the placed database and the floorplan check. It ends with a count line `N passed, N failed`. |
+| `make ci` | The test command: the bench with mutants and coverage, the reference model tests, the four-state check, the flow through placement, early sign-off on the placed database and the floorplan check. It ends with a count line `N passed, N failed`. |
 | `make bench` | `signoff run signoff/ttag.toml --only lock,design,bench` |
 | `make place` | Synthesis, floorplan, power grid, placement and the scan swap, each stage saved under `build/ttag/` |
 | `make model` | The Rumur protocol models (outside CI, about five minutes) |
