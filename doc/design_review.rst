@@ -62,8 +62,9 @@ named by their ``+test`` argument, and every named run passes on the RTL.
      - blocks the scan target
      - 16 balanced chains on ``clk`` with no cap on length, and one chain on
        ``ring_clk``.
-     - The scan shift simulation through every chain and the floorplan and
-       scan target check. Neither exists yet.
+     - ``make scan-check`` (every chain traced and shifted: 16 chains of 462
+       or 463 flops and one of 106) and ``make check-floorplan`` (chain count,
+       balance and domains)
    * - R6
      - A miss is accepted, ``rst_n`` falls, the clear ends, a new miss goes
        out, and the old miss's beats arrive and are written as the new line.
@@ -88,17 +89,18 @@ named by their ``+test`` argument, and every named run passes on the RTL.
      - Table redone (30,500 before the flow, 41,500 placed at 512 entries),
        ``PRED_ENTRIES`` set from the first synthesis count, nothing added to
        reach a size.
-     - The first synthesis count and the placed cell count in the run
-       records. Neither exists yet. A trial mapping of the RTL gives about
-       30,000 cells before the flow.
+     - The synthesis and placement records: 40,892 cells after synthesis,
+       43,551 placed and 52,424 after the clock tree and global-route repair,
+       so ``PRED_ENTRIES`` stays at 512.
    * - R9
      - The predictor-to-address budget left out uncertainty, and the address
        ran about 130 um to two stacked macros, leaving about 90 ps.
      - costs margin
      - Budgets restated with uncertainty, upper macros flipped so address pins
        meet mid-column, no hold buffers on the way bits.
-     - Placed timing of that path at SS in the first placed trial, which has
-       not been run yet.
+     - Placed timing at SS (runs/placement.rst): the worst path starts at the
+       replay read pointer, -35.1 ps before the clock tree, and +3.6 ps after
+       the tree and global route.
    * - R10
      - With the predictor disabled, a lookup that misses its predicted way
        replays and reads the same way again, forever.

@@ -237,7 +237,9 @@ Reset
 Units
 -----
 
-The cell figures are estimates, to be replaced by the first synthesis count.
+The cell figures are the plan's estimates. The first synthesis gave 40,892
+cells and 7,505 flops on both clocks, and the run records give the counts by
+stage.
 Flops are counted on ``clk`` unless marked.
 
 .. list-table::
@@ -696,9 +698,10 @@ resets the block and fails if any control output is unknown after the reset
 and the tag clear. Run with ``rst_n`` held unknown (``--unknown-reset``) it
 fails, as it must.
 
-The scan shift simulation through every chain and the check of the placed
-design against the floorplan and scan targets wait for the flow and are not
-written yet.
+``make scan-check`` traces every scan chain in the scan-inserted netlist and
+shifts a flush pattern through each, and ``make check-floorplan`` holds the
+stitched placement to the floorplan and scan targets. Both fail on a broken
+input (a swapped scan input, a pin on the wrong edge).
 
 Protocol models
 ^^^^^^^^^^^^^^^
