@@ -4,6 +4,14 @@
 # as high in the tree as possible, until none is left. A gate counts together
 # with its own flops. Early flops of a leaf share a buffer in groups of at most
 # CTS_DELAY_FANOUT, so that every buffer drives a light load of known delay.
+#
+# A gate whose own flops leave too little room for that buffer can still take
+# a lighter one in front of its clock pin alone, when ::gate_cell names one:
+# a gate pin arrives one gate delay (about 40 ps at SS) ahead of its flops, so
+# the earliest sinks of a balanced tree are gate pins whose flops are not late.
+# ::gate_room is the room that such a gate's latest flop must leave.
+set ::gate_cell {}
+set ::gate_room 0
 proc arrival {iterm} {
     set pin [sta::find_pin [$iterm getName]]
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -58,7 +66,10 @@ proc widen {span other} {
     return [list [expr {min([lindex $span 0], [lindex $other 0])}] [expr {max([lindex $span 1], [lindex $other 1])}]]
 }
 
-proc delay_pins {net iterms} {
+proc delay_pins {net iterms {cell {}}} {
+    if {$cell eq {}} {
+        set cell $::env(CTS_DELAY_CELL)
+    }
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -71,13 +82,13 @@ proc delay_pins {net iterms} {
         [expr {max(0.0, double($y) / [llength $iterms] / $dbu)}]]
     set pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}]
     set on_net [expr {[llength $pins] > 1 ? [list -net [sta::find_net [$net getName]]] : {}}]
-    insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) {*}$on_net -load_pins $pins \
+    insert_buffer -buffer_cell $cell {*}$on_net -load_pins $pins \
         -location $location -buffer_name $::delay_prefix -net_name $::delay_net
     incr ::delay_buffers
 }
 
 # Delays the early branches of a net, or looks below those that are partly early.
-proc balance {net floor ceiling} {
+proc balance {net floor ceiling {latest {}}} {
     set flops {}
     set below {}
     foreach iterm [$net getITerms] {
@@ -97,6 +108,10 @@ proc balance {net floor ceiling} {
             }
         } elseif {[string match BUF* [[$inst getMaster] getName]]} {
             lappend below [[$inst findITerm Y] getNet]
+        } elseif {$::gate_cell ne {} && [string match ICG* [[$inst getMaster] getName]]
+                  && $late <= $latest - $::gate_room} {
+            delay_pins $net [list $iterm] $::gate_cell
+            incr ::gate_buffers
         }
     }
     set flops [lsort -integer -index 1 $flops]
@@ -105,7 +120,7 @@ proc balance {net floor ceiling} {
         delay_pins $net [lmap flop $group {lindex $flop 0}]
     }
     foreach net $below {
-        balance $net $floor $ceiling
+        balance $net $floor $ceiling $latest
     }
 }
 
@@ -124,8 +139,10 @@ proc balance_tree {root window room rounds refresh} {
         }
         lassign $span earliest latest
         set ::delay_buffers 0
-        balance $root [expr {$latest - $window}] [expr {$latest - $room}]
-        puts [format "balance round %d: sinks %.1f to %.1f ps, %d delay buffers" $round $earliest $latest $::delay_buffers]
+        set ::gate_buffers 0
+        balance $root [expr {$latest - $window}] [expr {$latest - $room}] $latest
+        puts [format "balance round %d: sinks %.1f to %.1f ps, %d delay buffers, %d of them at gate pins" \
+            $round $earliest $latest $::delay_buffers $::gate_buffers]
         if {!$::delay_buffers} {
             break
         }

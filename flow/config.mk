@@ -89,6 +89,11 @@ export ECO_HOLD_MARGIN := 8
 # sink, since one delay buffer adds 30 to 45 ps at SS.
 export ECO_SKEW_WINDOW := 65
 export ECO_SKEW_ROOM := 40
+# A gate pin alone is a load of 2.1 fF, where a BUFx3 LVT rises in 21 to 28 ps
+# at SS for input slews of 10 to 40 ps (its Liberty table). A gate whose flops
+# leave 30 ps under the latest sink takes one in front of its clock pin.
+export ECO_GATE_DELAY_CELL := BUFx3_ASAP7_75t_L
+export ECO_GATE_ROOM := 30
 
 # FINISHING
 # Fill goes in after routing, where decap cells could break spacing to the

@@ -18,7 +18,9 @@ foreach inst [$block getInsts] {
 # REPAIR AT SS
 # Hold at FF is repaired in a session of its own, after this one.
 global_route -start_incremental
-source $::env(FLOW_DIR)/skew_eco.tcl
+if {$::env(ECO_CLOCK)} {
+    source $::env(FLOW_DIR)/skew_eco.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -27,7 +27,7 @@ scan: $(BUILD)/5_scan/ttag.odb
 cts: $(BUILD)/6_cts/ttag.odb
 groute: $(BUILD)/7_groute/ttag.odb
 route: $(BUILD)/8_route/ttag.odb
-eco: $(BUILD)/10_eco/ttag.odb
+eco: $(BUILD)/11_eco/ttag.odb
 final: $(BUILD)/final/ttag.gds
 
 # SYNTHESIS
@@ -156,13 +156,15 @@ $(BUILD)/8_route/ttag.odb: $(BUILD)/8_route/inputs.sha
 # The last setup, hold and electrical misses are repaired with extracted
 # parasitics, and only the nets of changed cells are routed again. A second
 # round starts from the first one's route, because the rerouted clock and
-# scan nets move a few hold paths again.
+# scan nets move a few hold paths again. The first two rounds balance the
+# routed clock tree once each; the third leaves the clock alone, so that its
+# hold repair at FF reads every clock net routed and extracted.
 #
 # The router can stop on a pin that the repair's new neighbours left without
 # an access point (DRT-1231). Every such cell of an attempt has its nets lose
 # their wires, and the route is tried again, up to four times.
 ECO_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MAX_FANOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CTS_DELAY_CELL CTS_DELAY_FANOUT ECO_SKEW_WINDOW ECO_SKEW_ROOM
+    ECO_SETUP_MARGIN ECO_HOLD_MARGIN CTS_DELAY_CELL CTS_DELAY_FANOUT ECO_SKEW_WINDOW ECO_SKEW_ROOM ECO_GATE_DELAY_CELL ECO_GATE_ROOM
 
 define eco_round
 $(BUILD)/$(1)/extract.sha: $(2) FORCE
@@ -174,12 +176,14 @@ $(BUILD)/$(1)/routed.spef: $(BUILD)/$(1)/extract.sha
 	    $$(OPENROAD) -log $$(@D)/extract.log flow/extract.tcl > /dev/null || (tail -20 $$(@D)/extract.log; exit 1)
 
 $(BUILD)/$(1)/inputs.sha: $(2) $(BUILD)/$(1)/routed.spef FORCE
-	@echo '$$(call settings,$$(ECO_SETTINGS))' \
+	@echo '$$(call settings,$$(ECO_SETTINGS)) clock=$(3) last=$(4)' \
 	    | $$(STAMP) $$@ $$< $(BUILD)/$(1)/routed.spef flow/eco.tcl flow/skew_eco.tcl flow/clock_balance.tcl flow/eco_hold_fast.tcl flow/eco_slow_check.tcl \
 	    flow/eco_load.tcl flow/eco_legalize.tcl $$(SDC_FILES)
 
 # Each corner is read in a session of its own: repair at SS, hold repair at FF,
-# then SS timing again, which fails the stage if a hold buffer broke setup.
+# then SS timing again, which fails the last round if a hold buffer broke setup.
+$(BUILD)/$(1)/1_repaired.odb: export ECO_CLOCK = $(3)
+$(BUILD)/$(1)/1_repaired.odb: export ECO_LAST = $(4)
 $(BUILD)/$(1)/1_repaired.odb: $(BUILD)/$(1)/inputs.sha
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$$(@D)/1_slow.odb STAGE_DIR=$$(@D) SPEF_FILE=$$(@D)/routed.spef SDC_FILE=$$(FUNC_SDC) \
 	    CORNER_LIB_FILES='$$(SLOW_LIB_FILES)' \
@@ -211,17 +215,18 @@ $(BUILD)/$(1)/ttag.odb: $(BUILD)/$(1)/route.sha
 	@grep -E "violations =" $$(@D)/route_*.log | tail -1
 endef
 
-$(eval $(call eco_round,9_eco,$(BUILD)/8_route/ttag.odb))
-$(eval $(call eco_round,10_eco,$(BUILD)/9_eco/ttag.odb))
+$(eval $(call eco_round,9_eco,$(BUILD)/8_route/ttag.odb,1,0))
+$(eval $(call eco_round,10_eco,$(BUILD)/9_eco/ttag.odb,1,0))
+$(eval $(call eco_round,11_eco,$(BUILD)/10_eco/ttag.odb,0,1))
 
 # FILL, HAND-OFF VIEWS AND GDS
-$(BUILD)/final/inputs.sha: $(BUILD)/10_eco/ttag.odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/11_eco/ttag.odb FORCE
 	@mkdir -p $(@D)
 	@echo '$(call settings,SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY)' \
 	    | $(STAMP) $@ $< flow/finish.tcl flow/load_corners.tcl flow/stage_report.tcl flow/clock_skew.tcl $(SDC_FILES)
 
 $(BUILD)/final/ttag.odb: $(BUILD)/final/inputs.sha
-	STAGE_INPUT=$(BUILD)/10_eco/ttag.odb STAGE_OUTPUT=$@ STAGE_DIR=$(@D) SDC_FILE=$(FUNC_SDC) \
+	STAGE_INPUT=$(BUILD)/11_eco/ttag.odb STAGE_OUTPUT=$@ STAGE_DIR=$(@D) SDC_FILE=$(FUNC_SDC) \
 	    $(OPENROAD) -log $(@D)/finish.log flow/finish.tcl > $(@D)/finish.out 2>&1 || (tail -20 $(@D)/finish.out; exit 1)
 	@cat $(@D)/summary.rpt
 

@@ -25,7 +25,8 @@ step() {
 step build make final sram-libs
 
 # SIGN-OFF
-step signoff signoff run signoff/ttag.toml -j "${SIGNOFF_CORES:-8}" --out build/signoff/ttag
+# SIGNOFF_ARGS passes --record for a run that renews runs/signoff.csv.
+step signoff signoff run signoff/ttag.toml -j "${SIGNOFF_CORES:-8}" --out build/signoff/ttag ${SIGNOFF_ARGS:-}
 
 # HAND-OFF VIEWS
 # The activity view is taken from the sign-off run, so the views follow it.

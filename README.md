@@ -80,7 +80,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/as
 | `make bench` | `signoff run signoff/ttag.toml --only lock,design,bench` |
 | `make place` | Synthesis, floorplan, power grid, placement and the scan swap, each stage saved under `build/ttag/` |
 | `make model` | The Rumur protocol models (outside CI, about five minutes) |
-| `make signoff` | Rebuilds every stage to GDS with both ECO rounds, runs the whole sign-off, writes and checks the hand-off views, draws the IR maps and the pictures, and runs the project's own checks |
+| `make signoff` | Rebuilds every stage to GDS with the three ECO rounds, runs the whole sign-off, writes and checks the hand-off views, draws the IR maps and the pictures, and runs the project's own checks |
 | `make views` | The hand-off views from the final database and the sign-off run, read back against the database |
 
 `build/` may be a link to a cache folder. A stage reruns when the content of its inputs changes.
