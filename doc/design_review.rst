@@ -4,51 +4,60 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it. Each finding below was shown with a failing
 case. The fixes are in the specification, and no requirement was eased. A
-second review of the specification itself added S1 to S4. Testbench runs are
-named by their ``+test`` argument. The runs named for R1 to R11 and S1 to S4
-passed on the RTL before the line buffer, except the virus-enables check of
-R1, whose cause the second round below removes.
+second review of the specification itself added S1 to S4, and a review of the
+amended miss and fill rules added R12 to R14 (second round below).
+
+Testbench runs are named by their ``+test`` argument. An RTL assertion named
+here is evaluated in every testbench run. Every run and model named below
+passes on the RTL with the fill line buffer (run record "Bench, mutants and
+the Yosys view of the RTL", section Bench on the line buffer RTL, and the
+specification, section Protocol models).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 29 11 29 26
+   :widths: 5 27 10 29 29
 
    * - ID
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
    * - R1
      - A miss at CK flushes every younger lookup, admission closes and replay
        waits for both beats, so no lookup is in PB, RD or CK for four cycles.
        No window can keep both banks busy with beats back to back.
      - blocks the IR target
-     - Replay reissues at once after every flush, a lookup to a line being
-       fetched misses again without a new request, and fill beats take their
-       bank ahead of lookups.
-     - ``test=workload`` (the virus window) and
-       ``tests/activity/check_virus_enables.py``, which fails: the data SRAMs
-       are enabled in 85 to 90% of the window's cycles, because the reissued
-       missing lookup waits in PB while its own fill beat holds its bank.
-       Still open.
+     - Replay reissues at once after every flush, and a lookup whose line is
+       still being fetched misses again without a new request. The first fix
+       also gave each fill beat its bank ahead of lookups, which left the
+       data SRAMs enabled in only 85 and 90% of the virus window. The second
+       round replaced that rule with the line buffer (R12).
+     - ``workload`` and ``make virus-enables``, with every data SRAM enabled
+       in 2,551 of 2,551 window cycles (run record "Bench, mutants and the
+       Yosys view of the RTL", section Power-virus window)
    * - R2
      - A flush takes PB, RD, CK and the pair in RQ while a new pair is
        accepted. A second flush during replay needs 9 entries in a buffer of 8.
      - breaks function
      - Only issued lookups (at most six) are flushed, and a pair in RQ waits
        until no entry waits to be reissued.
-     - ``test=replay`` (bursts with RQ kept full, so a mispredict during
-       replay with a pair in RQ is very likely but not seen at the ports),
-       ``make model`` (cover point for that case)
+     - ``replay`` (bursts with RQ kept full, so a flush during replay with a
+       pair in RQ is very likely but not seen at the ports), assertion
+       ``a_occupancy`` (at most six entries in use), ``make model`` (covers a
+       flush while entries wait to be reissued and six entries in use). The
+       model runs three pairs, so it cannot exceed six lookups, and the bound
+       rests on the argument in the specification, section Rules.
    * - R3
      - ``quad_ready`` falls, the stall holds CK, and the macro reads the next
        address or, with ``ce`` low, drives X. The held lookup is checked
        against the wrong row.
      - breaks function
      - A stall at CK flushes CK and every younger lookup without a predictor
-       write, and replay resumes when it clears. No SRAM read is held.
-     - ``test=random seed=1`` and ``seed=2`` (random ``quad_ready``, stalls
-       reaching CK, every quad checked), ``make model``
+       write, a count or a miss request, and replay resumes when it clears.
+       No SRAM read is held.
+     - ``random`` (seeds 1 and 2, random ``quad_ready``, every quad
+       checked), ``fill_race`` (stalls from each cycle around a line write),
+       ``make model`` (a stall flushes lookups at CK)
    * - R4
      - Counted register by register, a two-bank pair takes 6 cycles and a
        one-bank pair 7, not 5 or 6, and any replayed or stalled pair exceeds 9.
@@ -56,34 +65,40 @@ R1, whose cause the second round below removes.
      - The count is written out by register, no register is added between
        the ports without a new count, and latency is defined for correctly
        predicted hits never flushed or stalled.
-     - FIGURE ``hit_latency_cycles`` in every bench run, limit 9.
-       The testbench measures 6 cycles for a two-bank pair and 7 for a
-       one-bank pair.
+     - FIGURE ``hit_latency_cycles`` in every run against the goal of 9: 7
+       in all twelve runs (probes of 6 cycles for a two-bank pair and 7 for
+       a one-bank pair). ``spaced`` checks the exact latency of every
+       correctly predicted pair.
    * - R5
      - 16 chains of 450 flops hold 7,200, fewer than the flops planned.
      - blocks the scan target
      - 16 balanced chains on ``clk`` with no cap on length, and one chain on
        ``ring_clk``.
-     - ``make scan-check`` (every chain traced and shifted: 16 chains of 462
-       or 463 flops and one of 106) and ``make check-floorplan`` (chain count,
-       balance and domains)
+     - ``make scan-check`` (every chain traced and shifted, 16 chains of 470
+       or 471 flops and one of 106) and ``make check-floorplan`` (chain
+       count, balance and domains), both passing in run record "Whole
+       sign-off", section Run 5
    * - R6
      - A miss is accepted, ``rst_n`` falls, the clear ends, a new miss goes
        out, and the old miss's beats arrive and are written as the new line.
        Every later fill is then one line late.
      - breaks function
      - The memory side shares ``rst_n`` and drops an accepted miss and its
-       unsent beats. The testbench memory does the same.
-     - ``test=core_reset`` (core reset alone with a miss not yet accepted,
-       accepted, after beat 0 and at a random moment), ``test=both_resets``,
-       ``make model`` (message model)
+       unsent beats, as the integration notes require. The testbench memory
+       does the same. A core reset also drops a complete line whose write is
+       pending.
+     - ``core_reset`` (a miss not yet accepted, accepted, after beat 0, at a
+       random moment, and a reset in each cycle from beat 0 to two cycles
+       after the write), ``both_resets``, ``make model`` (message model)
    * - R7
      - The kit Liberty already charges about 2.4 mW a macro and sign-off adds
        ``macro_mw`` on top, so 0.8 mW for a 64x28 macro cannot be reached.
      - wrong IR figure
      - Sign-off reads run-time copies of the Liberty files without internal
        power and leakage, and ``macro_mw`` gives 3.0 and 0.8 mW.
-     - sign-off power check, ``macro_power_mw`` = 16.8, at the first IR run
+     - sign-off goal ``macro_power_mw`` (16.79 to 17.6 mW, the 16.8 mW set
+       on the macros plus the switching of the nets they drive), passing in
+       run record "Whole sign-off", section Run 5
    * - R8
      - The unit estimates summed to 32,700 plus 8,000 from the flow, not the
        stated 41,000 and 48,000.
@@ -91,37 +106,48 @@ R1, whose cause the second round below removes.
      - Table redone (30,500 before the flow, 41,500 placed at 512 entries),
        ``PRED_ENTRIES`` set from the first synthesis count, nothing added to
        reach a size.
-     - The synthesis and placement records: 40,892 cells after synthesis,
-       43,551 placed and 52,424 after the clock tree and global-route repair,
-       so ``PRED_ENTRIES`` stays at 512.
+     - Run record "First synthesis and the predictor size": 40,892 cells at
+       the first synthesis and 41,991 with the line buffer, so
+       ``PRED_ENTRIES`` stays at 512. Run 5 ends with 48,923 cells (run
+       record "Whole sign-off", section Run 5).
    * - R9
      - The predictor-to-address budget left out uncertainty, and the address
        ran about 130 um to two stacked macros, leaving about 90 ps.
      - costs margin
      - Budgets restated with uncertainty, upper macros flipped so address pins
        meet mid-column, no hold buffers on the way bits.
-     - Placed timing at SS (runs/placement.rst): the worst path starts at the
-       replay read pointer, -35.1 ps before the clock tree, and +3.6 ps after
-       the tree and global route.
+     - Run record "First placements", sections Run 3 and Run 4: the worst
+       paths start at the replay read pointer, -45.8 and -35.1 ps before any
+       repair. Setup at SS is met after routing, +16.5 ps over all paths
+       (run record "Whole sign-off", section Run 5).
    * - R10
      - With the predictor disabled, a lookup that misses its predicted way
        replays and reads the same way again, forever.
      - breaks function
-     - A mispredicted lookup carries the way found at CK and reads it.
-     - ``test=predictor`` (enable cleared and set through the ring in
-       mid-traffic, exact split), ``test=replay`` (predictor disabled, exact
-       split), ``make model`` with the predictor disabled
+     - A mispredicted lookup carries the way found at CK and reads it when
+       reissued, and writes no predictor entry when it then hits.
+     - ``predictor`` (enable cleared and set through the ring in
+       mid-traffic, then the exact split with the predictor off),
+       ``replay`` (predictor off, exact split with at least one mispredict),
+       ``spaced`` (a pass with the predictor off), the testbench watchdog,
+       ``make model`` with the predictor disabled (every accepted pair
+       completes)
    * - R11
      - A fill writes the tag row with beat 1 and frees the miss. A lookup that
        read the row just before reaches CK, sees a miss with nothing
        outstanding and fetches the line into a second way.
      - breaks function
-     - The outstanding miss is held one cycle after the tag write, so that
-       lookup is flushed again.
-     - ``test=fill_race`` (lookups to a line around its tag write, fill delay
-       0 to 5 and beat gap 0 to 2, so the case is very likely but not seen at
-       the ports), ``make model`` (cover point for a lookup flushed in the
-       cycle after the tag write)
+     - The miss unit stays busy through the line write and one cycle of hold,
+       so that lookup is flushed again. With the line buffer it is the
+       missing lookup itself, issued in the cycle before a write that took a
+       free cycle.
+     - ``fill_race`` (the fill timing table case with one idle cycle between
+       the beats, whose quad leaves at edge 16 after one miss, and lookups
+       around the write with fill delays 0 to 5 and gaps 0 to 2), every run
+       (no ``miss_valid`` within 3 cycles of beat 1, no miss for a line
+       already fetched), assertion ``a_single_way``, ``make model`` (the
+       missing lookup is flushed in the cycle after its line's write, and
+       the model without the hold fails)
    * - S1
      - A pair with no valid lookup has no bank and no lookup to carry its quad
        ID, so it can lose its quad or overtake an older pair.
@@ -129,7 +155,8 @@ R1, whose cause the second round below removes.
      - It is issued as one empty slot, with no bank, takes one replay entry,
        and returns its quad ID with no valid lanes, in order. Its latency is
        6 cycles, as for a two-bank hit pair.
-     - ``test=lanes`` (empty pairs among ordinary ones), ``make model``
+     - ``lanes`` (empty pairs among ordinary ones), ``spaced`` (empty pairs
+       at exactly 6 cycles), ``make model`` (an empty pair completes)
    * - S2
      - A late counter snapshot arrives while the controller is already
        shifting and overwrites ring data in mid-shift.
@@ -138,28 +165,28 @@ R1, whose cause the second round below removes.
        controller waits at least 6 ``ring_clk`` cycles from capture to shift.
        A shift at ring edges 1 to 3 after the capture reads S[0] = 0 and zero
        data, and from edge 4 the snapshot is valid.
-     - ``test=capture_reset`` (a shift one cycle after a capture reads an
-       invalid, empty snapshot)
+     - ``capture_reset`` (shifts 1, 2 and 3 edges after a capture with
+       non-zero counters read S[0] = 0 and zeros, and a pattern shifted in
+       across a pause comes out intact)
    * - S3
      - A core reset during a capture drops the core's handshake flop, which
        the ring can take for an acknowledge and load a cleared snapshot.
      - breaks function
      - Four-phase level handshake, reset forces the acknowledge low, the
        snapshot register has no reset, and the minimum core reset is longer
-       than the ring's load. With a 64-cycle core reset starting 0 to 47 ``clk``
-       cycles after a capture the load always happened, at worst 14 ring
-       edges after the capture, with data the core had served.
-     - ``test=capture_reset`` (core reset in each ring cycle of a capture,
-       then a fresh valid capture), ``test=both_resets``
+       than the ring's load (interface note, section Measured ring timing).
+     - ``capture_reset`` (core reset in each of the 8 ring cycles of a
+       capture, then a fresh capture checked exactly), ``both_resets``
    * - S4
      - A lookup that misses, replays and misses again during one fetch is
        counted each time, so the miss counter exceeds the miss requests.
      - wrong counts
      - Each lookup is counted once, by its first check result that no older
        flush or stall discards, with a counted bit in its replay entry.
-     - ``test=fill_race`` and ``test=random`` (miss count exact against the
-       scoreboard, lookups that miss again during their own fetch),
-       ``make model`` (pipeline model, counts against a reference)
+     - every run (miss count exact at every idle snapshot, in runs where
+       missing lookups miss again during their own fetch), assertion
+       ``a_miss_requested``, ``make model`` (counts against a reference,
+       and counting at every failing check fails)
 
 Second round: the fill line buffer
 ----------------------------------
@@ -168,19 +195,18 @@ The first full pass found the data SRAMs enabled in only 85 and 90% of the
 virus window's cycles (R1), so the miss and fill rules were amended. Fill
 beats now go into a 256-bit line buffer and take no bank, and the whole line
 and tag row are written in the missing lookup's own issue cycle (a fill hit,
-served from the buffer) or in a cycle that leaves the line's bank free. This
-replaces R1's rule that fill beats take their bank ahead of lookups. The
+served from the buffer) or in a cycle that leaves the line's bank free. The
 amendment was reviewed in the same way, by reading the requirements, the
 amended plan and the specification, with nothing run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 29 11 29 26
+   :widths: 5 27 10 29 29
 
    * - ID
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
    * - R12
      - With a miss in every pair after three hit pairs, one pair passes CK in
@@ -192,10 +218,11 @@ amended plan and the specification, with nothing run.
      - The window is mostly two-bank hit pairs with inverting data, with
        misses one in 32 cycles or fewer, each on lookup 0 with lookup 1 in
        the other bank and answered at once. The six cycles of each spin
-       without a quad are stated as the window's one limitation, and the
-       activity script compares switching per cycle with the throughput
-       window.
-     - the workload run and ``make virus-enables``
+       without a quad are printed by the run as the window's one limitation.
+     - ``workload`` (at most one miss in 32 cycles, beats back to back, every
+       quad the complement of the one before) and ``make virus-enables``
+       (2,551 of 2,551 cycles enabled, 6,291.7 bits switched per cycle
+       against 3,711.6 in the throughput window)
    * - R13
      - With the predictor disabled and the victim in way 2, the fill hit reads
        way 0, mispredicts at CK and is flushed with every younger lookup,
@@ -203,10 +230,12 @@ amended plan and the specification, with nothing run.
      - costs performance
      - The missing lookup is marked when it raises the miss and takes the
        victim as its carried way, so its fill hit is a correctly predicted
-       hit with the predictor enabled or disabled. The pipeline model fails
-       without the carried victim and passes with it.
-     - ``+test=predictor`` (fill hit with the predictor disabled and the
-       victim in way 2)
+       hit with the predictor enabled or disabled.
+     - ``predictor`` (the fill timing table case with the predictor disabled
+       and the victim in way 2, whose quad leaves at edge 13 with one miss
+       and no mispredict, then eight fill hits in way 2 with exact counters), ``make model`` with the
+       predictor disabled (fails without the carried victim). On the RTL
+       before the line buffer the ``predictor`` run fails.
    * - R14
      - The specification's issue rule, its miss and fill rules, the
        interface's ``req_ready`` paragraph and outcome table, and the
@@ -214,9 +243,9 @@ amended plan and the specification, with nothing run.
        give the next ``miss_valid`` as exactly 3 cycles after beat 1.
      - breaks verification
      - Documents and model rewritten from the amended rules before the RTL
-       change: the write cycle, the fill hit, the mark, the hold, stalls and
-       core reset around the write, the cases on the missing line and the
-       victim's old line, and a fill timing table of directed cases. The next
-       ``miss_valid`` is derived as 3 to 5 cycles after beat 1, as the review
-       found. The pipeline model runs without error in both configurations.
-     - ``make model`` and the interface's outcome table against the bench
+       change. The next ``miss_valid`` is 3 to 5 cycles after beat 1 at the
+       earliest. The interface note gives the outcome of every meeting of
+       requests with the run that checks it, and marks the cases that no run
+       reaches.
+     - ``make model`` (all three models without error) and ``fill_race``
+       (every fill timing table case at its edges)

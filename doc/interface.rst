@@ -437,68 +437,351 @@ Order of lookups and the outcome where they meet
 Lookups are processed in acceptance order, lookup 0 of a pair before lookup 1.
 A reference model that serves them one at a time against a 2 x 64 x 4 cache
 with the victim rule above predicts every quad, every miss address and the
-miss count. The table gives the outcome wherever two requests meet on
-one address or one resource.
+miss count. The tables below give the outcome wherever two requests meet on
+one address or one resource, or say that the order is free and what stays
+fixed. A miss is raised only by the oldest lookup in flight, so every lookup
+accepted before the missing one has completed by then, and while a miss is
+outstanding every younger lookup is flushed each time the missing lookup fails
+at the check stage.
+
+In the column "Checked by" a testbench run is named by its ``+test``
+argument. "Every run" means a check that the testbench makes in all its runs.
+An assertion is one of the RTL's own, which every testbench run evaluates.
+"Model" is the pipeline model of ``make model`` (the specification, section
+Protocol models), named with its cover point where it has one. A case that no
+run or model reaches is marked "not exercised".
+
+Within one pair
+^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 50 26
 
    * - Case
      - Outcome
-   * - Pair with both lookups in one bank
+     - Checked by
+   * - Both lookups in one bank
      - Lookup 0 is issued first and lookup 1 one cycle later. The quad is
        assembled from both and leaves one cycle later than a two-bank pair.
-   * - Pair with both lookups on one line
-     - As above. If the line is absent, lookup 0 misses and fetches it, and
-       lookup 1 then hits. One miss request is sent.
+     - every run (latency probes), ``spaced`` (exact latency of every pair),
+       model (a pair in one bank is issued in two cycles)
+   * - Both lookups in different banks
+     - Issued together. Each bank and each half of the predictor serves one
+       lookup, so equal set numbers in the two banks never meet.
+     - every run (latency probes), ``workload``
+   * - Both lookups on one line
+     - As for one bank. If the line is absent, lookup 0 misses and fetches it,
+       lookup 1 is flushed until lookup 0 has completed and then hits. One
+       miss request is sent.
+     - ``lanes``, ``fill_race`` (fill timing table, P1 = (A, A), and a pair
+       on the victim's line twice)
+   * - Two absent lines of one set
+     - Lookup 0 misses first. Lookup 1 is flushed until lookup 0 has
+       completed, then misses, and its victim is chosen from the row that
+       holds lookup 0's line. Two miss requests are sent, in order.
+     - ``random`` (not directed)
+   * - Lookup 1 names the line that lookup 0's fill evicts
+     - Lookup 1 is flushed until lookup 0 has completed, then misses and
+       fetches its line again into the next victim.
+     - ``fill_race`` (A and V in one pair)
+   * - Both lookups of a two-bank pair fail at the check stage
+     - Only lookup 0 fails. It is counted, writes the predictor and, on a
+       miss, raises the request under the Miss and fill rules. Lookup 1 is
+       flushed without a count, a predictor write or a miss request, and is
+       checked again when reissued.
+     - ``random``, ``replay`` (not directed), assertion ``a_one_failing``
+   * - Both lookups in one bank on one predictor entry
+     - Lookup 1 reads the entry before lookup 0 is checked. Where lookup 0
+       passes, lookup 1's update, if it makes one, is made from the value it
+       read and overwrites lookup 0's. Only later predictions change.
+     - ``spaced`` (the testbench's predictor model follows this rule, and
+       the counters are read exactly)
    * - Lane set in both masks
      - Takes lookup 0's word.
+     - ``lanes``
    * - Lane set in neither mask
      - ``quad_lane_valid[i]`` = 0, data 0.
+     - ``lanes``
    * - Pair with no valid lookup
-     - Returns its quad ID with no valid lanes and zero data, in order. It
-       uses no bank and sends no miss.
-   * - The missing lookup itself
-     - It is reissued until its line is written, then hits in the victim way
-       and returns the filled data, in order. It counts once, as the miss. Its
-       hit is a correctly predicted hit whether or not the predictor is
-       enabled, whatever the victim way.
+     - Returns its quad ID with no valid lanes and zero data, in order, after
+       6 cycles. It uses no bank and sends no miss.
+     - ``lanes``, ``spaced`` (exact latency), model (an empty pair
+       completes)
+
+Between pairs
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Case
+     - Outcome
+     - Checked by
+   * - Hits of consecutive pairs to one line, set or way
+     - No effect on each other. Each bank takes one lookup a cycle, so
+       back-to-back hits read one row in consecutive cycles.
+     - ``workload`` (1000 quads in 1000 cycles)
+   * - Older lookup to any line, around a miss
+     - Completes before the miss is raised, with the data held before the
+       fill.
+     - ``fill_race`` (pairs sent ahead of the missing pair)
    * - Second lookup to a line that is being filled
      - It is younger than the missing lookup, so it is flushed and reissued
        until the missing lookup has completed, then it hits and returns the
        filled data, in order. No second miss request is sent. With the
        predictor disabled it counts as a hit when the victim is way 0 and as
        a mispredict otherwise.
+     - ``fill_race`` (second lookup as lookup 0 and as lookup 1, fill timing
+       table), model (a second lookup to the line being fetched is
+       reissued)
    * - Lookup to the line being evicted by the current fill
      - A lookup accepted before the missing one returns the old line. A
        lookup accepted after it is flushed until the missing lookup has
-       completed, then misses and fetches the old line again.
-   * - Line write and a lookup in the same bank
-     - The write never takes a bank that a lookup reads, and no lookup waits
-       for it. It comes within two cycles of beat 1. Seen from the ports only
+       completed, then misses and fetches the old line again. No lookup can
+       read the line's set in the write cycle except the missing lookup
+       itself.
+     - ``fill_race`` (lookups to V before and after the missing pair, V
+       twice in one pair), model (one user of each bank in each cycle)
+   * - Lookup to another line of the set being filled
+     - Flushed until the missing lookup has completed, then reads the written
+       row, in which only the victim way has changed.
+     - ``random`` (not directed)
+   * - Second miss while one is outstanding
+     - Cannot happen at the ports. The younger lookup is flushed until the
+       missing lookup has completed, then misses and sends its request. The
+       next ``miss_valid`` rises 3 to 5 cycles after beat 1 at the earliest
+       (Miss and fill rules).
+     - every run (no ``miss_valid`` within 3 cycles of beat 1, miss
+       addresses in order against the reference), assertion
+       ``a_remiss_line``
+   * - Misses of consecutive pairs to one set
+     - Served in order. Each victim is chosen from the row that already holds
+       the previous fill, as the lowest invalid way or else from the bank's
+       round-robin pointer, which moves one way for each use.
+     - ``fill_race`` (full sets with a known victim), ``random`` (miss
+       addresses against the reference)
+
+Miss and fill against lookups
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port rules are in Miss and fill above. The table gives what a beat and
+the line write meet inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Case
+     - Outcome
+     - Checked by
+   * - Beat 0 or beat 1 while lookups read either bank
+     - The beat goes into the line buffer. It takes no bank and no issue
+       cycle, and no lookup waits for it.
+     - ``workload`` with ``make virus-enables`` (every data SRAM enabled in
+       every cycle of the virus window, with beats back to back)
+   * - Beat 0 at the first edge after the miss handshake, beats back to back
+       or with gaps
+     - Accepted as the rules give.
+     - ``fill_race`` (miss handshake and both beats at their exact edges in
+       the fill timing table, gaps of 0 to 3 cycles)
+   * - ``fill_valid`` at the miss handshake edge, or at any edge with
+       ``fill_ready`` low
+     - Ignored.
+     - not exercised (the testbench memory drives a beat only for an
+       accepted miss)
+   * - Line write and a lookup in the line's bank
+     - The write never takes a bank that a lookup other than the missing one
+       reads, and no lookup waits for it. It takes the cycle that begins d
+       edges after beat 1, with d from 0 to 2. Seen from the ports only
        latency changes, as in the fill timing table.
-   * - Quad output stalled between beat 1 and the write, or just after it
-     - The write takes the first stall cycle. Lookups reach the check stage
-       and are reissued when the stall clears. No data, order or count
-       changes.
-   * - Core reset from the miss handshake to the write
-     - The miss, the beats received and the pending write are dropped, and no
-       quad is returned for pairs not yet handed over. After the tag clear the
-       line is absent, so a lookup to it sends a new miss request.
+     - ``fill_race`` (fill cases, and exact quad edges in the fill timing
+       table), assertion ``a_write_bound`` (no complete line waits a third
+       cycle), model (the line waits two cycles in the line buffer)
+   * - Line write in a cycle that issues only in the other bank, an empty
+       pair, or nothing
+     - The write takes the cycle, and a lookup in the other bank goes ahead
+       beside it.
+     - ``workload`` (the write shares its cycle with lookup 1's read),
+       ``fill_race`` (pairs in the other bank only, empty pairs), model
+       (the write beside a lookup in the other bank only, beside an empty
+       pair, with PB empty)
+   * - The missing lookup itself, issued in the write cycle (fill hit)
+     - It reads the line from the line buffer and hits in the victim way,
+       which it carries, so it is a correctly predicted hit whether or not
+       the predictor is enabled, whatever the victim way. It counts once,
+       as the miss, and returns the filled data in order.
+     - ``fill_race`` (fill timing table, beats at once), ``predictor``
+       (predictor disabled, victim in way 2), assertion ``a_fill_hit_line``
+   * - The missing lookup, issued in the cycle before a write that took a
+       free cycle
+     - It read the old row, reaches the check stage in the hold cycle, and
+       is flushed again without a miss request. Reissued, it reads the
+       written line from the macros and hits.
+     - ``fill_race`` (fill timing table, one idle cycle between beats),
+       model (the missing lookup is flushed in the cycle after its line's
+       write)
+
+Stalls and flushes against a fill
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A stall is the cycle after an edge at which the output queue holds three
+quads (Output queue below). A flush is raised at the check stage by a failing
+lookup or by a stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Case
+     - Outcome
+     - Checked by
+   * - Stall in a cycle that accepts a beat
+     - The beat is accepted. ``fill_ready`` does not depend on the stall.
+     - ``fill_race`` (the write inside a stall)
+   * - Stall at the check stage when the missing lookup first misses
+     - The lookup is flushed without a count, a predictor write or a miss
+       request. The miss is raised at its first check outside a stall.
+     - ``random`` (not directed)
+   * - Stall at the probe stage with the line complete
+     - The probe stage issues nothing, so the write takes the first stall
+       cycle and there is no fill hit. When the stall clears the missing
+       lookup reads the written line from the macros.
+     - ``fill_race`` (the write inside a stall, outcome only), model (the
+       write in a stall cycle)
+   * - Stall when the fill hit reaches the check stage
+     - The fill hit is flushed like any lookup, keeps its mark and its
+       carried way, and is reissued when the stall clears. It then reads the
+       written line from the macros and hits. Only latency changes.
+     - model (a stall flushes a fill hit at CK). The ``fill_race`` stalls
+       around the write check the outcome, but the testbench cannot show
+       that one of them reaches a fill hit.
+   * - Stall with results in the assembly or output stages
+     - The check result and assembly registers hold. Beats and the write go
+       on.
+     - ``fill_race``, ``random``
+   * - Flush at the check stage in the write cycle
+     - A lookup issued in a flush cycle still drives its bank, so the write
+       takes that bank only if nothing is issued there. A fill hit never
+       shares its issue cycle with a flush.
+     - assertion ``a_fill_hit_flush``, model (the write in a flush cycle).
+       Not seen at the ports.
+   * - Flush while the fill hit is in the read stage
+     - Cannot happen. The fill hit is the oldest lookup in flight, and it is
+       issued only in a cycle after a flush or a stall, which leaves the
+       check stage empty.
+     - model
+
+Replay and new requests
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Case
+     - Outcome
+     - Checked by
+   * - Pair waiting in the request register while lookups wait to be
+       reissued
+     - The pair stays, and ``req_ready`` stays low, until no lookup waits to
+       be reissued. Only issued lookups are flushed, so the replay buffer
+       never holds more than six.
+     - ``replay`` (bursts with the request register kept full), assertion
+       ``a_occupancy``, model (a flush while entries wait to be reissued)
+   * - Flush in a cycle in which the request register issues
+     - The lookups it issues are appended to the replay buffer, flushed with
+       the rest and reissued in order. ``req_ready`` does not see the flush,
+       so a new pair can be accepted at the same edge.
+     - ``random``, ``replay`` (not directed), model
+   * - Pair in one bank whose lookup 0 has issued when a flush starts a
+       replay
+     - Lookup 1 stays in the request register, with ``req_ready`` low, until
+       no lookup waits to be reissued.
+     - ``random``, ``replay`` (not directed)
+   * - New pair in the cycle the previous one leaves the request register
+     - Accepted at the same edge.
+     - ``workload`` (one pair a cycle), model (a pair is accepted in the
+       cycle the pair before it leaves RQ)
    * - Mispredict while lookups are being reissued
      - The mispredicted lookup and every younger lookup are reissued again,
        in order. The mispredicted lookup reads the way it was found in.
+     - ``replay``, ``spaced``, model (a reissue with the found way hits)
    * - Quad output stalled while lookups reach the check stage
      - The lookups are reissued when the stall clears. No data, order or
        count changes.
+     - ``random`` (random ``quad_ready``, every quad checked)
+
+Predictor entries
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Case
+     - Outcome
+     - Checked by
+   * - Read at the probe stage and write at the check stage to one entry in
+       one cycle
+     - The read returns the value before the write, which lands at the end
+       of the cycle. Order is free as seen from the ports, because only the
+       split between hits and mispredicts depends on it, and their sum and
+       the miss count do not.
+     - not exercised for the value read, and ``random`` checks the sum and
+       the miss count
+   * - Younger lookup on the entry that a failing lookup writes
+     - The replay head enters the probe stage in the cycle after the flush,
+       and every lookup reissued behind it reads the entry as written at the
+       flush. The failing lookup itself reads its carried way.
+     - not exercised for the value read (``spaced`` keeps such a lookup off
+       the failing lookup's entry), and ``random`` checks the sum and the
+       miss count
+   * - Two writes or two reads of one entry in one cycle
+     - Cannot happen. Each bank has its own half with one read and one write
+       port, one lookup of a bank is issued in a cycle, and the check stage
+       holds at most one lookup of a bank.
+     - model (assertion on two predictor writes to one bank)
    * - Predictor enable changed in mid-traffic
      - Data and order are unaffected. Which lookups see the new value is
        free, so the split between hits and mispredicts is free, while their
        sum and the miss count are not.
-   * - Second miss while one is outstanding
-     - Cannot happen at the ports. The lookup waits in the replay loop until
-       the first fill is complete.
+     - ``predictor`` (enable cleared and set through the ring in
+       mid-traffic)
+
+Output queue
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Case
+     - Outcome
+     - Checked by
+   * - Queue holds three quads and a new quad completes assembly
+     - The stall is high in every cycle that begins with three quads in the
+       queue. The new quad waits in the assembly register, the check result
+       register holds, the probe stage issues nothing, and lookups at the
+       check stage are flushed for replay. No quad is dropped.
+     - ``random``, ``lanes`` (``quad_ready`` at 70%), ``fill_race``,
+       assertion ``a_queue_bound``, every run (outputs held while
+       ``quad_ready`` is low)
+   * - ``quad_ready`` high at an edge with the queue full
+     - One quad leaves at that edge. The stall ends in the next cycle, in
+       which the assembly register can push and replay resumes.
+     - ``random``
+   * - A quad enters and one leaves at the same edge
+     - Both happen, in order, and the queue count is unchanged.
+     - ``random``, ``workload``
+
+Ring, resets and scan
+^^^^^^^^^^^^^^^^^^^^^
+
+A counter snapshot against counter updates and resets is in Ring cases, the
+resets against traffic and the memory side in Reset cases, and
+``scan_en`` against functional traffic in Scan.
 
 Counters
 --------
@@ -611,8 +894,9 @@ The capture and the load use a four-phase level handshake between the clocks.
    waits to see it low before it starts another handshake.
 
 A capture during an unfinished handshake is remembered. The ring completes
-the running handshake without a load and then starts a new one. A capture is
-never lost.
+the running handshake without a load and then starts a new one. A shift before
+the new handshake starts drops the remembered capture, as it cancels a pending
+load, so the controller then reads S[0] = 0.
 
 .. list-table:: Ring timing for a controller
    :header-rows: 1
@@ -668,17 +952,28 @@ We measured these figures by directed simulation of the ring.
 
 .. list-table:: Ring cases
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 50 26
 
    * - Case
      - Outcome
+     - Checked by
    * - Capture during traffic
      - The counts are those at the ``clk`` edge of the copy, which falls
-       within the handshake. Which edge is free, but the three counts are always
-       from the same edge.
+       within the handshake. A counter increment loaded at that edge is not
+       in the copy. Which edge is free, but the three counts are always from
+       the same edge.
+     - ``random`` (bounds), ``capture_reset`` (24 captures across a fill hit,
+       each exactly the counts before the pair, after its miss or after its
+       fill hit)
    * - Capture, then a shift before the load
      - The load is cancelled. The controller shifts out S[0] = 0, S[1] = U
        and zeros, followed by the bits it shifts in.
+     - ``capture_reset`` (shifts 1 to 3 edges after a capture, and the
+       pattern shifted in comes out intact)
+   * - Capture during an unfinished handshake
+     - As in Snapshot handshake above.
+     - not exercised (every capture of the testbench is followed by a full
+       read-out of 98 shifts before the next)
    * - Core reset during the handshake
      - The core forces its acknowledge low, which the ring never takes for an
        acknowledge. If the ring has already seen the acknowledge, it loads the
@@ -688,13 +983,22 @@ We measured these figures by directed simulation of the ring.
        from one edge. The load can come as late as 14 ``ring_clk`` edges
        after the capture, so a controller that shifts after 6 cycles can read
        S[0] = 0 and must capture again.
+     - ``capture_reset`` (core reset in each of the 8 ring cycles of a
+       capture, then a fresh capture), ``both_resets``
    * - Capture while the core is in reset
      - The request is served only after the core reset ends. A controller that
        shifts before that reads S[0] = 0.
+     - ``capture_reset`` (capture during a 400-cycle core reset)
    * - Ring reset during the handshake
      - The request drops, S and U take their reset values, and the core
        drops its acknowledge. A capture after the reset waits until the ring
        sees the acknowledge low, then is served.
+     - ``ring_reset`` (ring reset in each of the 8 ring cycles of a capture)
+   * - ``ring_capture``, ``ring_shift`` and ``ring_update`` at one edge
+     - Only the first in the order of Ring commands above acts.
+     - not exercised (the testbench raises one command at a time, except
+       before the first reset of the random-start run, where nothing is
+       checked)
 
 Resets
 ------
@@ -763,6 +1067,56 @@ overlap in any way. A capture made after the ring's reset is served once both
 sides are out of reset and the core's acknowledge is low. The snapshot is then
 valid, and it holds the counts since the core reset.
 
+Reset cases
+^^^^^^^^^^^
+
+The outcomes are those given above. The table says which run checks each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Case
+     - Outcome
+     - Checked by
+   * - Core reset alone in mid-traffic, with a miss waiting for its
+       handshake, accepted, after beat 0, or at a random moment
+     - Pairs without a quad, the miss and its unsent beats are dropped. After
+       the tag clear the line misses again.
+     - ``core_reset``
+   * - Core reset starting in each cycle from the edge that accepts beat 0 to
+       two cycles after the write
+     - The pending write goes with the miss, and a later lookup to the line
+       sends a new miss request.
+     - ``core_reset`` (13 resets, beat gaps 0 and 1)
+   * - Transfers at edges k and k+1
+     - Still complete. A pair accepted there is dropped with the rest.
+     - not exercised as a directed case (a quad handed over at these edges
+       is checked like any other)
+   * - Ports from edge k+2 to the end of the tag clear
+     - No transfer.
+     - every run (``quad_valid``, ``miss_valid`` and ``fill_ready`` low,
+       ``req_ready`` low for at least 64 edges after ``rst_n`` rises and
+       high by the 80th)
+   * - Pair offered in the first cycle of ``req_ready`` after a core reset
+     - Accepted.
+     - ``core_reset`` (after every reset), every run at its start
+   * - Memory side during a core reset
+     - Drops the accepted miss and its unsent beats, and presents no beat of
+       it afterwards.
+     - every run (the testbench memory does so), model (message model)
+   * - Load-return bus through a core reset
+     - ``load_out_data`` keeps following ``load_in_data`` two edges late.
+     - every run (checked in every cycle)
+   * - Ring reset alone in mid-traffic
+     - Traffic goes on. Commands at release edges 1 and 2 are ignored and a
+       capture at edge 3 is honoured.
+     - ``ring_reset``, every run at its start
+   * - Both resets together at their minimum lengths
+     - Each acts as it does alone.
+     - ``both_resets`` (from a random start state, then three times in
+       mid-traffic with a miss and a capture in flight)
+
 Scan
 ----
 
@@ -771,3 +1125,22 @@ In mode ``func`` ``scan_en`` must be held at 0. In mode ``shift`` it is 1,
 to ``scan_out[j]``. Chains 0 to 15 hold the ``clk`` flops in balanced lengths,
 and chain 16 holds the ``ring_clk`` flops. The chain order is delivered with the
 netlist. In the RTL ``scan_out`` is tied low and the flow stitches the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Case
+     - Outcome
+     - Checked by
+   * - ``scan_en`` raised during functional traffic
+     - Not allowed. Every clock gate opens and, in the netlist, every flop
+       takes its scan input, so the pipeline, the replay and line buffers,
+       the predictor, the ring and both load-return stages lose their
+       contents, and the SRAMs may be written. The block needs both resets at
+       their minimum lengths before traffic resumes. ``load_out_data``
+       follows ``load_in_data`` again from the second ``clk`` edge after
+       ``scan_en`` falls.
+     - not exercised (the testbench and the gate-level runs hold ``scan_en``
+       at 0). The shift itself is checked by ``make scan-check``, and
+       recovery from an arbitrary state by ``both_resets``.
