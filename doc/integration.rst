@@ -2,9 +2,81 @@ Integration notes
 =================
 
 ``ttag`` is one hard block, placed once per texture unit (eight per GPU). It
-is flat, 130 x 182 um at the current estimate, with ten SRAM macros inside and
-power delivered from bumps directly over it. These notes give what the chip
-needs to connect and time it. The port behaviour is in the interface note.
+is flat, with a die of 134.460 x 186.570 um around a core of 130.140 x
+182.250 um, ten SRAM macros inside, signals on M1 to M7 and power delivered
+from bumps directly over it on M8 and M9. These notes give what the chip
+needs to connect, time and test it. The port behaviour is in the interface
+note, and the sizes and structure behind these figures in the specification.
+
+Supplies and bumps
+------------------
+
+The block has one supply domain, ``VDD`` and ``VSS``, with no level shifter,
+isolation or power switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup, hold, the port budgets
+   * - TT
+     - 0.70 V
+     - 25 C
+     - static IR drop, clock-pin slew, hold
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+We assume a bump array on a 50 um checkerboard over the block, VDD and VSS
+alternating, with the first VDD bump centred at (25, 25) um from the die's
+lower left corner and a 16 um square landing on M9. On this die that gives
+twelve bumps at x = 25, 75, 125 um and y = 25, 75, 125, 175 um, six of each
+rail. The chip's bump map must put bumps of the right net at these points,
+or the block's grid and IR figures do not hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x = 25
+     - x = 75
+     - x = 125
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+
+The supply pins are the parts of the block's M9 straps under each bump
+square, as ``flow/bumps.py`` writes them and the LEF gives them. There are
+10 VDD and 12 VSS rectangles, since the VDD bumps at x = 125 um reach one VDD strap
+only. Sign-off feeds the grid at five points along each of these rectangles
+(``signoff/ttag.toml``, section ``[power]``), so the IR figures assume that
+the bump holds each landing at its nominal voltage.
+
+The block's share of the static IR drop is 2.4% of supply at power-virus
+power, which is the requirements' 3% at 1.25 times that power. The chip grid
+and bumps above the landings must keep their own drop out of that share,
+since the drops of the two levels add. Run 5 read 1.52% on VDD and 1.36% on
+VSS at 44.8 mW in the virus window (runs/ir.rst).
 
 Clocks
 ------
@@ -14,42 +86,64 @@ Clocks
 
    * - Clock
      - Period
-     - Enters
-     - Notes
+     - Pin
+     - Times
    * - ``clk``
-     - 1176 ps in ``func``, 10 ns in ``shift``
-     - west edge, middle
-     - every port except the ring and scan ports is timed on it
+     - 1176 ps (850 MHz) in ``func``, 10 ns in ``shift``
+     - west edge, y = 92.27 um
+     - every port except the ring ports, ``ring_rst_n`` and chain 16 of
+       scan
    * - ``ring_clk``
      - 10 ns
-     - south edge
-     - asynchronous to ``clk``, times the ring ports
+     - south edge, x = 4.57 um
+     - ring ports and scan chain 16
 
-The block's own tree has an 80 ps skew target on ``clk`` at SS. Port budgets
-below are from the mean clock arrival at the block's ``clk`` pin, so the chip
-must account for its own skew to the block. No path between the two clocks
-needs a constraint from the chip. Every crossing inside is synchronized or
-qualified by a synchronized handshake.
+The block generates no clock. Its clock gates are inside the tree and need
+nothing from the chip. ``clk`` and ``ring_clk`` are asynchronous in ``func``.
+Every crossing between them is a two-flop synchronizer or the counter
+snapshot qualified by a synchronized handshake, each bounded inside to one
+core period with its hold check cut, so the chip needs no constraint between
+the two clocks. In ``shift`` both run at 10 ns, and no chain crosses between
+them.
+
+The block's tree on ``clk`` has an 80 ps skew target at SS. The port budgets
+count from the clock's mean arrival at the block's registers, not at the
+``clk`` pin. ``at_mean_arrival`` in the constraints takes as reference the
+register whose latency is nearest the mean. Run 5's sign-off read a latency
+of 295.9 ps and a skew of 33.8 ps among the port registers (runs/signoff.rst,
+Run 5). The Liberty models carry the latency in their arcs from the ``clk``
+pin, so chip timing should read the block through them.
 
 Resets
 ------
 
 Both resets are asynchronous, active low, and synchronized inside by two flops
 on their own clock. They may be asserted and released at any time relative to
-either clock, and in any order.
+either clock, and in any order. No flop has an asynchronous reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum low time
-     - Clocks during reset
+     - Clears
+     - Leaves alone
    * - ``rst_n``
-     - 64 ``clk`` cycles and at least 6 ``ring_clk`` cycles
-     - both running
+     - 64 ``clk`` cycles and at least 6 ``ring_clk`` cycles, with both
+       clocks running
+     - request register, pipeline, replay buffer, output queue, outstanding
+       miss and line buffer, counters, predictor (every entry to way 0, not
+       confident), victim pointers, and every tag by the tag clear after the
+       release
+     - ring, U, snapshot register, load-return bus
    * - ``ring_rst_n``
-     - 6 ``ring_clk`` cycles
-     - both running
+     - 6 ``ring_clk`` cycles, with ``clk`` running
+     - S to 0, U to 1, the ring side of the snapshot handshake
+     - everything on ``clk``, except that predictor enable follows U and
+       becomes 1
+
+The core reset is long enough for the ring to finish a load that it started
+before the reset, so a snapshot is never a mix of old and new counts.
 
 While the synchronized core reset is active, ``req_ready``, ``quad_valid``,
 ``miss_valid`` and ``fill_ready`` are forced low, so no port transfers. After
@@ -68,12 +162,166 @@ The memory controller that answers the miss port must be reset by the same
 it has not yet sent, and it must never present a beat of that miss after the
 reset. The block cannot tell a stale beat from a new one, because fills carry
 no tag and at most one miss is outstanding. A stale beat would be written as
-the line of the next miss, and every later fill would be one line late.
+the line of the next miss, and every later fill would be one line late. The
+testbench's memory model behaves this way.
 
-Ring controller
----------------
+Pins
+----
+
+Pins are placed by ``flow/floorplan.py``, spread evenly over fixed stretches
+of each edge. The bits of a bus run in ascending order, south to north on
+the west and east edges and west to east on the north and south edges. Pins are
+0.240 x 0.024 um on M4 on the west and east edges and 0.024 x 0.240 um on M5
+on the north and south edges, centred 0.12 um inside the die. Coordinates are
+in um from the die's lower left corner, and the LEF view is the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Stretch of the edge
+     - Placed
+   * - west
+     - ``req_line_addr0``, ``req_lane_mask0``, ``req_word_index0``
+     - y = 6.16 to 89.29
+     - y = 6.64 to 88.81
+   * - west
+     - ``clk``, ``rst_n``
+     - y = 91.29 to 95.29
+     - y = 92.27, 94.28
+   * - west
+     - ``req_valid``, ``req_ready``, ``req_quad_id``, ``req_line_valid``,
+       ``req_line_addr1``, ``req_lane_mask1``, ``req_word_index1``
+     - y = 97.29 to 180.41
+     - y = 97.69 to 180.01
+   * - east
+     - ``quad_valid``, ``quad_ready``, ``quad_id``, ``quad_lane_valid``,
+       ``quad_data``
+     - y = 6.16 to 180.41
+     - y = 6.35 to 180.25
+   * - north
+     - ``miss_valid``, ``miss_ready``, ``miss_line_addr``, ``fill_valid``,
+       ``fill_ready``, ``fill_data``
+     - x = 38.50 to 71.23, over the bank 0 data column and the SRAM channel
+     - x = 38.60 to 71.10
+   * - north
+     - ``load_in_data``
+     - x = 73.23 to 130.30, east half
+     - x = 73.36 to 130.19
+   * - south
+     - ``load_out_data``
+     - x = 73.23 to 130.30, east half
+     - x = 73.36 to 130.19
+   * - south
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``, ``ring_shift``,
+       ``ring_capture``, ``ring_update``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - x = 4.16 to 36.50, west of the data columns
+     - x = 4.57 to 36.11
+
+``load_in_data`` and ``load_out_data`` stand at the same x, so the shader
+core's bus passes straight through the block from north to south.
+
+Port budgets
+------------
+
+The delays below are outside the block, from the mean clock arrival at its
+registers, with a minimum of 0 ps on every port. Every input is assumed to be
+driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF. The chip
+must keep its own wire and buffer delays within these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Outside, ``func``
+     - Inside at SS
+     - How the block meets it
+   * - request (``req_*``)
+     - west
+     - 530 ps in, 530 ps out on ``req_ready``
+     - 611 ps
+     - inputs reach the request register through the lane-mask and hash
+       logic only. ``req_ready`` is formed from registers only, never from a
+       flush in the same cycle
+   * - quad output (``quad_*``)
+     - east
+     - 470 ps out, 470 ps in on ``quad_ready``
+     - 671 ps
+     - outputs leave the queue flops through one AND-OR level of its one-hot
+       read mux, ``quad_valid`` through one gate with the reset. ``quad_ready``
+       feeds only registers
+   * - miss (``miss_*``)
+     - north
+     - 590 ps out, 640 ps in on ``miss_ready``
+     - 551 ps out, 501 ps in
+     - ``miss_valid`` and ``miss_line_addr`` are flops, ``miss_valid`` through
+       one gate with the reset. ``miss_ready`` feeds only the miss unit's
+       state
+   * - fill (``fill_*``)
+     - north
+     - 640 ps in, 590 ps out on ``fill_ready``
+     - 501 ps in, 551 ps out
+     - ``fill_data`` goes straight to the line buffer and ``fill_valid`` to
+       the state register. ``fill_ready`` is a flop and one gate with the
+       reset
+   * - ``load_in_data``, ``load_out_data``
+     - north in, south out
+     - 590 ps each way, exactly two ``clk`` cycles apart
+     - 551 ps each
+     - flop to flop, with a full cycle between the stages
+   * - ring (``ring_*``)
+     - south
+     - 4 ns each way on ``ring_clk``
+     - 5,965 ps
+     - the inputs feed only ring flops, and ``ring_out`` is the S[0] flop
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
+     - south
+     - 530 ps in, 471 ps out on ``clk`` in ``func``, 4 ns each way in
+       ``shift``
+     -
+     - see Scan
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - south
+     - 4.5 ns in, 4 ns out on ``ring_clk`` in ``func``, 4 ns each way in
+       ``shift``
+     -
+     - see Scan
+   * - ``rst_n``, ``ring_rst_n``
+     - west, south
+     - asynchronous
+     - 600 ps and 4 ns from the pin to the first synchronizer stage
+     - no hold check
+
+No combinational path runs through the block between two ports. The load-return
+bus belongs to the shader core. The block owns only its two register stages,
+and the chip must count them in the core's load pipeline.
+
+Run 5's whole sign-off read +16.5 ps of setup in both modes, and -3.1 ps of hold at FF in both modes at five endpoints behind request
+inputs (``req_line_addr1[0]`` and others to the request register), 8.7 ps in
+all (runs/signoff.rst, Run 5). Until a run closes that miss, the chip must
+hold those request inputs at least 3.1 ps past the mean clock arrival at FF.
+The tightest setup port path after global routing of run 2 was ``req_ready``
+from the replay read pointer (runs/routing.rst, section Routing).
+
+Register ring
+-------------
 
 The ring is one 98-bit segment of the chip's register ring on ``ring_clk``.
+``ring_in`` enters the top bit, S[97], and ``ring_out`` leaves S[0] from a
+flop, so segments are daisy-chained by connecting one block's ``ring_out``
+to the next block's ``ring_in``. ``ring_clk``, ``ring_rst_n``,
+``ring_shift``, ``ring_capture`` and ``ring_update`` go to every segment
+together. The eight copies of a GPU add 784 bits to the chip's ring, and
+7.84 us of shifting at 100 MHz.
+
+Both ring ports are budgeted with 4 ns outside and a minimum of 0 ps. A direct
+link between two segments therefore meets setup with room on the 10 ns
+period, but holds only if the chip delivers ``ring_clk`` to the two segments
+with less skew than the link's own delay, or adds delay on the link.
+
 A controller must keep to these rules.
 
 - Wait at least 6 ``ring_clk`` cycles between ``ring_capture`` and the first
@@ -94,56 +342,12 @@ A controller must keep to these rules.
 - Wait for the third ``ring_clk`` edge that samples ``ring_rst_n`` high before
   the first command.
 
-Port budgets and edges
-----------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Edge
-     - Delay outside, from the mean clock arrival
-   * - request (``req_*``)
-     - west
-     - 530 ps in, 530 ps out on ``req_ready``
-   * - quad output (``quad_*``)
-     - east
-     - 470 ps out, 470 ps in on ``quad_ready``
-   * - miss (``miss_*``)
-     - north, centre
-     - 590 ps out, 640 ps in on ``miss_ready``
-   * - fill (``fill_*``)
-     - north, centre
-     - 640 ps in, 590 ps out on ``fill_ready``
-   * - ``load_in_data``
-     - north, east half
-     - 590 ps in
-   * - ``load_out_data``
-     - south, east half
-     - 590 ps out, exactly two ``clk`` cycles after ``load_in_data``
-   * - ring (``ring_*``)
-     - south
-     - 4 ns each way on ``ring_clk``
-   * - scan (``scan_*``)
-     - south
-     - 4 ns each way in ``shift``
-   * - ``clk``, ``rst_n``
-     - west, middle
-     -
-
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output
-to drive 5 fF. The chip must keep its own wire and buffer delays to the block
-within these figures. ``req_ready`` is formed from registers only. The other
-outputs leave flops through at most the output queue's read mux and one gate
-with the synchronized reset. ``quad_ready``, ``miss_ready``, ``req_valid`` and
-``fill_valid`` feed only registers. So no combinational path runs through the
-block between two ports.
-
-The load-return bus belongs to the shader core. The block only owns its two
-register stages, and the chip must count them in the core's load pipeline.
-
 Scan
 ----
+
+The block has full scan and no separate test-mode pin. ``scan_en`` drives the
+scan enable of every flop and the test enable of every clock gate, so every
+flop shifts when it is 1.
 
 .. list-table::
    :header-rows: 1
@@ -161,57 +365,106 @@ Scan
      - ``clk`` and ``ring_clk`` at 10 ns
      - ``scan_in[j]`` to ``scan_out[j]``
 
-Chains 0 to 15 are on ``clk``, 470 or 471 flops each, and chain 16 is on
-``ring_clk`` with 106 flops. No chain crosses clocks. Every chain inverts,
-because the scan flop has only an inverted output, and the chain order view
-gives each flop's inversion. ``scan_en`` also drives the test enable of every
-clock gate, so it must be held at 0 in ``func``. In ``shift`` it is timed as a
-``clk`` port with 4 ns each way, so it may change between a shift and a
-capture like any other input. Its tree to the ``ring_clk`` chain is bounded by
-one shift period. The chain order comes with the hand-off views.
+Chains 0 to 14 hold 471 flops each and chain 15 holds 470, all on ``clk``.
+Chain 16 holds the 106 flops of ``ring_clk``. No chain crosses clocks, and
+each scan port has a buffer beside its pin.
+
+To shift:
+
+- Run ``clk`` and ``ring_clk`` at 10 ns and hold ``rst_n`` and ``ring_rst_n``
+  high. The reset synchronizers are in the chains, so the synchronized resets
+  follow the scanned state, not the pins.
+- Set ``scan_en`` to 1, apply ``scan_in[j]`` before each rising edge and read
+  ``scan_out[j]``. 471 shifts load every ``clk`` chain (4.71 us), and chain 16
+  needs 106 on ``ring_clk`` in the same time.
+- For a capture, set ``scan_en`` to 0 for one edge of each clock, then back
+  to 1 to unload. In ``shift`` mode ``scan_en`` is timed as a ``clk`` port with
+  4 ns each way, so it may change between a shift and a capture like any
+  other input. Its path to the SE pins of chain 16 is bounded by one shift
+  period.
+- The block's outputs toggle with the scanned state while shifting, so the
+  neighbours must ignore them in ``shift``.
+
+The scan flop has only an inverted output, so the data inverts at every flop.
+A chain of 471 flops delivers the complement of what was shifted in, and the
+chains of 470 and 106 deliver it unchanged. The chain order view
+(``scan_chains.tsv``) is tab-separated with a header line and one line per
+flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``chain``
+     - chain number, 0 to 16
+   * - ``scan_in``, ``scan_out``
+     - the chain's ports, ``scan_in[j]`` and ``scan_out[j]``
+   * - ``clock``
+     - ``clk`` or ``ring_clk``
+   * - ``length``
+     - flops in the chain
+   * - ``position``
+     - 0 next to ``scan_in``, up to length - 1 next to ``scan_out``
+   * - ``instance``
+     - the flop's instance name as the netlist view spells it
+   * - ``inverted``
+     - 1 where the flop holds the complement of the bit that entered at
+       ``scan_in``
+
+After a full load of L shifts, the flop at position p holds the bit applied
+at shift L - p, complemented where ``inverted`` is 1, and ``scan_out`` carries
+the complement of the flop at position L - 1. ``make scan-check`` traces every
+chain in the scan-inserted netlist and shifts a flush pattern through all 17,
+and it passed on run 5 (runs/signoff.rst, Run 5).
 
 Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/ttag/views`` from the final
 database and then reads each one back against that database (``make
-views-check`` repeats the check alone). A view is written again only when the
-content of its source or script changes. The activity view comes from
-sign-off's own workload run, so ``make signoff`` runs the views after the
+views-check`` repeats the check alone). Each file is also a target of its own,
+for example ``make build/ttag/views/ttag.lef``. A view is written again only
+when the content of its source or script changes. The activity view comes
+from sign-off's own workload run, so ``make signoff`` runs the views after the
 sign-off command, and the target stops if that run judged another database.
+The final database is the result of the third ECO round.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - File under ``build/ttag/views``
      - Contents
      - Rests on
    * - ``ttag.odb``, ``ttag.gds``
-     - the routed database and the stream of the final stage
-     - the GDS must be newer than the database
+     - the routed database and the stream of the final stage. The kit's SRAM
+       macros have no layout and stream as empty cells
+     - the final database. The GDS must be newer than the database
    * - ``ttag.lef``
      - outline, signal pins where they are placed, M1 to M7 blocked over the
-       whole die with each pin cut out, the M8 and M9 straps, VDD and VSS pins
-       on M9 under the bumps
+       whole die with each pin cut out, the M8 and M9 straps as obstructions,
+       VDD and VSS pins on M9 under the bumps
      - the final database
    * - ``ttag.v``, ``ttag_power.v``
-     - the scan-inserted netlist after both ECO rounds, without and with
+     - the scan-inserted netlist after the three ECO rounds, without and with
        supply connections, fill and tap cells left out
      - the final database
    * - ``scan_chains.tsv``
-     - for each chain its scan input and output, clock, length and the
-       ordered flops with their inversion
-     - the order of the clock tree stage, traced again through ``ttag.v``
+     - the chain order, in the columns above
+     - the order of the clock tree stage (``build/ttag/6_cts``), which the ECO
+       rounds keep. The read-back traces it again through ``ttag.v``
    * - ``ttag_SS.lib``, ``ttag_TT.lib``, ``ttag_FF.lib``
      - port timing in ``func`` at each corner, supplies as ``pg_pin``
      - extracted parasitics, one session a corner. The SRAM views are typical
-       only, so figures through the SRAMs are estimates.
+       only, so figures through the SRAMs are estimates
    * - ``ttag_SS.spef``, ``ttag_TT.spef``, ``ttag_FF.spef``
      - extracted parasitics
-     - one extraction, since the kit's rules hold one process corner
+     - the kit's one set of extraction rules, so the three files hold the
+       same values
    * - ``ttag_func.sdc``, ``ttag_shift.sdc``
      - each mode's constraints as sign-off reads them at SS, in ps
-     - the reference registers of the port budgets at SS
+     - the reference registers of the port budgets, chosen at SS on the SS
+       parasitics
    * - ``ttag_virus_activity.tcl``
      - the power-virus window of the workload run, in the format that the
        sign-off power check reads
@@ -222,27 +475,42 @@ libraries, since with several corners loaded every model would get the slow
 clock-to-output and hide hold misses at the top. The models are written from
 a copy of the functional constraints without ``set_driving_cell``, because
 ``write_timing_model`` counts the clock port's driver into every arc (about
-25 ps on ASAP7). The SDC views keep the driving cell.
+25 ps on ASAP7). The chip must add its own driver's delay. The SDC views keep
+the driving cell. There is no model of ``shift``. Use ``ttag_shift.sdc`` for
+scan timing at the top.
 
 The read-back check compares ports and directions in the LEF, each model and
 both netlists with the database, each pin's edge, the chain lengths and clocks
 traced through the netlist, the SPEF's nets, the GDS layer set (nothing but
 the supply straps above M7) and the SDC and activity against the sign-off run.
-Each part was seen to fail on a doctored view.
+Each part was seen to fail on a doctored view. No run record yet holds a set
+of views built from a whole ``make signoff``. Run 5's views were not built
+(runs/signoff.rst, Run 5).
 
-Supply bumps
-------------
+Figures that rest on an estimate
+--------------------------------
 
-Supply enters from a bump array on a 50 um checkerboard over the block,
-landing on M9. VDD and VSS alternate, and the first VDD bump is centred at
-(25, 25) um from the die's lower left corner. At 130 x 182 um that gives bumps
-at x = 25, 75, 125 and y = 25, 75, 125, 175, six VDD and six VSS. M8 and M9 carry
-power only, and signals stay on M1 to M7. The static IR drop limit within the
-block is 2.4% of supply at power-virus power (3% at 1.25 times that power).
-The chip grid above the bumps must leave that share to the block, since the
-drops of the two levels add.
+- Every timing arc and slack through an SRAM, in the Liberty models and in
+  every run record. The kit's SRAM views are typical only, and their delays
+  and checks carry a 10% derate in place of the cells' 5%.
+- The SRAM power, 3.0 mW per data macro and 0.8 mW per tag macro, which the
+  requirements set for IR analysis in place of a model.
+- The IR drop figures, which rest on that SRAM power, on the bump model above
+  (16 um squares held at nominal voltage) and on the virus window of the
+  testbench. In that window no quad passes CK in six cycles of each miss, one
+  miss in 32 cycles or fewer.
+- The parasitics at SS and FF, which come from the kit's one set of
+  extraction rules.
+- The ring timing figures for a controller (load by the 4th edge, 14 edges
+  under a core reset), which come from directed simulation of the ring and
+  not from timing analysis.
+- The cell counts per unit in the specification, which are the plan's.
 
 Not signed off yet
 ------------------
 
-The status of sign-off, with every open item, is in the README.
+The block is not signed off. After run 5 two items stay open, each listed in
+``signoff/pending``: FF hold at five request inputs (-3.1 ps) and the core
+clock skew (83.4 ps over all ``clk`` sinks against 80 ps). The third ECO round
+and the gate-pin delay buffers in the flow address both and have not yet been
+run. The status of sign-off, with every open item, is in the README.

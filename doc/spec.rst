@@ -38,10 +38,13 @@ Pipeline
      - tag and line capture flops
    * - CK
      - compare of four ways, hit, mispredict or miss, flush, replay select,
-       predictor write, counting, first crossbar level
-     - check results, word-selected texels
+       predictor write, counting, and the crossbar (in each lane an 8:1 word
+       select from each bank's captured line, then an AND-OR of the two by
+       the lane masks)
+     - check result register
    * - XB
-     - second crossbar level, quad assembly
+     - quad assembly, which merges the lanes of a pair in one bank from its
+       two check results
      - assembly register
    * - OUT
      - output queue of three quads, read through a one-hot mux
@@ -73,7 +76,7 @@ banks, accepted at the end of cycle 0 and never flushed or stalled.
    * - 3
      - tag and line capture flops (RD)
    * - 4
-     - check results and word-selected texels (CK)
+     - check result register (CK)
    * - 5
      - assembly register (XB)
    * - 6
@@ -202,7 +205,10 @@ Line write
 - The choice is made from registers only: the miss unit state, the mark of the
   replay head, the stall register and the banks of the replay and RQ
   candidates. It stays off the predictor-to-address path. The data address
-  selects {set, victim} with this early signal, so the way bits gain no gate.
+  follows the bank's lookup whenever there is one, since a fill hit's own set
+  and carried way are the line's set and victim, and takes {set, victim} from
+  the miss unit only when the bank has no lookup. The write choice reaches
+  the write enables only, never the way bits.
 - The write comes within two cycles. While the line is outstanding, the marked
   lookup is the oldest in flight and fails at CK each time it gets there, so
   it is reissued at least every third cycle, and a stall cycle is a free cycle.
@@ -224,8 +230,9 @@ Fill hit
 - A fill hit never shares its PB cycle with a flush. The marked lookup is
   reissued only in the cycle after a flush or a stall, which empties RD and
   CK, and in a stall cycle PB issues nothing.
-- The line buffer keeps the line until the next miss's beat 0, which can come
-  at edge n+5 at the earliest, long after the fill hit's RD cycle.
+- The line buffer keeps the line until the next miss handshake. Its low half
+  then loads ``fill_data`` at every edge until beat 0 is accepted, from edge
+  n+5 at the earliest, long after the fill hit's RD cycle.
 
 Hold
 
@@ -315,86 +322,92 @@ Reset
 Units
 -----
 
-The cell figures are the plan's estimates. The first synthesis gave 40,892
-cells and 7,505 flops on both clocks, and the run records give the counts by
-stage.
-Flops are counted on ``clk`` unless marked.
+The cell figures are the plan's estimates. The flop and gate counts follow
+from the RTL at 512 predictor entries, and the synthesized netlist has exactly
+these totals, 7,641 flops (7,535 on ``clk`` and 106 on ``ring_clk``) and 147
+clock gates among 41,991 cells (runs/synthesis.rst, section Fill line buffer).
 
 .. list-table::
    :header-rows: 1
 
    * - Module
      - Contents
-     - Cells
+     - Cells (plan)
      - Flops
+     - Gates
    * - ``ttag_predictor``
      - 512 x 3 entry flops, split by bank, one read and one write port each
      - 9,000
-     - 1,540
+     - 1,536
+     - 128
    * - ``ttag_request``, ``ttag_probe``
-     - request register, admission, bank steering, RD-stage lookup slots, SRAM
-       address and control
+     - request register, admission, hash, bank steering, tag clear, RD-stage
+       lookup slots, SRAM address and control, write choice
      - 2,000
-     - 410
+     - 419
+     -
    * - ``ttag_tag_bank``, ``ttag_data_bank`` (two each)
-     - SRAM wrappers, 168 tag and 512 line capture flops, 512 fill-hit muxes
-       in front of the line capture flops, tag clear
+     - SRAM wrappers, 168 tag and 512 line capture flops, each behind a 2:1
+       fill-hit mux
      - 1,900
-     - 690
+     - 680
+     - 4
    * - ``ttag_check``, ``ttag_replay``
-     - CK-stage slots, compare, flush, predictor update, first-level texels
-       (2 x 512), eight replay entries of about 107 bits with the miss mark,
-       and their pointers
+     - CK-stage slots, compare, flush, predictor update, count increments,
+       eight replay entries of 109 bits (mark, counted bit and carried way
+       included), head, read and tail pointers
      - 4,500
-     - 2,350
+     - 1,114
+     - 8
    * - ``ttag_miss``
-     - miss and fill ports, 256-bit line buffer, victim choice, tag row copy,
-       write choice
+     - miss and fill ports, state (one-hot after synthesis), 84-bit row copy,
+       victim and round-robin pointers, 256-bit line buffer
      - 650
-     - 380
+     - 381
+     - 2
    * - ``ttag_crossbar``, ``ttag_assemble``
-     - second crossbar level, assembly register, three-entry output queue
+     - word select, check result register, assembly register, three-entry
+       output queue of 536 bits, queue pointers and stall
      - 11,400
-     - 2,150
+     - 2,694
+     - 5
    * - ``ttag_load_return``
      - two stages of 256 flops, no reset
      - 700
      - 512
-   * - ``ttag_counters``, ``ttag_ring``
-     - three 32-bit counters, snapshot register and handshake, 98-bit ring and U
+     -
+   * - ``ttag_counters``, core reset synchronizer
+     - three 32-bit counters, snapshot register and handshake, predictor
+       enable and request synchronizers
      - 1,000
-     - 200, and 110 on ``ring_clk``
+     - 199
+     -
+   * - ``ttag_ring``
+     - 98-bit ring S, U, handshake, reset and acknowledge synchronizers
+     - (above)
+     - 106 on ``ring_clk``
+     -
    * - flow additions
-     - SRAM input hold buffers (about 3,800), scan hold buffers (about 2,000),
-       clock tree, repair buffers, ties
+     - SRAM input hold buffers, scan hold buffers, clock tree, repair
+       buffers, ties
      - 11,000
      -
+     -
 
-That is about 31,150 cells before the flow and 42,150 placed at 512 predictor
-entries, against the requirements' 48,000. The line buffer and the fill-hit
-muxes account for about 650 of them and 128 flops, over the plan's 30,500.
-Each 128 entries moves the count by about 2,200 cells and 384 flops, so 640
-entries gives about 44,650. We set
-``PRED_ENTRIES`` from the first synthesis count to come nearest 48,000, and if
-the design is still short we correct the planned size here and add nothing.
-
-A trial mapping of the finished RTL, before the flow, gives about 30,000 cells
-with 7,499 flops, 145 clock gates and the ten SRAMs. It is not the flow's
-synthesis count, so the outline and ``PRED_ENTRIES`` still wait for that.
+The plan came to about 31,150 cells before the flow and 42,150 placed. The
+first synthesis was a third higher, mostly in the crossbar and the output
+queue, and we kept ``PRED_ENTRIES`` at 512 because 384 and 640 entries both
+land further from the planned 48,000 (runs/synthesis.rst). Run 5 placed 44,505
+cells and ended with 48,923 after the clock tree, repair and two ECO rounds
+(runs/routing.rst, section Run 5, and runs/signoff.rst). Nothing was added to
+reach a size.
 
 The instances inside ``ttag`` are ``u_reset_sync``, ``u_request``,
-``u_replay``, ``u_predictor``, ``u_probe``, ``u_check``, ``u_miss``,
-``u_crossbar``, ``u_assemble``, ``u_load_return``, ``u_counters`` and
-``u_ring``. The flow finds the macros at
-``u_tag_bank{0,1}/u_part{0,1,2}/u_sram`` and
+``u_replay``, ``u_predictor``, ``u_probe``, ``u_tag_bank0``, ``u_tag_bank1``,
+``u_data_bank0``, ``u_data_bank1``, ``u_check``, ``u_miss``, ``u_crossbar``,
+``u_assemble``, ``u_load_return``, ``u_counters`` and ``u_ring``. The flow
+finds the macros at ``u_tag_bank{0,1}/u_part{0,1,2}/u_sram`` and
 ``u_data_bank{0,1}/u_half{0,1}/u_sram``.
-
-Our flop estimate came to about 8,100 on ``clk`` at 512 entries, above the
-first architecture figure of 7,400, because of the 1,024 first-level texel
-flops and the three quads of the output stage. The trial mapping counts 7,499
-flops. The figures below for the clock tree and the chains still use 8,100
-until the flow's synthesis count replaces them. The difference changes the
-chain length and the clock tree's sink count, not the outline.
 
 Floorplan
 ---------
@@ -402,9 +415,13 @@ Floorplan
 Outline
 ^^^^^^^
 
-We size the core so that the scan-replaced synthesized cells plus the macros
-fill 50% of it, with the height about 1.4 times the width. Until synthesis
-gives a count we use our estimate of 5,400 um2 of cells. The macros are exact.
+The core is sized so that the scan-replaced synthesized cells plus the macros
+fill 50% of it, with the height about 1.4 times the width. It was sized once,
+at RTL freeze (commit bc2c565), and is fixed since in the flow's settings
+(``CORE_WIDTH`` 130.140 um and ``CORE_HEIGHT`` 182.250 um), so a later RTL
+change moves only the starting utilization. ``flow/floorplan.py`` counts a
+plain flop as the ``SDFHx1`` that replaces it and takes the macro sizes from
+their LEF.
 
 .. list-table::
    :header-rows: 1
@@ -414,91 +431,164 @@ gives a count we use our estimate of 5,400 um2 of cells. The macros are exact.
      - Area
    * - four ``fakeram_256x128``
      - 16.72 x 84 um each
-     - 5,618 um2
+     - 5,617.9 um2
    * - six ``fakeram7_64x28``
      - 14.63 x 6 um each
-     - 527 um2
-   * - synthesized cells (estimate)
+     - 526.7 um2
+   * - macros
      -
-     - 5,400 um2
-   * - total at 50%
+     - 6,144.6 um2
+   * - scan-replaced cells at RTL freeze
      -
-     - 23,090 um2
+     - about 5,714 um2
 
-At 1.4 that is 128.4 x 179.8 um. We round up to 130 x 182 um (23,660 um2,
-48.8% at the estimate), snapped to the placement grid. The height is set by the
-macro columns. Two stacked data macros are 168 um tall, and a column must stand
-flush with a core edge or leave at least 14 um of rows so that every row beside
-it gets taps. 168 + 14 = 182 um. The outline is fixed from the first synthesis.
+The core area is then (5,714 + 6,144.6) / 0.50 = 23,718 um2. At 1.4 tall to
+wide that is a width of sqrt(23,718 / 1.4) = 130.16 um and a height of
+182.2 um. The width is a whole number of 0.054 um sites (2,410 sites,
+130.140 um) and the height a whole number of 0.270 um rows (675 rows,
+182.250 um), so the aspect is 1.400. The floorplan check read 0.500
+utilization on that RTL (runs/signoff.rst, section Project checks).
+
+The height must also hold a data column, two stacked macros of 84 um placed
+0.024 um apart, and at least 14 um of rows above it so that every row beside
+the column gets taps. 168.024 + 14 = 182.024 um, which the 182.250 um core
+holds with 0.226 um to spare, so the aspect target and the column agree. The
+floorplan script stops if fewer than 14 um remain.
+
+The die adds the flow's core margin of 2.16 um (``CORE_MARGIN``, 8 rows and 40
+sites) on every side, which gives 134.460 x 186.570 um (25,086 um2). These are the
+outline's limits at RTL freeze (runs/runs.rst, section RTL freeze).
+
+The fill line buffer added 1,071 cells and 136 flops after the freeze, and the
+outline was kept. Run 5's floorplan reads 50.7% utilization
+(runs/routing.rst, section Run 5), so its scan-replaced cells come to about
+0.507 x 23,718 - 6,144.6 = 5,880 um2.
+
+Macro placement
+^^^^^^^^^^^^^^^
+
+``flow/floorplan.py`` finds the macros by name and places them from the core's
+centre line (x = 2.16 + 130.140 / 2 = 67.23 um), each on the site grid, with a
+2.0 um halo (``MACRO_HALO``) on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Lower left corner (um)
+     - Pins face
+   * - ``u_data_bank0.u_half0``
+     - MY
+     - (42.498, 2.160)
+     - east
+   * - ``u_data_bank0.u_half1``
+     - R180
+     - (42.498, 86.184)
+     - east
+   * - ``u_data_bank1.u_half0``
+     - R0
+     - (75.222, 2.160)
+     - west
+   * - ``u_data_bank1.u_half1``
+     - MX
+     - (75.222, 86.184)
+     - west
+   * - ``u_tag_bank0.u_part{0,1,2}``, ``u_tag_bank1.u_part{0,1,2}``
+     - R0
+     - x = 23.868, y = 58.080 to 108.096 in steps of about 10 um
+     - west
+
+- The data columns stand on the core's south edge, one per bank, and reach
+  y = 170.184 um. The 14.226 um of rows above them run across the whole
+  width.
+- Each macro has its pins on one edge: read data in the 36.6 um at one end,
+  write data in the middle, and address and control in the 6 um at the
+  other end. The upper macro of each column is flipped top to bottom, so that
+  the address and control pins of both macros meet at the middle of the
+  column (y = 80.5 to 91.8 um) and one short net serves both. The read data
+  pins then lie at the two ends of the channel, y = 2.2 to 38.8 um and 133.5
+  to 170.2 um.
+- The tag column stands against the bank 0 column with its pins facing west,
+  toward the check logic, and is centred on the middle of the data columns
+  (y = 58.08 to 114.10 um, centre 86.09 um). The six macros are spaced by the
+  flow's 4.0 um (``TAG_SPACING``), 3.98 to 4.03 um as snapped to the grid.
+
+Channel widths follow from these positions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Between macros
+     - Rows inside the halos
+     - Derivation
+   * - SRAM channel, bank 0 to bank 1
+     - 16.004 um
+     - 12.004 um, 168 um long
+     - the flow's ``DATA_CHANNEL`` of 16.0 um around the centre line, each
+       column snapped down to the site grid
+   * - tag column to bank 0
+     - 4.000 um
+     - none
+     - two halos of 2.0 um, so the gap carries only pin access and routing
+   * - between tag macros
+     - 3.98 to 4.03 um
+     - none
+     - the halos of the two macros meet
+   * - west edge of the core to the tag column
+     - 21.708 um
+     - 19.708 um, beside the 56 um column
+     - 38.34 um above and below the column
+   * - bank 1 to the east edge of the core
+     - 40.358 um
+     - 38.358 um
+     -
+   * - data columns to the north edge of the core
+     - 14.226 um
+     - 12.226 um over the columns
+     - at least 14 um, so every row gets taps
+
+The channel is sized by cells, not by tracks. Its 16.004 um offer about 444
+vertical M3 tracks (0.036 um pitch), 333 on M5 (0.048 um) and 250 on M7
+(0.064 um) before straps, against the 256 line write nets and the address and
+control nets that run along it. Placement is not fenced, so no region below
+is enforced. The placer puts each unit near its pins and macros, as
+``doc/units.png`` shows for run 5's final database.
 
 Regions
 ^^^^^^^
 
 .. code-block:: text
 
-                    north: fill_*, miss_* (centre)      load_in_* (east half)
-   +--------------------+-----+---------+-----+----------------------------+
-   | miss and fill      | D0  |  fill   | D1  | load-return stage 1        |
-   | request register   | hi  |  reg    | hi  | crossbar                   |
- W | predictor          |     | SRAM    |     | quad assembly              |  E
-   | tag macros x6      |-----| channel |-----| output queue               |
-   | check, replay      | D0  | 16 um   | D1  |                            |
-   | counters           | lo  |         | lo  |                            |
-   +--------------------+-----+---------+-----+----------------------------+
-   | ring, scan          14 um of rows: load-return stage 2 (east half)    |
-   +-----------------------------------------------------------------------+
-                    south: ring_*, scan_*               load_out_* (east half)
+              north: miss_*, fill_* (x 38.6 to 71.1)   load_in_data (x 73.4 to 130.2)
+   +-------------------------------------------------------------------------+
+   |          14.2 um of rows over the columns: load-return stage 1 (east)   |
+   +----------------------+-------+---------+-------+------------------------+
+   | request register     | D0    |         | D1    | crossbar               |
+   | replay buffer        | hi    |  SRAM   | hi    | check result register  |
+ W | predictor      T1 x3 | R180  | channel | MX    | assembly register      |  E
+   | check, miss    ----- |-------|  16 um  |-------| output queue           |
+   |                T0 x3 | D0    |         | D1    |                        |
+   | counters             | lo    |         | lo    |                        |
+   | ring, scan           | MY    |         | R0    | load-return stage 2    |
+   +----------------------+-------+---------+-------+------------------------+
+              south: ring_*, scan_* (x 4.6 to 36.1)    load_out_data (x 73.4 to 130.2)
 
-.. list-table::
-   :header-rows: 1
+- The west region holds the flow from the request pins through the predictor
+  to the check logic and the miss unit, beside the tag column.
+- The east region holds the crossbar and the output stage, next to the
+  ``quad_*`` pins.
+- Load-return stage 1 sits in the rows above the columns, under the
+  ``load_in_data`` pins, and stage 2 at the south end of the east region,
+  over the ``load_out_data`` pins. Between them the bus runs about 170 um in
+  a full cycle.
+- The ring, the counters and the scan port buffers sit in the south-west
+  corner, at the ring and scan pins.
 
-   * - Region
-     - Width
-     - Cells (estimate)
-     - Density
-   * - west: request to check, tag macros
-     - 45 um
-     - about 3,000 um2
-     - 45% after the tag macros
-   * - data columns, bank 0 and bank 1
-     - 16.72 um each
-     - macros
-     -
-   * - SRAM channel
-     - 16 um
-     - about 300 um2
-     - 13% to 24% along its length
-   * - east: crossbar and output
-     - 35.5 um
-     - about 2,100 um2
-     - 33%
-
-- The data macro columns stand flush with the north edge, one per bank. Bank 0
-  is mirrored so that its pins face east, and bank 1 faces west, so both open
-  onto the channel. The upper macro of each column is flipped top to bottom,
-  so that the address and control pins of both macros (the top 6 um of the pin
-  edge) meet at the middle of the column and one short net serves both.
-- The macro read data pins then lie at the two ends of the channel (36.6 um at
-  each end), with 256 line capture flops at each end. The write data pins lie
-  between, and the 256-bit line buffer sits at the north end of the channel,
-  under the fill pins.
-- The 14 um of rows south of the columns hold load-return stage 2, the ring and
-  the scan ports. Stage 1 sits at the north end of the east region. The wire
-  between the stages (about 175 um) runs on M5 and M7, so the bus stays out of
-  the channel.
-- The six tag macros stand in one column in the west region beside the check
-  logic, 4 um apart for pin access and hold buffers.
-
-The channel width is set by cells, not tracks. Its densest part is the north
-end, 16 x 36.6 um (586 um2), with 256 capture flops, the 256 line buffer flops
-(512 SDFHx1 of 0.365 um2, 187 um2) and the 256 fill-hit muxes of those capture
-flops (AO22x1 of 0.131 um2, 34 um2), about 38%. The south end holds the other
-256 capture flops and their muxes, about 22%. Beside the write pins the
-channel holds about 2,650 hold buffers for 512 write data and 24 address
-inputs (about 13%). For routing, each macro brings about 267 pins onto M4, and
-the 16 um offer about 440 M3, 330 M5 and 250 M7 vertical tracks before straps,
-far more than the 256 line write nets and the address nets that run along the
-channel.
+Pins are placed by the same script, spread evenly over fixed stretches of each
+edge on M4 (west and east) and M5 (north and south). The pin map by edge is in
+the integration notes.
 
 Timing budgets at SS
 --------------------
@@ -521,7 +611,7 @@ measured from the mean clock arrival.
      - 1176 - 640 - 35 = 501 ps
    * - ``load_in_data`` in, ``load_out_data`` out
      - 551 ps each
-   * - load-return stage 1 to stage 2, about 175 um
+   * - load-return stage 1 to stage 2, about 170 um
      - 1141 ps less setup
    * - PB path, RQ through predictor read and bank steering to data SRAM
        address
@@ -537,19 +627,24 @@ Our estimate of the PB path is 910 ps of data path. With the full 80 ps of
 skew against it that leaves about 95 ps, and it is the first path to watch.
 The choice between the line write and a lookup's read comes from registers
 and reaches the address mux select early, so it adds nothing to this path.
+The way bits of the data address were still the worst endpoint after the line
+buffer went in (runs/synthesis.rst, section Fill line buffer).
 
-The fill-hit mux adds one AO22 level between the data macro outputs and the
-line capture flops, about 20 ps after the 240 ps derated clock to output. The
-low half of the line buffer reaches the south capture flops and the lower
-macros' write pins over about 170 um, in a full cycle from a register.
-Hold buffers on SRAM inputs go on the set bits and the write data only, never
-on the way bits of the data address, which already end the longest path.
+The fill-hit mux adds one 2:1 level between the macro outputs and the capture
+flops, about 20 ps after the 240 ps derated clock to output. The line buffer
+drives the write pins of all four data macros and both banks' fill-hit muxes,
+in a full cycle from a register. The plan kept hold buffers off the way bits
+of the data address, but the flow does not. Its hold repair buffers any SRAM
+input with a hold miss, the way bits included, as long as setup stays met, and
+each ECO round times SS setup again after its FF hold buffers.
 
 Our estimate of the mispredict loop is about 780 ps: 55 ps clock to output of
 the tag capture flops, 140 ps for the four 21-bit compares, 90 ps for the
 results and the choice of the failing lookup, 60 ps for the flush vector,
-180 ps of fanout to about 130 valid bits and the replay pointers, and 250 ps for the predictor write decode and the group clock
-gate enables. The outstanding-miss compare runs beside the tag compare.
+180 ps of fanout to about 130 valid bits and the replay pointers, and 250 ps
+for the predictor write decode and the group clock gate enables. A miss
+request is raised only while the miss unit is idle, a register, so it adds
+no compare to the loop.
 
 The quad outputs leave the queue flops through one AND-OR level of the one-hot
 read mux, and the four handshake outputs through one gate with the
@@ -557,7 +652,7 @@ synchronized reset. Both sit inside their port budgets.
 
 Setup is checked at SS and hold at SS and FF, in both modes, with 5% OCV and
 10% derate on the SRAMs, whose views are typical only. SLVT cells are at most
-25% of cells.
+25% of cells, and the flow maps to RVT and LVT only.
 
 Clocks, modes and scan
 ----------------------
@@ -585,77 +680,225 @@ The two clocks share no path except the ring handshake, predictor enable and
 the reset synchronizers. Predictor enable and the handshake signals pass
 two-flop synchronizers. The 96-bit snapshot crosses without one, qualified by
 the acknowledge, since the core holds it stable from before the acknowledge
-rises until the ring drops its request.
+rises until the ring drops its request. Each crossing is bounded to one core
+period (1176 ps) with its hold check cut. In ``shift`` the crossing from
+``scan_en`` to the ring chain's SE pins gets one shift period instead.
 
 Clock tree
 ^^^^^^^^^^
 
-``clk`` has 7,535 flops, the ten SRAM clock pins and the clock gates as
-sinks, and the target is 80 ps of skew at SS over all of them. The tree is
-built in the clock tree stage as follows:
+``clk`` has 7,535 flops, the ten SRAM clock pins and the clones of the 147
+clock gates as sinks (8,046 sinks with run 5's 501 clones). The tree is built
+in the clock tree stage (``flow/cts.tcl``), repaired in ``flow/cts_repair.tcl``
+and balanced again on the routed database in the ECO rounds
+(``flow/skew_eco.tcl``). The rules of each balancing pass are in
+``flow/clock_balance.tcl``.
 
-- Each of the 147 gates is split by location into clones of at most 12
-  flops, each an ``ICGx5`` at its flops' centroid, so a clone drives its
-  flops directly. The clone pins are sinks of the register tree, one gate
-  delay ahead of their own flops.
-- One register tree is built over the flops and clone pins, without the
-  insertion delay that would put the gates on a tree of their own. The SRAM
-  clock pins leave the net for the build, and each then gets a buffer beside
-  the nearest ungated leaf buffer, fed from the same net.
-- The builder clusters sinks by count, and a clone's clock pin (2.13 fF)
-  loads a leaf more than four times as much as a flop's (0.46 fF). A leaf whose
-  pin load and wire estimate exceed 24 fF is therefore split by location into
-  leaves of equal count, and each leaf driver is sized for its load, from
-  ``BUFx4`` to ``BUFx12``.
-- Early branches are delayed with ``BUFx4`` cells, as high in the tree as
-  possible, on placement parasitics with clock wires on M5, until every sink
-  lies within 70 ps of the latest. A branch is delayed only with 25 ps of room
-  under the latest sink.
-- Routed trunks and leaves do not match that estimate branch by branch
-  (runs/clock_tree.rst), so each ECO round balances the tree once more on the
-  extracted parasitics, within 65 ps and with 40 ps of room, before its hold
-  repair.
+.. list-table::
+   :header-rows: 1
 
-The 10 ps between the balancing window and the target covers the change of
-arrivals when the new buffers are routed. ``ring_clk`` drives 106 flops at
-the south end on a tree of its own.
+   * - Step
+     - What it does
+     - Settings
+   * - SRAM clock pins off
+     - The ten macro clock pins leave the net for the build, so the builder
+       gives them no tree of their own.
+     -
+   * - gate clones
+     - Each gate is split by location into clones of at most 12 flops, each
+       an ``ICGx5`` (LVT) at its flops' centroid that drives them directly and
+       keeps the gate's enable and test enable. The clone pins become sinks
+       of the register tree, one gate delay ahead of their flops.
+     - ``CTS_GATE_FANOUT`` 12, ``CTS_GATE_CELL``
+   * - register tree
+     - One tree over the flops and clone pins of ``clk``, and one for
+       ``ring_clk``, of ``BUFx12`` (LVT) with a ``BUFx12`` root. Sinks are
+       clustered 24 at a time within 40 um. The wire estimate is M5's, where
+       the trunks run. With ``-no_insertion_delay`` the gates get no tree of
+       their own.
+     - ``CTS_BUFFERS``, ``CTS_ROOT_BUFFER``, ``CTS_CLUSTER_SIZE`` 24,
+       ``CTS_CLUSTER_DIAMETER`` 40
+   * - leaf split by load
+     - A leaf whose pin load plus half-perimeter wire (0.172 fF/um) exceeds
+       24 fF is split by location into leaves of equal count, each with its
+       own buffer at its sinks' centroid. Each leaf driver is then the weakest
+       of ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12`` with at most 2 fF a
+       unit of drive, the ratio of a ``BUFx12`` at 24 fF.
+     - ``CTS_LEAF_MAX_CAP`` 24, ``CTS_LEAF_BUFFERS``
+   * - SRAM clock buffers
+     - Each macro clock pin (25 fF) gets a ``BUFx12`` of its own beside the
+       nearest ungated leaf buffer, fed from that leaf's input net, so it
+       arrives with the flops without loading their leaf.
+     -
+   * - balance on placement parasitics
+     - Up to 8 rounds. A branch is delayed by a ``BUFx4`` (LVT), as high in
+       the tree as possible, when some sink behind it is more than 70 ps ahead
+       of the latest sink and its own latest sink has 25 ps of room. Early
+       flops of one leaf share a buffer in groups of at most 6. A gate counts
+       together with its flops.
+     - ``CTS_BALANCE_ROUNDS`` 8, ``CTS_SKEW_WINDOW`` 70, ``CTS_DELAY_ROOM``
+       25, ``CTS_DELAY_CELL``, ``CTS_DELAY_FANOUT`` 6
+   * - scan reorder, repair
+     - The chains are ordered again by leaf (see Scan), the constraints are
+       read again on the built tree, and design, setup and hold are repaired
+       with 10 ps of margin.
+     - ``SETUP_MARGIN``, ``HOLD_MARGIN``
+   * - routed balance, ECO rounds 1 and 2
+     - One balancing round in each, on extracted parasitics, ahead of the
+       hold repair, with a window of 65 ps and 40 ps of room. A gate whose own latest flop
+       is between 30 and 40 ps under the latest sink takes a ``BUFx3`` (LVT)
+       in front of its clock pin instead of a ``BUFx4``.
+     - ``ECO_SKEW_WINDOW`` 65, ``ECO_SKEW_ROOM`` 40,
+       ``ECO_GATE_DELAY_CELL``, ``ECO_GATE_ROOM`` 30
+   * - ECO round 3
+     - Leaves the clock alone. Its setup and hold repair at SS and hold repair
+       at FF see every clock net routed and extracted, and the round fails if
+       SS setup is negative after the FF hold buffers.
+     -
+
+A clone's clock pin is 2.13 fF against a flop's 0.46 fF. The leaf limit keeps
+a full cluster of 24 flops (11 fF of pins and the wire within 40 um) on one
+leaf and splits a leaf of clones at about ten. Run 3's tree, built without the
+limit, had a ``BUFx12`` driving 22 clone pins and two flops (about 54 fF), and
+its clock-pin slew was 80.3 ps at TT against 60 ps (runs/clock_tree.rst).
+
+A new delay buffer has no wire until it is routed, so one balancing round runs
+in each ECO session, and the next round starts from the routed and extracted
+result of the last. A ``BUFx4`` adds 30 to 45 ps at SS and a ``BUFx3`` 21 to
+28 ps, so the room of 40 and 30 ps keeps each delayed branch at or within
+5 ps of the latest sink. The balance never makes a sink earlier, so the
+latest sink sets the top of the window.
+
+``ring_clk`` drives the 106 flops of the ring, all in the south-west corner,
+on its own tree.
+
+Skew budget
+^^^^^^^^^^^
+
+The requirements' 80 ps is taken as the spread of the late rising arrival over
+every ``clk`` sink at SS, with extracted parasitics. The sinks are the flops,
+the SRAM clock pins and the gate clone pins. We share it out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - ps
+     - Source
+   * - balance window on the routed tree
+     - 65
+     - ``ECO_SKEW_WINDOW``
+   * - a delayed branch past the latest sink
+     - 5
+     - a ``BUFx4`` adds up to 45 ps against ``ECO_SKEW_ROOM`` of 40 ps
+   * - routing of the last round's new clock buffers
+     - 10
+     -
+   * - total
+     - 80
+     -
+
+The tree stage aims at 70 ps on placement parasitics (``CTS_SKEW_WINDOW``),
+with the same 10 ps for routing. Routing alone moves arrivals by more than
+that. On run 3 the routed arrival was earlier than the placement estimate at
+every sink, by 1 to 45 ps with a spread of 26 ps, set by trunks that came out
+faster on M5 and M6 and leaves of gate clones that came out slower on M2 and
+M3 (runs/clock_tree.rst, section Routed skew on run 3). The 70.6 ps that run
+3 balanced on placement parasitics plus that spread comes to about the
+96.8 ps it read once routed. The routed balance of the first two ECO rounds
+takes that spread out, and the third round adds no clock buffer.
+
+Gate pins are the earliest sinks of a balanced tree. A gate pin arrives one
+gate delay ahead of its flops, 30.9 to 53.0 ps in run 5, and the balance
+delays a gate only together with its flops, so a gate whose latest flop has
+less than 40 ps of room takes no ``BUFx4``. With 30 ps of room or more it
+takes the lighter ``BUFx3``, which delays the gate and its flops by 21 to
+28 ps.
+
+Run 5, with two ECO rounds and without the gate-pin buffers, read 83.4 ps over
+all 8,046 sinks, with register pins over 67.7 ps, gate pins from 265.7 to
+306.7 ps and SRAM pins from 285.6 to 306.5 ps (runs/routing.rst, section Run
+5). The gate-pin buffers and the third ECO round came after it, and no run
+record holds their result yet.
 
 Clock gating
 ^^^^^^^^^^^^
 
-Clock gates are ICGx1 cells behind ``ttag_clock_gate``, with the test enable on
-``scan_en`` so that every flop shifts in ``shift``. Their enables come from the
-mispredict loop and are inside its budget.
+Clock gates are ``ICGx1`` cells behind ``ttag_clock_gate``, with the test enable
+on ``scan_en`` so that every flop shifts in ``shift``. Their enables come from
+registers or from the mispredict loop, inside its budget. The clock tree stage
+replaces each by its clones.
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
      - Gates
+     - Enable
    * - predictor entries, one gate per set of each bank
      - 128
+     - a write to the set, or the reset
    * - replay entries
      - 8
-   * - check result register, assembly register, three output queue entries
-     - 5
+     - an append to the entry
+   * - check result register, assembly register
+     - 2
+     - a lookup at CK, a check result, each without a stall
+   * - three output queue entries
+     - 3
+     - a push to the entry, or the reset
    * - capture registers of the two tag banks and the two data banks
      - 4
+     - a lookup in RD in the bank
+   * - line buffer, low and high halves
+     - 2
+     - the miss unit waiting for beat 0 or beat 1
    * - total
-     - 145
+     - 147
+     -
+
+Each half of the line buffer loads ``fill_data`` in every cycle in which the
+miss unit waits for its beat, and its last load is the accepted beat. The
+enables then come from the state register alone, not from ``fill_valid``.
 
 Scan
 ^^^^
 
-SDFHx1 flops are swapped in by an OpenDB script after placement and stitched
-by location into 16 chains on ``clk`` with lengths within one flop of each
-other and one chain on ``ring_clk`` (106 flops). No chain crosses domains, so
-no lockup latch is needed. Once the clock tree stands, the ``clk`` chains are
-ordered again by clock leaf, so that a scan input mostly takes its data from a
-flop on the same leaf and needs no hold buffer. The leaves are walked along a
-serpentine from the scan ports in the south-west corner, and the one sequence
-is cut into 16 equal chains. With 7,535 flops on ``clk`` a chain holds 470 or
-471 flops, and a full load at 100 MHz takes about 4.7 us. The chain order is a
-hand-off view.
+``SDFHx1`` flops are swapped in for ``DFFHQNx1`` by an OpenDB script after
+global placement (``flow/scan_swap.py``). The flops map only to
+``DFFHQNx1`` in synthesis, since ``DFFHQx4`` has no scan twin. They are
+stitched by location in the scan stage (``flow/scan_stitch.py``) and ordered
+again by clock leaf after the clock tree (``flow/scan_reorder.py``).
+
+- Chains 0 to 15 hold the 7,535 flops of ``clk`` (``SCAN_CHAINS_CLK`` 16).
+  7,535 = 16 x 470 + 15, so chains 0 to 14 hold 471 flops and chain 15
+  holds 470. Chain 16 holds the 106 flops of ``ring_clk``: S (98), U, the
+  three handshake flops and the two synchronizers. No chain crosses domains,
+  so no lockup latch is needed.
+- At stitching, the ``clk`` flops are cut by x into 16 strips of equal count,
+  and each chain runs north up the west half of its strip and back south, so
+  both of its ends lie near the scan ports on the south edge.
+- After the tree, the ``clk`` leaves are walked along a serpentine of
+  horizontal bands from the south-west corner. The band count, from 2 to 40,
+  is the one with the shortest scan wire. Within a leaf each gate clone's
+  flops are taken together, nearest first, and untangled by 2-opt. The one
+  sequence is cut into 16 chains of the lengths above, so a scan input mostly
+  takes its data from a flop on its own leaf and needs no hold buffer. The
+  ring chain keeps its stitched order. In run 5, 226 of 7,624 links crossed
+  leaves, against 2,706 before the reordering, and scan-input hold buffers
+  fell from 3,423 in run 3 to a few hundred (runs/routing.rst, section Run 5).
+- No chain ends on a synchronizer's first stage. Such a flop is moved one
+  place up its chain, so an unsynchronized crossing never reaches a scan
+  output.
+- The scan flop has only QN, and each SI takes the previous flop's QN, so the
+  data inverts at every flop. A chain of odd length (471) delivers the
+  complement of what was shifted in, and one of even length (470 and 106)
+  delivers it unchanged.
+- Each scan port has a ``BUFx2`` beside its pin (``SCAN_PORT_BUFFER``).
+
+A full load of the longest chain takes 471 shifts, 4.71 us at 100 MHz, and
+the ring chain's 106 shifts run in parallel on ``ring_clk``. The chain order is
+a hand-off view.
 
 Power grid and IR drop
 ----------------------
@@ -664,14 +907,91 @@ Static IR drop scales with current, so the requirements' limit of 3% at 1.25
 times power-virus power is 3% / 1.25 = 2.4% at the power-virus power that
 sign-off simulates. At 0.70 V that is 16.8 mV on each rail.
 
-Signals use M1 to M7, and M8 and M9 carry power only. The grid is M1 and M2
-rails, M5 and M6 straps that also cross the macros' M4 pins, M7 straps, and M8
-and M9 straps that land the bumps. The bumps lie on a 50 um checkerboard, VDD
-and VSS alternating, the first VDD bump centred at (25, 25) um from the die's
-lower left corner. Over 130 x 182 um that is 12 bumps (x = 25, 75, 125 and
-y = 25, 75, 125, 175), six of each rail. Each is taken as a 16 um square
-landing on the M9 straps under it, clipped at the die edge for the column at
-x = 125 and the row at y = 175.
+Signals use M1 to M7 (the router M2 to M7), and M8 and M9 carry power only.
+``flow/pdn.tcl`` builds one grid over the core and connects the macros to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Placement
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     -
+     - 0.54 per net
+     - on every row edge, VDD and VSS alternating
+   * - M5
+     - vertical
+     - 0.120
+     - 0.072
+     - 5.4
+     - VDD and VSS pair, 0.3 um from the core edge
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - VDD and VSS pair, 0.513 um from the core edge
+   * - M7
+     - vertical
+     - 0.544
+     - 4.856
+     - 10.8
+     - VDD and VSS 5.4 um apart, 1.0 um from the core edge
+   * - M8
+     - horizontal
+     - 1.6
+     - 3.4
+     - 10
+     - VDD centred at y = 2.5 + 10k um, VSS at 7.5 + 10k um, in die
+       coordinates
+   * - M9
+     - vertical
+     - 1.6
+     - 3.4
+     - 10
+     - VDD centred at x = 2.5 + 10k um, VSS at 7.5 + 10k um
+
+The M5 and M6 pitch of 5.4 um is 20 rows and the M7 pitch 40 rows. Via stacks
+connect M1 to M2 along the rails, M2 to M5 through V2 to V4 at every crossing
+of a rail and an M5 strap, and each layer to the next from M5 to M9 at every
+crossing. Two via arrays are set by hand. M6 to M7 takes a cut pitch of
+0.34 x 0.08 um, because the tool's own V6 arrays break the deck's 45 nm cut
+spacing, and M8 to M9 a cut pitch of 0.114 um, because the default V8 arrays
+under the wide M9 straps fail the GDS wire check. The SRAM supply pins are M4 bars,
+and a grid of its own over each macro connects them to the M5 straps that
+cross it.
+
+The bumps lie on a 50 um checkerboard, VDD and VSS alternating, the first VDD
+bump centred at (25, 25) um from the die's lower left corner
+(``flow/bumps.py``). A bump is placed where its 16 um square fits inside the
+die, so the 134.460 x 186.570 um die holds 12 bumps at x = 25, 75, 125 and
+y = 25, 75, 125, 175, six of each rail. The M8 and M9 pitch of 10 um is a
+fifth of the bump pitch, and the straps are set in die coordinates, so that
+every bump has one strap of its own net 2.5 um from its centre (fully under
+the square) and a second at the square's edge. The bump becomes a pin on each
+strap of its net that it covers, and sign-off feeds each landing at five
+points along the strap, spread over 12 um under the square
+(``signoff/ttag.toml``, section ``[power]``).
+
+- The VDD bumps at x = 125 um land on one strap only (x = 122.5 um), since
+  the next VDD strap (x = 132.5 um) lies beyond the core's east edge at
+  x = 132.30 um. Every other bump lands on two, so VDD has 10 landings and 50
+  feed points and VSS 12 landings and 60 feed points.
+- The VSS straps under the north row of bumps (y = 175 um) end at about
+  y = 178.3 um, so their feed points run from 169.0 to 177.8 um.
+
+Run 5's worst drop was 10.61 mV (1.52%) on VDD and 9.50 mV (1.36%) on VSS at
+44.8 mW, with 37% of the limit to spare, so no hot spot needed straps, vias
+or a clock buffer moved. The worst pins lie in the east region between bumps
+of their rail, not in the SRAM channel (runs/ir.rst). Hot spots are cleared
+with straps, vias and clock-buffer placement, never by cutting activity or the
+clock.
 
 SRAM power
 ^^^^^^^^^^
@@ -702,12 +1022,13 @@ falling (2.29 mW at 850 MHz), plus 128.9 uW of leakage. Sign-off adds
 to 0.8 mW (review finding R7). So sign-off reads run-time copies of both
 Liberty files, made by a script under build/, with the internal power and
 leakage groups removed and the timing unchanged, and the locked ``macro_mw``
-gives 3.0 and 0.8 mW.
+gives 3.0 and 0.8 mW. Sign-off also charges each SRAM with the switching of
+the nets that it drives (runs/signoff.rst, section Misses), so its figure for
+the ten macros lies a little above 16.8 mW.
 
-The worst drop is expected under the data macros and the channel, where the
-crossbar, the predictor and the load-return flops switch beside them. It is
-cleared with straps, vias and clock-buffer placement, never by cutting
-activity or the clock. The power-virus run is the testbench's ``workload`` run.
+The worst drop was expected under the data macros and the channel, where the
+crossbar, the predictor and the load-return flops switch beside them. The
+power-virus run is the testbench's ``workload`` run.
 
 Power-virus window
 ^^^^^^^^^^^^^^^^^^
@@ -874,7 +1195,10 @@ What the testbench cannot see:
   RQ) is made very likely by the traffic but not shown to occur. The R11 case
   (the marked lookup reaching CK in the hold cycle) follows from a directed
   stimulus by the rules, one idle cycle between the beats of a lone miss, but
-  only its outcome is seen. The pipeline model reaches both as cover points.
+  only its outcome is seen. The pipeline model reaches the R11 case as a cover
+  point. For R2 it reaches a flush while entries wait to be reissued, but its
+  cover does not require a pair waiting in RQ, so the R2 case itself is shown
+  by neither.
 - With the predictor enabled and traffic pipelined it checks only the sum of
   hits and mispredicts, and the miss count. The split is checked exactly in
   ``+test=spaced`` and with the predictor disabled.
@@ -957,8 +1281,8 @@ empty pair and beside a lookup in the other bank only, a line that waits two
 cycles, a stall that flushes a fill hit, the marked lookup flushed in the hold
 cycle, a miss raised in the first idle cycle after a write that waited two
 cycles (``miss_valid`` five cycles after beat 1), a second lookup to the
-missing line, a flush during replay with a pair in RQ, and six entries in the
-replay buffer.
+missing line, a flush while entries wait to be reissued, and six entries in
+the replay buffer.
 
 What the models leave out, to stay below five minutes:
 
