@@ -589,8 +589,10 @@ the line write meet inside the block.
    * - ``fill_valid`` at the miss handshake edge, or at any edge with
        ``fill_ready`` low
      - Ignored.
-     - not exercised (the testbench memory drives a beat only for an
-       accepted miss)
+     - ``capture_reset``, edge cases (junk on ``fill_valid`` at every edge at which no accepted
+       miss waits for beats, miss handshake edges among them, in the first
+       case of the fill timing table at its exact edges and in random
+       traffic)
    * - Line write and a lookup in the line's bank
      - The write never takes a bank that a lookup other than the missing one
        reads, and no lookup waits for it. It takes the cycle that begins d
@@ -729,15 +731,17 @@ Predictor entries
        of the cycle. Order is free as seen from the ports, because only the
        split between hits and mispredicts depends on it, and their sum and
        the miss count do not.
-     - not exercised for the value read, and ``random`` checks the sum and
-       the miss count
+     - ``capture_reset``, edge cases (the entry set confident by a hit in the probe cycle of a
+       lookup two pairs later, in each bank, with the value read shown by
+       the latency of a later lookup and the exact counters), ``random``
+       (the sum and the miss count)
    * - Younger lookup on the entry that a failing lookup writes
      - The replay head enters the probe stage in the cycle after the flush,
        and every lookup reissued behind it reads the entry as written at the
        flush. The failing lookup itself reads its carried way.
-     - not exercised for the value read (``spaced`` keeps such a lookup off
-       the failing lookup's entry), and ``random`` checks the sum and the
-       miss count
+     - ``capture_reset``, edge cases (the younger lookup flushed from the read stage, as
+       lookup 1 of the pair or in the next pair, and from the probe stage,
+       with the counters exact), ``random`` (the sum and the miss count)
    * - Two writes or two reads of one entry in one cycle
      - Cannot happen. Each bank has its own half with one read and one write
        port, one lookup of a bank is issued in a cycle, and the check stage
@@ -972,8 +976,9 @@ We measured these figures by directed simulation of the ring.
        pattern shifted in comes out intact)
    * - Capture during an unfinished handshake
      - As in Snapshot handshake above.
-     - not exercised (every capture of the testbench is followed by a full
-       read-out of 98 shifts before the next)
+     - ``capture_reset``, edge cases (a second capture 1 to 5 edges after the first, loaded at
+       edge 9 with the counts of the second copy, and a shift at edge 2 or
+       5 that drops it)
    * - Core reset during the handshake
      - The core forces its acknowledge low, which the ring never takes for an
        acknowledge. If the ring has already seen the acknowledge, it loads the
@@ -996,9 +1001,8 @@ We measured these figures by directed simulation of the ring.
      - ``ring_reset`` (ring reset in each of the 8 ring cycles of a capture)
    * - ``ring_capture``, ``ring_shift`` and ``ring_update`` at one edge
      - Only the first in the order of Ring commands above acts.
-     - not exercised (the testbench raises one command at a time, except
-       before the first reset of the random-start run, where nothing is
-       checked)
+     - ``capture_reset``, edge cases (capture with shift, with update and with both, and shift
+       with update, on a ring pattern that shows any other command acting)
 
 Resets
 ------
@@ -1091,13 +1095,15 @@ The outcomes are those given above. The table says which run checks each.
      - ``core_reset`` (13 resets, beat gaps 0 and 1)
    * - Transfers at edges k and k+1
      - Still complete. A pair accepted there is dropped with the rest.
-     - not exercised as a directed case (a quad handed over at these edges
-       is checked like any other)
+     - ``capture_reset``, edge cases (quads at both edges from a full output queue, and
+       requests and quads at both in a stream of hit pairs, with no
+       transfer at k+2 or k+3)
    * - Ports from edge k+2 to the end of the tag clear
      - No transfer.
-     - every run (``quad_valid``, ``miss_valid`` and ``fill_ready`` low,
-       ``req_ready`` low for at least 64 edges after ``rst_n`` rises and
-       high by the 80th)
+     - every run from edge k+3 (``quad_valid``, ``miss_valid`` and
+       ``fill_ready`` low, ``req_ready`` low for at least 64 edges after
+       ``rst_n`` rises and high by the 80th), and edge k+2 in the
+       ``capture_reset`` edge cases only
    * - Pair offered in the first cycle of ``req_ready`` after a core reset
      - Accepted.
      - ``core_reset`` (after every reset), every run at its start

@@ -1158,7 +1158,12 @@ results are kept in the function run record.
        comes out intact 98 shifts later), a core reset in each of the 8 ring cycles of a capture followed by
        a fresh valid capture, a capture during a 400-cycle core reset
        (invalid), and a capture across a fill hit with the three counters
-       exact
+       exact. It then runs the edge cases of the interface note after a
+       fresh core reset: junk on ``fill_valid`` while ``fill_ready`` is low,
+       one predictor entry read and written in one cycle, a lookup reissued
+       behind a mispredict on its entry, a second capture during a
+       handshake and a shift that drops it, ring commands at one edge, and
+       transfers at edges k and k+1 of a core reset
    * - ``+test=lanes +seed=10``
      - Empty pairs, lanes in both masks and in neither, invalid lookups with
        junk fields, one-bank pairs and pairs on one line

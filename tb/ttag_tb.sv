@@ -286,6 +286,7 @@ module ttag_tb;
   longint unsigned watched_cycle = 0;   // handshake of the last watched quad
   int unsigned watched_latency [$];
   longint unsigned watched_accept = 0;  // acceptance of the first watched pair since the queue was emptied
+  longint unsigned watched_accepts [$];
 
   function automatic void scoreboard_accept(input pair_t pair);
     quad_t quad;
@@ -442,6 +443,7 @@ module ttag_tb;
     if (quad.kind == PAIR_WATCHED) begin
       watched_cycle = cycle;
       watched_latency.push_back(cycle - quad.accept_cycle);
+      watched_accepts.push_back(quad.accept_cycle);
     end
     if (quad.kind == PAIR_VIRUS) begin
       virus_quads++;
@@ -569,6 +571,10 @@ module ttag_tb;
 
   // MEMORY STATE
   bit memory_busy = 0;              // an accepted miss waits for its beats
+  bit junk_beats = 0;               // drive fill_valid with junk data whenever no accepted miss waits for beats
+  bit fill_junk = 0;
+  int unsigned junk_edges = 0;
+  int unsigned junk_at_miss = 0;    // junk present at a miss handshake edge
   logic [26:0] memory_addr = 0;
   int memory_beats = 0;
   int memory_wait = 0;
@@ -607,6 +613,8 @@ module ttag_tb;
   logic [26:0] s_miss_line_addr = 0;
   logic s_fill_valid = 0;
   logic s_fill_ready = 0;
+  logic s_fill_junk = 0;
+  logic [3:0] reset_transfers [4];  // request, quad, miss and fill handshakes at edges k to k+3 of the last core reset
   logic [255:0] s_load_out = 0;
   logic [255:0] load_history [3];
   int load_samples = 0;
@@ -641,7 +649,7 @@ module ttag_tb;
       request_fire = s_req_valid && s_req_ready;
       quad_fire = s_quad_valid && s_quad_ready;
       miss_fire = s_miss_valid && s_miss_ready;
-      fill_fire = s_fill_valid && s_fill_ready;
+      fill_fire = s_fill_valid && s_fill_ready && !s_fill_junk;
       if (request_fire || quad_fire || miss_fire || fill_fire) begin
         progress_cycle = cycle;
       end
@@ -705,6 +713,17 @@ module ttag_tb;
         end
       end
 
+      // Junk on fill_valid is ignored
+      if (s_fill_valid && s_fill_junk) begin
+        junk_edges++;
+        if (miss_fire) begin
+          junk_at_miss++;
+        end
+        if (s_fill_ready && checks_on) begin
+          error("junk on fill_valid met fill_ready high, at an edge with no accepted miss waiting for beats");
+        end
+      end
+
       // Reset tracking: the block may still act at the first three edges of a reset, through its synchronizer.
       if (!s_rst_n && cycle > 1) begin
         if (reset_edges == 0) begin
@@ -713,6 +732,9 @@ module ttag_tb;
         reset_edges++;
         release_edges = 0;
         reset_window = 1;
+        if (reset_edges <= 4) begin
+          reset_transfers[reset_edges - 1] = {request_fire, quad_fire, miss_fire, fill_fire};
+        end
         if (reset_edges == 3) begin
           scoreboard_clear();
           checks_on = 1;
@@ -785,14 +807,16 @@ module ttag_tb;
     if (!rst_n) begin
       memory_busy = 0;
       fill_valid = 0;
+      fill_junk = 0;
       miss_ready = 0;
       return;
     end
     miss_ready = chance(miss_ready_percent);
-    if (fill_valid && !fired) begin
+    if (fill_valid && !fill_junk && !fired) begin
       return;
     end
     fill_valid = 0;
+    fill_junk = 0;
     if (memory_busy && memory_beats < 2) begin
       if (memory_wait > 0) begin
         memory_wait--;
@@ -801,7 +825,11 @@ module ttag_tb;
         fill_data = fill_beat(memory_addr, memory_beats);
       end
     end
-    if (!fill_valid) begin
+    if (!fill_valid && junk_beats && !memory_busy) begin
+      fill_valid = 1;
+      fill_junk = 1;
+    end
+    if (!fill_valid || fill_junk) begin
       fill_data = {4{$urandom}};
     end
   endtask
@@ -822,6 +850,7 @@ module ttag_tb;
     s_miss_line_addr = miss_line_addr;
     s_fill_valid = fill_valid;
     s_fill_ready = fill_ready;
+    s_fill_junk = fill_junk;
     s_load_out = load_out_data;
 
     // Load-return bus, two cycles in every cycle
@@ -2202,6 +2231,438 @@ module ttag_tb;
     wait_idle();
   endtask
 
+  // EDGE CASES
+  int unsigned edge_checks = 0;
+
+  // The number-th line of a set whose predictor entry is hash
+  function automatic logic [26:0] entry_line(input int bank, input int set, input int hash, input int number);
+    logic [19:0] tag;
+    int found;
+    found = 0;
+    for (int candidate = 0; candidate < 256; candidate++) begin
+      tag = 20'h0a000 + 20'(candidate);
+      if (predictor_hash(tag) == hash) begin
+        if (found == number) begin
+          break;
+        end
+        found++;
+      end
+    end
+    return line_address(tag, set, bank);
+  endfunction
+
+  // Two lines on entry 0 of an empty set, filled one at a time: the first goes to way 0 and the second to way 1,
+  // which leaves the entry at {1, not confident}.
+  task automatic entry_setup(input int bank, input int set);
+    logic [26:0] way0_line;
+    logic [26:0] way1_line;
+    way0_line = entry_line(bank, set, 0, 0);
+    way1_line = entry_line(bank, set, 0, 1);
+    send(make_pair(2'b01, way0_line, 0, 16'hffff, 0));
+    wait_idle();
+    send(make_pair(2'b01, way1_line, 0, 16'hffff, 0));
+    wait_idle();
+    if (model_find(way0_line) != 0 || model_find(way1_line) != 1 || predictor_way[bank][set][0] != 1 ||
+        predictor_confident[bank][set][0]) begin
+      fatal($sformatf("bench setup: set %0d of bank %0d does not hold its two lines in ways 0 and 1 with the entry at way 1", set,
+                      bank));
+    end
+  endtask
+
+  task automatic counts_now(input string what, output logic [97:0] bits);
+    wait_idle();
+    ring_capture_edge();
+    ring_read(6, bits);
+    check_snapshot(bits, what, 1);
+  endtask
+
+  function automatic void check_gain(input string what, input logic [97:0] start_bits, input logic [97:0] end_bits,
+                                     input int hits, input int mispredicts, input int misses);
+    logic [31:0] gained [3];
+    gained[0] = end_bits[33:2] - start_bits[33:2];
+    gained[1] = end_bits[65:34] - start_bits[65:34];
+    gained[2] = end_bits[97:66] - start_bits[97:66];
+    edge_checks++;
+    if (gained[0] != hits || gained[1] != mispredicts || gained[2] != misses) begin
+      error($sformatf("%s: counters gained %0d hits, %0d mispredicts and %0d misses, expected %0d, %0d and %0d", what,
+                      gained[0], gained[1], gained[2], hits, mispredicts, misses));
+    end
+  endfunction
+
+  function automatic pair_t watched_pair(input logic [1:0] line_valid, input logic [26:0] addr0, input logic [26:0] addr1);
+    pair_t pair;
+    pair = make_pair(line_valid, addr0, addr1, 16'h0ff0, 16'hf00f);
+    pair.kind = PAIR_WATCHED;
+    return pair;
+  endfunction
+
+  // Pairs that must be issued in consecutive cycles are accepted at consecutive edges from an idle block.
+  function automatic void check_back_to_back(input string what, input int count);
+    for (int i = 1; i < count; i++) begin
+      if (watched_accepts[i] != watched_accepts[0] + i) begin
+        fatal($sformatf("bench setup: %s: pair %0d accepted %0d edges after the first, expected %0d", what, i,
+                        watched_accepts[i] - watched_accepts[0], i));
+      end
+    end
+  endfunction
+
+  // Read and write of one predictor entry in one cycle. X, a correctly predicted hit, sets the entry confident at the
+  // check stage in the probe cycle of Y, two pairs later. Y reads the entry as it was, {1, not confident}, so its
+  // mispredict writes its own way 0, and a later lookup to Y's line is a correctly predicted hit. Had Y read the
+  // written value, its mispredict would only have cleared confident, and that lookup would mispredict.
+  task automatic same_cycle_entry(input int bank, input int set, inout logic [97:0] counts);
+    logic [26:0] y_line;
+    logic [26:0] x_line;
+    logic [97:0] start_bits;
+    logic [97:0] end_bits;
+    string what;
+    int other;
+    other = 1 - bank;
+    what = $sformatf("predictor entry read and written in one cycle, bank %0d", bank);
+    y_line = entry_line(bank, set, 0, 0);
+    x_line = entry_line(bank, set, 0, 1);
+    start_bits = counts;
+    watched_latency.delete();
+    watched_accepts.delete();
+    send(watched_pair(2'b11, x_line, anchor_line(other, 0)));
+    send(watched_pair(2'b11, anchor_line(bank, 1), anchor_line(other, 1)));
+    send(watched_pair(2'b11, y_line, anchor_line(other, 2)));
+    wait_idle();
+    check_back_to_back(what, 3);
+    edge_checks++;
+    if (watched_latency[0] != 6 || watched_latency[1] != 6) begin
+      error($sformatf("%s: the pairs of X and the one after it took %0d and %0d cycles, expected 6 each", what,
+                      watched_latency[0], watched_latency[1]));
+    end
+
+    // The model applies X's write before Y's read, so the entry is set as Y's update from the older value leaves it.
+    predictor_way[bank][set][0] = 0;
+    predictor_confident[bank][set][0] = 0;
+    send(watched_pair(2'b01, y_line, 0));
+    wait_idle();
+    edge_checks++;
+    if (watched_latency[3] != 6) begin
+      error($sformatf("%s: a later lookup to Y's line took %0d cycles, expected 6 as a correctly predicted hit on way 0", what,
+                      watched_latency[3]));
+    end
+    counts_now(what, end_bits);
+    check_gain(what, start_bits, end_bits, 6, 1, 0);
+    counts = end_bits;
+  endtask
+
+  // A lookup G on the entry that a failing lookup F writes. F mispredicts and writes its found way 0. G is flushed
+  // behind F from the read stage (place 0: lookup 1 of F's own pair in one bank, place 1: the next pair) or from the
+  // probe stage (place 2: two pairs later), and its reissue reads way 0 and hits. Had it read the entry from before
+  // the flush, it would mispredict as well.
+  task automatic reissue_entry(input int place, input int bank, input int set, inout logic [97:0] counts);
+    logic [26:0] f_line;
+    logic [97:0] start_bits;
+    logic [97:0] end_bits;
+    string what;
+    int other;
+    int hits;
+    other = 1 - bank;
+    what = "lookup reissued behind a mispredict on its entry, ";
+    case (place)
+      0: what = {what, "lookup 1 of its pair"};
+      1: what = {what, "one pair later"};
+      default: what = {what, "two pairs later"};
+    endcase
+    f_line = entry_line(bank, set, 0, 0);
+    start_bits = counts;
+    watched_latency.delete();
+    watched_accepts.delete();
+    case (place)
+      0: begin
+        send(watched_pair(2'b11, f_line, f_line));
+        hits = 1;
+      end
+      1: begin
+        send(watched_pair(2'b11, f_line, anchor_line(other, 0)));
+        send(watched_pair(2'b11, f_line, anchor_line(other, 1)));
+        hits = 3;
+      end
+      default: begin
+        send(watched_pair(2'b11, f_line, anchor_line(other, 0)));
+        send(watched_pair(2'b11, anchor_line(bank, 1), anchor_line(other, 1)));
+        send(watched_pair(2'b11, f_line, anchor_line(other, 2)));
+        hits = 5;
+      end
+    endcase
+    wait_idle();
+    check_back_to_back(what, place + 1);
+    counts_now(what, end_bits);
+    check_gain(what, start_bits, end_bits, hits, 1, 0);
+    counts = end_bits;
+  endtask
+
+  // Junk on fill_valid at every edge at which no accepted miss waits for beats: the miss handshake edge, the edges
+  // after beat 1 and the idle edges. fill_ready is low at all of them, so the junk must be ignored.
+  task automatic junk_fill_cases();
+    int unsigned at_miss;
+    junk_beats = 1;
+    at_miss = junk_at_miss;
+    fill_timing_case("beats at once, junk on fill_valid", 0, 40, 0, 0, 13, 0);
+    if (junk_at_miss == at_miss) begin
+      fatal("bench setup: no junk on fill_valid at the miss handshake edge of the fill timing case");
+    end
+
+    // Random traffic makes the split between hits and mispredicts free
+    split_exact = 0;
+    set_rough();
+    traffic_sets = 2;
+    traffic_set_base = 30;
+    traffic_tags = 10;
+    random_traffic = 1;
+    wait_cycles(1000);
+    wait_idle();
+    junk_beats = 0;
+    ring_check_idle("after junk on fill_valid");
+    $display("junk on fill_valid at %0d edges, %0d of them miss handshakes", junk_edges, junk_at_miss);
+    if (junk_at_miss < 5) begin
+      fatal("bench setup: junk on fill_valid met fewer than 5 miss handshakes");
+    end
+    set_calm();
+  endtask
+
+  // Core reset with transfers at edges k and k+1, where edge k is the first that samples rst_n low. Streaming: hit
+  // pairs back to back, so requests and quads transfer at both edges. Otherwise the output queue is full behind a
+  // low quad_ready, which rises with rst_n falling, so only quads transfer.
+  task automatic reset_edge_case(input bit streaming);
+    string what;
+    string expected;
+    what = "core reset with the output queue full";
+    expected = "quad";
+    if (streaming) begin
+      what = "core reset in a stream of hit pairs";
+      expected = "request and quad";
+    end
+    set_calm();
+    warm_anchors();
+    if (streaming) begin
+      for (int i = 0; i < 24; i++) begin
+        send(make_pair(2'b11, anchor_line(0, i), anchor_line(1, i + 1), random_mask(), random_mask()));
+      end
+      wait_cycles(12);
+    end else begin
+      stall_first = cycle + 1;
+      stall_last = cycle + 1000;
+      for (int i = 0; i < 6; i++) begin
+        send(make_pair(2'b11, anchor_line(0, i), anchor_line(1, i + 1), random_mask(), random_mask()));
+      end
+      wait_cycles(30);
+    end
+
+    // rst_n falls and quad_ready rises at the next drive point
+    #(period_ns / 2.0);
+    reset_cycle = cycle + 1;
+    stall_last = cycle;
+    wait_reset_done();
+    stall_first = 0;
+    stall_last = 0;
+    pending.delete();
+    wait_idle();
+
+    edge_checks++;
+    if (!reset_transfers[0][2] || !reset_transfers[1][2] ||
+        (streaming && (!reset_transfers[0][3] || !reset_transfers[1][3]))) begin
+      error($sformatf("%s: handshakes (request, quad, miss, fill) %b at edge k and %b at edge k+1, expected %s at both", what,
+                      reset_transfers[0], reset_transfers[1], expected));
+    end
+    if (reset_transfers[2] != 0 || reset_transfers[3] != 0) begin
+      error($sformatf("%s: handshakes (request, quad, miss, fill) %b at edge k+2 and %b at k+3, expected none", what,
+                      reset_transfers[2], reset_transfers[3]));
+    end
+    $display("%s: handshakes (request, quad, miss, fill) %b %b %b %b at edges k to k+3", what, reset_transfers[0],
+             reset_transfers[1], reset_transfers[2], reset_transfers[3]);
+  endtask
+
+  // Two captures, the second g edges after the first, while the first handshake runs. The pair sent after edge 1 is
+  // counted after the first copy, so only the second copy holds it, and the ring must load that copy at edge 9.
+  localparam int RECAPTURE_LOAD_EDGE = 9;
+
+  task automatic ring_recapture(input int gap);
+    logic [97:0] bits;
+    bit level [13];
+    string what;
+    what = $sformatf("second capture at edge %0d of a handshake", gap);
+    wait_idle();
+    ring_capture_edge();
+    for (int e = 1; e <= 12; e++) begin
+      ring_command(e == gap, 0, 0, 0);
+      level[e] = ring_out;
+      if (e == 1) begin
+        send(make_pair(2'b11, anchor_line(0, gap), anchor_line(1, gap), 16'hffff, 16'hffff));
+      end
+    end
+    edge_checks++;
+    for (int e = gap; e <= 12; e++) begin
+      if (level[e] != (e >= RECAPTURE_LOAD_EDGE)) begin
+        error($sformatf("%s: S[0] is %0d at edge %0d after the first capture, expected the load at edge %0d", what, level[e], e,
+                        RECAPTURE_LOAD_EDGE));
+        break;
+      end
+    end
+    ring_read(1, bits);
+    check_snapshot(bits, what, 1);
+  endtask
+
+  // Two captures, the second g edges after the first, and a shift at edge d before the new handshake starts. The
+  // shift drops the remembered capture. A pause after the first shift would show a load that was not dropped, and
+  // the pattern shifted in must then come out intact.
+  task automatic ring_recapture_shift(input int gap, input int shift_edge);
+    logic [97:0] pattern;
+    logic [97:0] first;
+    logic [97:0] second;
+    logic [97:0] expected;
+    string what;
+    what = $sformatf("second capture at edge %0d of a handshake, shift at edge %0d", gap, shift_edge);
+    pattern = {2'($urandom), $urandom, $urandom, $urandom};
+    expected = 0;
+    expected[1] = ring_enable;
+    wait_idle();
+    if (model_hits_way0 + model_hits_other == 0) begin
+      fatal("bench setup: the counters are zero, so a load would not show");
+    end
+    ring_capture_edge();
+    for (int e = 1; e < shift_edge; e++) begin
+      ring_command(e == gap, 0, 0, 0);
+    end
+    for (int i = 0; i < 98; i++) begin
+      first[i] = ring_out;
+      ring_command(0, 1, 0, pattern[i]);
+      if (i == 0) begin
+        repeat (10) ring_step();
+      end
+    end
+    for (int i = 0; i < 98; i++) begin
+      second[i] = ring_out;
+      ring_command(0, 1, 0, pattern[i]);
+    end
+    edge_checks++;
+    if (first != expected) begin
+      error($sformatf("%s: shifted out %h, expected %h", what, first, expected));
+    end
+    if (second != pattern) begin
+      error($sformatf("%s: pattern %h came back as %h", what, pattern, second));
+    end
+    repeat (12) ring_step();
+  endtask
+
+  // S[0] = 1 and S[1] = S[2] = not U, so that a capture that did not act, a shift or an update beside it would show
+  function automatic logic [97:0] ring_trap_pattern();
+    logic [97:0] pattern;
+    pattern = {2'($urandom), $urandom, $urandom, $urandom};
+    pattern[0] = 1;
+    pattern[1] = ~ring_enable;
+    pattern[2] = ~ring_enable;
+    pattern[3] = 1;
+    return pattern;
+  endfunction
+
+  // A capture with a shift or an update at one edge, S holding a trap pattern. The capture alone acts: S[0] falls,
+  // the load comes by the 4th edge, and U is kept, which the next capture shows in S[1].
+  task automatic ring_capture_beside(input bit shift, input bit update, inout logic [97:0] held);
+    logic [97:0] bits;
+    bit level [6];
+    int load_edge;
+    string what;
+    what = "capture";
+    if (shift) begin
+      what = {what, ", shift"};
+    end
+    if (update) begin
+      what = {what, ", update"};
+    end
+    what = {what, " at one edge"};
+    wait_idle();
+    snapshot_enable = ring_enable;
+    ring_command(1, shift, update, 1);
+    level[0] = ring_out;
+    load_edge = 0;
+    for (int e = 1; e < 6; e++) begin
+      ring_step();
+      level[e] = ring_out;
+      if (level[e] && load_edge == 0) begin
+        load_edge = e;
+      end
+    end
+    edge_checks++;
+    if (level[0] != 0 || load_edge == 0 || load_edge > 4 || !level[5]) begin
+      error($sformatf("%s: S[0] %b%b%b%b%b%b at edges 0 to 5, expected 0 at the command edge and the load by edge 4", what,
+                      level[0], level[1], level[2], level[3], level[4], level[5]));
+    end
+    held = ring_trap_pattern();
+    ring_shift_out(held, bits);
+    check_snapshot(bits, what, 1);
+  endtask
+
+  // Shift and update at one edge: the shift alone acts, so S moves by one and U is kept.
+  task automatic ring_shift_beside_update(input logic [97:0] held);
+    bit out [3];
+    ring_command(0, 1, 1, 0);
+    out[0] = ring_out;
+    ring_command(0, 1, 0, 0);
+    out[1] = ring_out;
+    ring_command(0, 1, 0, 0);
+    out[2] = ring_out;
+    edge_checks++;
+    if (out[0] != held[1] || out[1] != held[2] || out[2] != held[3]) begin
+      error($sformatf("shift and update at one edge: ring_out %b%b%b after three shifts, expected %b%b%b", out[0], out[1], out[2],
+                      held[1], held[2], held[3]));
+    end
+    ring_check_idle("after shift and update at one edge");
+  endtask
+
+  task automatic ring_command_cases();
+    logic [97:0] held;
+    logic [97:0] bits;
+    wait_idle();
+    ring_capture_edge();
+    repeat (5) ring_step();
+    held = ring_trap_pattern();
+    ring_shift_out(held, bits);
+    check_snapshot(bits, "before commands at one edge", 1);
+    ring_capture_beside(1, 1, held);
+    ring_capture_beside(0, 1, held);
+    ring_capture_beside(1, 0, held);
+    ring_shift_beside_update(held);
+  endtask
+
+  task automatic test_edges();
+    logic [97:0] counts;
+    set_calm();
+    core_reset(core_reset_length);
+    wait_reset_done();
+    split_exact = 1;
+    warm_anchors();
+
+    // Predictor entries, each case on its own set
+    for (int set = 8; set < 13; set++) begin
+      entry_setup(set % 2, set);
+    end
+    counts_now("before the predictor entry cases", counts);
+    same_cycle_entry(0, 8, counts);
+    same_cycle_entry(1, 9, counts);
+    for (int place = 0; place < 3; place++) begin
+      reissue_entry(place, place % 2, 10 + place, counts);
+    end
+
+    // Ring
+    for (int gap = 1; gap <= 5; gap++) begin
+      ring_recapture(gap);
+    end
+    ring_recapture_shift(1, 2);
+    ring_recapture_shift(4, 5);
+    ring_command_cases();
+
+    // Fill port and core reset
+    junk_fill_cases();
+    reset_edge_case(0);
+    reset_edge_case(1);
+    $display("edge cases: %0d checks", edge_checks);
+  endtask
+
   // GLOBAL TIME LIMIT
   initial begin
     #2_000_000;
@@ -2236,7 +2697,10 @@ module ttag_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
-      "capture_reset": test_capture_reset();
+      "capture_reset": begin
+        test_capture_reset();
+        test_edges();
+      end
       "lanes": test_lanes();
       "spaced": test_spaced();
       default: fatal($sformatf("unknown test %s", test_name));
