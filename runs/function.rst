@@ -329,3 +329,42 @@ in 6.7 s of simulation together. No RTL fault was found.
 
 Not run: gate-level simulation of the new bench, and the bench on the
 synthesized netlist of the line buffer RTL.
+
+Interface edge cases
+--------------------
+
+The interface note listed seven cases where requests meet that no run
+exercised. Six now run after the capture cases of ``+test=capture_reset``,
+after a fresh core reset, with the scoreboard and exact counters on (commit
+17fe798). The seventh, ``scan_en`` raised during functional traffic, has
+nothing to check at RTL: the RTL has no scan multiplexers, and ``scan_en``
+only opens clock gates there. It stays "not exercised" in the note.
+
+``signoff run signoff/ttag.toml --only design,bench -j 3``::
+
+    PASS  design       14 of 14 items passed, 40 s
+    PASS  bench        16 of 16 items passed, 131 s
+
+The log of the capture run ends with::
+
+    junk on fill_valid at 2525 edges, 88 of them miss handshakes
+    core reset with the output queue full: handshakes (request, quad, miss, fill) 0100 0100 0000 0000 at edges k to k+3
+    core reset in a stream of hit pairs: handshakes (request, quad, miss, fill) 1100 1100 0000 0000 at edges k to k+3
+    BENCH PASS
+
+Each check was seen to fail once. Seventeen copies of the bench, each with one
+expected value changed (never the RTL), were built with Verilator and run on
+the edge cases alone, and every copy ended in ``BENCH FAIL``. Some of the
+lines:
+
+.. code-block:: text
+
+    junk on fill_valid met fill_ready high, at an edge with no accepted miss waiting for beats
+    predictor entry read and written in one cycle, bank 0: counters gained 6 hits, 1 mispredicts and 0 misses, expected 5, 2 and 0
+    capture, shift, update at one edge: S[0] 000111 at edges 0 to 5, expected 0 at the command edge and the load by edge 4
+    core reset with the output queue full: handshakes (request, quad, miss, fill) 0000 at edge k+2 and 0000 at k+3, expected none
+
+The edge cases add about 25,500 ``clk`` cycles to the capture run, most of
+them in 25 full ring read-outs. They passed with seeds 1 to 40 when run
+alone. Not run on them: gate-level simulation, mutants and coverage; the
+next CI run gives the last two.
