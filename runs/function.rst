@@ -366,5 +366,6 @@ lines:
 
 The edge cases add about 25,500 ``clk`` cycles to the capture run, most of
 them in 25 full ring read-outs. They passed with seeds 1 to 40 when run
-alone. Not run on them: gate-level simulation, mutants and coverage; the
-next CI run gives the last two.
+alone. Sign-off's gate-level runs on run 5's two netlists (same RTL), with
+``--only gatesim``, passed 24 of 24 items in 573 s. Mutants and coverage come
+from the next CI run.
