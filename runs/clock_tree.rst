@@ -295,3 +295,56 @@ with the final extraction and ``slew_max`` of every register and gate clock
 pin: 58.9 ps at SS (``check_word_index[41]``) and 48.8 ps at FF, so no clock
 pin is over the bar at any corner. The SS figure has 1.1 ps to spare, and the
 SRAM clock pins were not in that list.
+
+Gate pins after run 5 (attempt 3)
+---------------------------------
+
+Run 5's final database read 83.4 ps over all 8,046 ``clk`` sinks, with
+register pins at 281.4 to 349.1 ps and clock gate pins at 265.7 to 306.7 ps.
+Every gate pin was timed with its own flops on the final extraction:
+
+.. code-block:: text
+
+    gate                                      CLK     flops
+    u_assemble.u_result_gate.u_icg_clone10    265.7   309.6 to 313.8   (12 flops)
+    u_data_bank1.u_capture_gate.u_icg_clone10 266.4   307.8 to 309.6   (11)
+    u_predictor.g_bank[0].g_set[22].u_gate    266.6   307.5 to 308.7   (12)
+
+Each early gate reaches its flops 40 to 48 ps after its own clock pin, and
+279 gate pins arrive before 284 ps. Their flops end at 304.5 to 335.1 ps
+(median 317.9), well inside the register window. The routed balance delays a
+gate only together with its flops, and only when the latest of them leaves
+40 ps of room under the latest sink (349.1 ps), because one ``BUFx4``
+delay buffer adds that much. Of the 261 delay buffers of run 5, the 213
+that drive a single pin add 25.4 to 56.5 ps (median 40.1) on the extraction.
+
+A gate pin alone is a light load (2.13 fF), and a smaller buffer serves it
+with less delay. The LVT Liberty tables at SS give, for a rising output into
+2.88 fF with input slews of 10 to 40 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Delay (ps)
+   * - ``BUFx2`` RVT
+     - 31.6 to 42.0
+   * - ``BUFx2`` LVT
+     - 24.8 to 32.1
+   * - ``BUFx3`` LVT
+     - 21.3 to 28.5
+   * - ``BUFx4`` LVT
+     - 27.7 to 36.4 (at 2.88 fF, its smallest table load)
+
+The routed balance now puts one ``BUFx3`` LVT in front of an early gate's
+clock pin alone when its latest flop leaves 30 ps under the latest sink
+(``ECO_GATE_DELAY_CELL`` and ``ECO_GATE_ROOM``, commit 456c891). Replayed on
+run 5's final arrivals with 25 ps for such a buffer and 38 ps for a ``BUFx4``,
+the earliest sink moves from 265.7 to 275.8 ps and the latest stays at
+349.1 ps, which would give 73.3 ps. The gates that stay early (103, all at
+276 ps or later) have flops within 30 ps of the latest sink.
+
+The same change adds a third ECO round that leaves the clock alone, so that
+the last FF hold repair reads every clock net routed and extracted (run 5's
+second round balanced the clock and repaired hold in one session, and the
+new clock nets had only estimates there).

@@ -367,5 +367,9 @@ lines:
 The edge cases add about 25,500 ``clk`` cycles to the capture run, most of
 them in 25 full ring read-outs. They passed with seeds 1 to 40 when run
 alone. Sign-off's gate-level runs on run 5's two netlists (same RTL), with
-``--only gatesim``, passed 24 of 24 items in 573 s. Mutants and coverage come
-from the next CI run.
+``--only gatesim``, passed 24 of 24 items in 573 s. CI on a clean clone of
+commit 33dbe8f (``.ci/run`` with an empty HOME, 7 passed, 0 failed, 17 min
+beside a flow run) gave the same mutant figures as before, 28 of 30 and 18 of
+20 with the same four survivors, and coverage of 100% of lines and 99.46% of
+branches. The edge cases kill no survivor, since none of them reaches the
+values that the survivors change.
