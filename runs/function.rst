@@ -371,5 +371,4 @@ alone. Sign-off's gate-level runs on run 5's two netlists (same RTL), with
 commit 33dbe8f (``.ci/run`` with an empty HOME, 7 passed, 0 failed, 17 min
 beside a flow run) gave the same mutant figures as before, 28 of 30 and 18 of
 20 with the same four survivors, and coverage of 100% of lines and 99.46% of
-branches. The edge cases kill no survivor, since none of them reaches the
-values that the survivors change.
+branches. The edge cases kill none of the four survivors.
