@@ -348,3 +348,47 @@ The same change adds a third ECO round that leaves the clock alone, so that
 the last FF hold repair reads every clock net routed and extracted (run 5's
 second round balanced the clock and repaired hold in one session, and the
 new clock nets had only estimates there).
+
+Results of the first round
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 6 (``make signoff`` on a fresh clone of commit 456c891) balanced run 6's
+routed database, whose sinks read 250.9 to 347.0 ps on its extraction, as
+run 5's did::
+
+    balance round 1: sinks 250.9 to 347.0 ps, 356 delay buffers, 173 of them at gate pins
+
+Timed on the next round's extraction, the 173 ``BUFx3`` buffers add 21.5 to
+28.3 ps (median 24.8), as the Liberty tables gave, and the ``BUFx4`` ones 26.8
+to 55.5 ps (median 40.1). But the sinks now read 262.7 to 355.7 ps, 93.0 ps,
+against run 5's 256.8 to 349.4 ps (92.6 ps) after its first round. The floor
+rose by 11.8 ps and the latest sink moved too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (leaf)
+     - Clock pin before / after (ps)
+     - Latest flop before / after (ps)
+     - Delayed in the round
+   * - ``u_assemble.g_queue[1].u_gate.u_icg_clone42`` (``clknet_leaf_52_clk``)
+     - 304.0 / 312.8
+     - 347.0 / 355.7
+     - no, the latest sink
+   * - ``u_assemble.u_result_gate.u_icg_clone10`` (``clknet_leaf_65_clk_split1``)
+     - 270.1 / 262.7
+     - 321.0 / 310.2
+     - no, its flops left less than 30 ps
+
+Neither gate was given a buffer, yet one moved 8.8 ps later and the other 7.4
+ps earlier. The round takes the wires off every clock net that gains a delay
+buffer and routes it again, and the new route of a leaf differs from the old
+one by about as much as the round corrects. So each routed round moves
+untouched sinks of a touched leaf by up to about 10 ps, and the window is
+anchored on a latest sink that itself moves. We have not yet measured this
+leaf by leaf.
+
+The second round found 343 more delay buffers (190 at gate pins) and then,
+after 403 FF hold buffers, SS setup at -15.9 ps (TNS -91.4 ps), which the
+round only reports, since the third round repairs setup again. Run 6 was
+stopped in the second round's route, so this attempt has no final figure.

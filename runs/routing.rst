@@ -571,3 +571,34 @@ changed the clock and repaired hold on estimates, so routed hold moved again.
 Next steps: a last round that repairs hold alone and leaves the clock, and a
 balance that aims the gate pins themselves, for example by moving a gate
 clone's flops to a lighter leaf, instead of delaying a gate with its flops.
+
+Run 6: ECO routes stopped by DRT-1231
+-------------------------------------
+
+Run 6 is ``make signoff`` on a fresh clone of commit 456c891 with an empty
+``build/`` (eight threads), started at 13:49. It reached the first ECO round
+at 15:25. That round's route stopped twice on a pin without an access point,
+each time in the second optimization pass, about 40 minutes in::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_predictor.g_bank\[1\].g_set\[49\].set_entry\[3\]\[1\]$_DFFE_PP_/SE does not have access point
+
+The second attempt stopped on ``u_predictor.g_bank[0].g_set[3].set_entry[3][1]``
+(SI), and the third routed clean (0 violations) at about 17:55. The same two
+flops stopped run 5's second ECO round and a trial of the first round on run
+5's database (eco-gate-1). Neither lies within 2 um of a cell that the round
+added or moved. Pin access at the start of each attempt reports every pin
+with an access point::
+
+    #stdCellPinNoAp        = 0
+
+and ``pin_access`` run alone on the repaired database found none missing
+either. So the error comes from the router's rip-up of a net on those flops
+in the second pass, not from the repair's placement, and each retry costs a
+whole ECO route. Three ECO rounds with such retries do not fit in a session,
+and run 6 was stopped in its second round's route.
+
+A trial takes the wires off every signal net except the clock nets of the
+repaired first-round database and routes them from the kept guides (six
+threads, beside run 6): 42,417 wires removed, no net without guides, 16,583
+violations after the first pass and 1,722 after the second.

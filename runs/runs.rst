@@ -162,6 +162,29 @@ beside this table give the tools' lines and the diagnosis of each run.
      - 0 (router); DRC and LVS pass
      - 6,608
      - routing.rst, signoff.rst, ir.rst
+   * - eco-gate-1
+     - 456c891 (flow), run 5's routed database
+     - first ECO round with gate-pin delay buffers; stopped in its second
+       route attempt, after a DRT-1231 retry, to leave memory to final-6
+     - -5.4 (after the FF hold buffers)
+     -
+     - +8.0 (FF, estimated)
+     -
+     -
+     -
+     - clock_tree.rst
+   * - final-6
+     - 456c891
+     - clean ``make signoff`` with gate-pin delay buffers and a third ECO
+       round; first ECO round routed after two DRT-1231 retries, stopped in
+       the second round's route
+     - -15.9 (second round, after the FF hold buffers, estimated)
+     - -91.4
+     - +8.0 (FF, estimated)
+     -
+     - 0 (first round)
+     -
+     - routing.rst, clock_tree.rst
 
 Verification runs (bench, mutants, models) are recorded in
 function.rst.

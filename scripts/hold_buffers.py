@@ -13,7 +13,7 @@ block = database.getChip().getBlock()
 
 # HOLD BUFFERS
 # repair_timing -hold names every buffer it inserts hold<number>, at the clock
-# tree, at global routing and in both ECO rounds alike.
+# tree, at global routing and in every ECO round alike.
 buffers = {inst.getName(): inst for inst in block.getInsts() if re.fullmatch(r"hold\d+", inst.getName())}
 cells = 0
 for inst in block.getInsts():

@@ -44,12 +44,11 @@ Slacks and power through the SRAMs rest on the kit's typical-only SRAM views and
 
 ## Status
 
-The block is not signed off. Run 5's whole sign-off ended in SIGNOFF FAIL with 25 checks passed.
-Crossings (reset crossings unlisted in shift mode) and clocks (two pending rows under which nothing
-failed any more) were mended in commit cb62ff0, and the whole sign-off run again on the same database
-with `--record` gave 27 checks passed, slack open on its listed FF hold rows, and record failing only
-on the pending row that the recording itself cleared, since removed. The project's skew check still
-fails. Each open item stands in `signoff/pending`.
+The block is not signed off, and release 1.0 has not been made. The figures above are still run 5's,
+the last run that reached the end. Run 5's whole sign-off ended in SIGNOFF FAIL with 25 checks
+passed; after the reset crossings were listed for shift mode (commit cb62ff0), the whole sign-off on
+the same database with `--record` gave 27 checks passed and slack open on its listed FF hold rows.
+The project's skew check still fails. Each open item stands in `signoff/pending`.
 
 Closed since the first full pass:
 
@@ -62,11 +61,25 @@ Closed since the first full pass:
 - `scan_en` timed as a port in shift mode, and FF hold repaired and reported in an FF-only session,
   equal to sign-off's figure.
 - The hand-off views (`make views`) with a read-back check of every view.
+- The interface note gives the outcome or free order wherever requests meet, with the test that
+  checks each case; six cases that no test exercised now run in `+test=capture_reset`. The design
+  review lists every finding with what covers it, and the specification derives the outline,
+  channels, straps, clock tree, skew budget and chains from the flow's settings.
 
 Open (each listed in `signoff/pending`):
 
-- Hold at FF: -3.1 ps at 5 input-port endpoints, left by the clock changes of the last ECO round.
-- Core clock skew: 83.4 ps over all sinks against 80 ps, set by the clock gate pins.
+- Hold at FF: -3.1 ps at 5 input-port endpoints in run 5. The flow now ends with a third ECO round
+  that leaves the clock alone (commit 456c891); no run has reached it yet.
+- Core clock skew: 83.4 ps over all sinks against 80 ps in run 5, set by the clock gate pins. A third
+  attempt (delay buffers at early gate pins, run 6) read 93.0 ps after its first routed round, because
+  rerouting each touched clock leaf moves its other sinks by up to about 10 ps (runs/clock_tree.rst).
+- Run 6, the clean `make signoff` of commit 456c891, was stopped in its second ECO round: each ECO
+  route can stop on a pin without an access point (DRT-1231) in its second pass, and each retry costs
+  a whole route (runs/routing.rst).
+- Four mutant survivors, each argued unreachable from the ports in runs/function.rst, have no test
+  that kills them.
+- The plan keeps hold buffers off the way bits of the data address; the flow does not enforce it
+  (specification, section Timing budgets at SS).
 
 ## Using the repository
 
