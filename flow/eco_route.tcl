@@ -2,29 +2,25 @@ source $::env(FLOW_DIR)/load_corners.tcl
 set eco $::env(STAGE_DIR)
 set block [ord::get_db_block]
 
-# PINS WITHOUT ACCESS
-# A pin on which an earlier attempt stopped (DRT-1231) loses the wires of
-# every net on its cell, so the router connects them afresh.
-set reroute $eco/reroute.txt
-if {[file exists $reroute]} {
-    set file [open $reroute]
-    foreach line [split [read $file] \n] {
-        if {$line eq ""} {
+# SECOND ATTEMPT
+# The incremental route can stop in its second pass on a pin that has an
+# access point at the start (DRT-1231), on cells that the repair left alone.
+# The second attempt then takes the wires off every signal net except the
+# clock nets, whose routed delays the balance has measured, and routes them
+# from the kept guides.
+if {[file exists $eco/reroute_all]} {
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
             continue
         }
-        set inst [$block findInst $line]
-        if {$inst eq "NULL"} {
-            error "eco_route: no instance $line"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                puts "ECO: [$net getName] on $line is routed again"
-            }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
         }
     }
-    close $file
+    puts "ECO: every signal net routed again, $removed wires removed"
 }
 
 # DETAILED ROUTE

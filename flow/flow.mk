@@ -160,9 +160,9 @@ $(BUILD)/8_route/ttag.odb: $(BUILD)/8_route/inputs.sha
 # routed clock tree once each; the third leaves the clock alone, so that its
 # hold repair at FF reads every clock net routed and extracted.
 #
-# The router can stop on a pin that the repair's new neighbours left without
-# an access point (DRT-1231). Every such cell of an attempt has its nets lose
-# their wires, and the route is tried again, up to four times.
+# The router can stop in its second pass on a pin without an access point
+# (DRT-1231), and each such stop has cost a whole route. After one, the route
+# is tried once more with every signal net but the clock routed afresh.
 ECO_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MAX_FANOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
     ECO_SETUP_MARGIN ECO_HOLD_MARGIN CTS_DELAY_CELL CTS_DELAY_FANOUT ECO_SKEW_WINDOW ECO_SKEW_ROOM ECO_GATE_DELAY_CELL ECO_GATE_ROOM
 
@@ -203,13 +203,14 @@ $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/1_repaired.odb FORCE
 	    | $$(STAMP) $$@ $$< flow/eco_route.tcl flow/load_corners.tcl
 
 $(BUILD)/$(1)/ttag.odb: $(BUILD)/$(1)/route.sha
-	rm -f $$(@D)/reroute.txt $$(@D)/route_*.log
-	for attempt in 1 2 3 4; do \
+	rm -f $$(@D)/reroute_all $$(@D)/route_*.log
+	for attempt in 1 2; do \
 	    STAGE_INPUT=$$(@D)/1_repaired.odb STAGE_OUTPUT=$$@ STAGE_DIR=$$(@D) SDC_FILE=$$(FUNC_SDC) \
 	        $$(OPENROAD) -log $$(@D)/route_$$$$attempt.log flow/eco_route.tcl > /dev/null && break; \
-	    pins=$$$$(grep -o 'DRT-1231\] Pin [^ ]* does not' $$(@D)/route_$$$$attempt.log | cut -d' ' -f3); \
-	    if [ -z "$$$$pins" ]; then tail -20 $$(@D)/route_$$$$attempt.log; exit 1; fi; \
-	    for pin in $$$$pins; do echo "$$$${pin%/*}" >> $$(@D)/reroute.txt; done; \
+	    if [ $$$$attempt = 2 ] || ! grep -q 'DRT-1231' $$(@D)/route_$$$$attempt.log; then \
+	        tail -20 $$(@D)/route_$$$$attempt.log; exit 1; \
+	    fi; \
+	    touch $$(@D)/reroute_all; \
 	done
 	test -f $$@
 	@grep -E "violations =" $$(@D)/route_*.log | tail -1

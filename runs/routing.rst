@@ -600,5 +600,34 @@ and run 6 was stopped in its second round's route.
 
 A trial takes the wires off every signal net except the clock nets of the
 repaired first-round database and routes them from the kept guides (six
-threads, beside run 6): 42,417 wires removed, no net without guides, 16,583
-violations after the first pass and 1,722 after the second.
+threads, beside run 6 and later CI): 42,417 wires removed, no net without
+guides, 16,583 violations after the first pass, 1,722 after the second and 0
+at the end, in 1 h 17 min (7 h 21 min of CPU), with no DRT-1231. Its
+extraction timed in one session a corner, with the flow's constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the route (round 1, estimated)
+     - After the full route (extracted)
+   * - SS setup (ps)
+     - -6.6 (after the FF hold buffers)
+     - +20.2
+   * - SS hold (ps)
+     - +14.0
+     - +9.7
+   * - FF hold (ps)
+     - +8.1
+     - -3.7 (TNS -44.6)
+   * - Signal wire (um)
+     -
+     - 394,354
+
+So a route of every signal net finishes where the incremental one stops, but
+it moves FF hold by about 12 ps, more than the ECO's 8 ps hold margin. The
+ECO route now tries the incremental route first and, after a DRT-1231, once
+more with every signal net but the clock routed afresh (commit after
+6eba66c). After the first two rounds the next round repairs what that moves;
+after the third, a fallback route can leave FF hold misses of a few ps. No
+``make`` run has used the fallback yet.
