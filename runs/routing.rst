@@ -627,7 +627,7 @@ extraction timed in one session a corner, with the flow's constraints:
 So a route of every signal net finishes where the incremental one stops, but
 it moves FF hold by about 12 ps, more than the ECO's 8 ps hold margin. The
 ECO route now tries the incremental route first and, after a DRT-1231, once
-more with every signal net but the clock routed afresh (commit after
-6eba66c). After the first two rounds the next round repairs what that moves;
+more with every signal net but the clock routed afresh (commit
+25b262d). After the first two rounds the next round repairs what that moves;
 after the third, a fallback route can leave FF hold misses of a few ps. No
 ``make`` run has used the fallback yet.

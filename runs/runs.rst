@@ -185,6 +185,16 @@ beside this table give the tools' lines and the diagnosis of each run.
      - 0 (first round)
      -
      - routing.rst, clock_tree.rst
+   * - eco-full-1
+     - 456c891, run 6's first ECO round
+     - every signal net but the clock routed again from the guides
+     - +20.2
+     - 0
+     - -3.7 (FF)
+     -
+     - 0
+     -
+     - routing.rst
 
 Verification runs (bench, mutants, models) are recorded in
 function.rst.
