@@ -75,7 +75,9 @@ Open (each listed in `signoff/pending`):
   rerouting each touched clock leaf moves its other sinks by up to about 10 ps (runs/clock_tree.rst).
 - Run 6, the clean `make signoff` of commit 456c891, was stopped in its second ECO round: each ECO
   route can stop on a pin without an access point (DRT-1231) in its second pass, and each retry costs
-  a whole route (runs/routing.rst).
+  a whole route (runs/routing.rst). The ECO route now falls back once to routing every signal net
+  but the clock afresh, which a trial on run 6's first round finished clean in 1 h 17 min, with FF
+  hold moved to -3.7 ps (commit 25b262d); no `make` run has used it yet.
 - Four mutant survivors, each argued unreachable from the ports in runs/function.rst, have no test
   that kills them.
 - The plan keeps hold buffers off the way bits of the data address; the flow does not enforce it
