@@ -2,8 +2,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-NUM_THREADS ?= 8
-SIGNOFF_CORES ?= 8
+NUM_THREADS ?= 14
+SIGNOFF_CORES ?= 14
 BUILD := build/ttag
 CONFIG := signoff/ttag.toml
 

@@ -1,7 +1,7 @@
 include flow/config.mk
 
 BUILD ?= build/ttag
-NUM_THREADS ?= 8
+NUM_THREADS ?= 14
 export NUM_THREADS
 export FLOW_DIR := $(CURDIR)/flow
 
