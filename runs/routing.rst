@@ -631,3 +631,79 @@ more with every signal net but the clock routed afresh (commit
 25b262d). After the first two rounds the next round repairs what that moves;
 after the third, a fallback route can leave FF hold misses of a few ps. No
 ``make`` run has used the fallback yet.
+
+Run 7: clean build of commit cc5d04a
+------------------------------------
+
+Run 7 is ``make signoff`` on a fresh clone of commit cc5d04a with an empty
+``build/``, with ``--record`` passed to sign-off. Its flow files are those of
+run 6 with the ECO route's fallback (commit 25b262d), and the flow ran on 14
+threads with nothing else on the machine. It started at 19:11, and the final
+database and GDS were written by 23:09. Up to global routing every figure equals run
+5's (41,991 cells, 44,505 placed, 47,889 after global route, 472,846 um of
+global route, 270.3 to 349.2 ps over the sinks); the thread count changed the
+detailed route only slightly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - synthesis to global route
+     - as run 5, above
+     - 24 min
+   * - detailed route
+     - 0 markers after seven passes (16,583, 2,370, 1,838, 61, 16, 11, 0),
+       394,369 um and 519,076 vias
+     - 44 min
+   * - ECO round 1
+     - extracted: setup +14.7, hold +9.2 (SS); routed clock balance over
+       250.9 to 347.0 ps adds 356 delay buffers, 173 of them ``BUFx3`` at
+       gate pins; SS repair 130 more buffers; FF hold from -23.4 to +8.1 ps
+       with 307 buffers; SS setup afterwards -6.6 ps (reported only);
+       incremental route stopped by DRT-1231 on
+       ``u_predictor.g_bank[1].g_set[49].set_entry[3][1]`` (SE) after 24
+       min, then every signal net but the clock routed again (42,417 wires)
+       with 0 markers in 40 min; 48,682 cells
+     - 72 min
+   * - ECO round 2
+     - extracted: setup +20.2, hold +9.7 (SS); routed clock balance over
+       263.8 to 355.0 ps adds 332 delay buffers, 183 of them at gate pins;
+       SS repair 24 more buffers; FF hold from -41.4 to +8.0 ps with 411
+       buffers; SS setup afterwards -12.1 ps (reported only); incremental
+       route stopped by DRT-1231 on ``u_replay.entry_word_index[140]`` (D)
+       after 24 min, then every signal net but the clock routed again
+       (43,667 wires) with 0 markers in 41 min; 49,449 cells
+     - 71 min
+   * - ECO round 3 (clock left alone)
+     - extracted: setup +20.4, hold +4.8 (SS); SS repair 1 hold buffer; FF
+       hold from -3.1 to +8.0 ps with 48 buffers; SS setup afterwards +20.4
+       ps; incremental route with 0 markers in 16 min, no DRT-1231; 49,498
+       cells
+     - 23 min
+   * - final
+     - setup +21.2 ps, hold +11.5 ps (SS) and +6.7 ps (FF) on the flow's
+       extraction; 49,498 cells, 6,657.5 um2; 395,265 um and 517,613 vias
+     - 3 min
+
+The first two rounds' routes stopped on pins that neither round added or
+moved, as in run 6, and the fallback finished each of them. The third round
+changed 49 cells and 510 nets, and its incremental route finished. The
+first round's figures before its route equal run 6's to the tenth of a
+picosecond, and its fallback route gave the same SS figures as the
+eco-full-1 trial (setup +20.2, hold +9.7).
+
+The third round did what it was added for: its hold repair read every clock
+net routed and extracted, and its own route moved FF hold from +8.0 ps to
++6.7 ps. In the first two rounds the new clock buffers' estimated wires left
+FF hold 23 to 41 ps short once routed, which is also where most of the
+eco-full-1 trial's 12 ps came from, since that trial routed a round that had
+changed the clock.
+
+The flow's stage report of the final database gives the sinks by mean
+arrival at SS: registers and SRAM pins 265.2 to 325.4 ps (60.2 ps), gate
+pins 257.6 to 292.1 ps (34.5 ps), all 8,046 sinks 257.6 to 325.4 ps (67.8
+ps), against run 5's 248.1 to 322.9 ps (74.8 ps) in the same report. The
+project's skew check, which takes the latest rising arrival, is in
+runs/clock_tree.rst.

@@ -40,7 +40,8 @@ step unit-image make unit-image
 
 # PROJECT CHECKS
 step xcheck make xcheck
-step scan make scan-check
+# The chains and the netlist are the hand-off views, after the ECO rounds.
+step scan make scan-check SCAN_ARGS="--chains build/ttag/views/scan_chains.tsv --netlist build/ttag/views/ttag.v"
 step targets make check-targets
 step floorplan make check-floorplan
 step virus-enables make virus-enables

@@ -673,17 +673,20 @@ def newest_chain_file():
     return files[-1]
 
 
+# The netlist beside the chain file is ttag.v. The views also hold
+# ttag_power.v, whose supply pins no cell model here has, so it is never
+# taken in its place.
 def netlist_beside(chain_file):
-    candidates = sorted(chain_file.parent.glob("*.v"), key=lambda path: path.stat().st_mtime)
-    if not candidates:
-        raise CheckError(f"no netlist beside {chain_file}")
-    return candidates[-1]
+    netlist = chain_file.parent / "ttag.v"
+    if not netlist.is_file():
+        raise CheckError(f"no ttag.v beside {chain_file}")
+    return netlist
 
 
 def main():
     parser = argparse.ArgumentParser(description="Flush every scan chain of the scan-inserted netlist in shift mode.")
     parser.add_argument("--chains", type=Path, help="scan_chains.tsv (default: the newest under build/ttag)")
-    parser.add_argument("--netlist", type=Path, help="netlist (default: the newest .v beside the chain file)")
+    parser.add_argument("--netlist", type=Path, help="netlist (default: ttag.v beside the chain file)")
     parser.add_argument("--work", type=Path, help="run folder (default: build/scan/<stage>)")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--margin", type=int, default=16, help="cycles beyond the chain length in each pattern")

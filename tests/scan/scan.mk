@@ -1,5 +1,5 @@
 # SCAN CHAIN FLUSH
-# The newest scan_chains.tsv under build/ttag is flushed with the netlist beside it.
+# The newest scan_chains.tsv under build/ttag is flushed with the ttag.v beside it.
 # SCAN_ARGS can name other files (--chains, --netlist) or pick --simulator icarus.
 SCAN_ARGS ?=
 SCAN_BREAK_CHAIN ?= 9
