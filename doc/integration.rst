@@ -75,8 +75,8 @@ the bump holds each landing at its nominal voltage.
 The block's share of the static IR drop is 2.4% of supply at power-virus
 power, which is the requirements' 3% at 1.25 times that power. The chip grid
 and bumps above the landings must keep their own drop out of that share,
-since the drops of the two levels add. Run 5 read 1.52% on VDD and 1.36% on
-VSS at 44.8 mW in the virus window (runs/ir.rst).
+since the drops of the two levels add. Run 7 read 1.52% on VDD and 1.37% on
+VSS at 45.5 mW in the virus window (runs/ir.rst).
 
 Clocks
 ------
@@ -109,9 +109,9 @@ them.
 The block's tree on ``clk`` has an 80 ps skew target at SS. The port budgets
 count from the clock's mean arrival at the block's registers, not at the
 ``clk`` pin. ``at_mean_arrival`` in the constraints takes as reference the
-register whose latency is nearest the mean. Run 5's sign-off read a latency
-of 295.9 ps and a skew of 33.8 ps among the port registers (runs/signoff.rst,
-Run 5). The Liberty models carry the latency in their arcs from the ``clk``
+register whose latency is nearest the mean. Run 7's sign-off read a latency
+of 303.0 ps and a skew of 35.8 ps among the port registers at SS
+(runs/signoff.rst, Run 7). The Liberty models carry the latency in their arcs from the ``clk``
 pin, so chip timing should read the block through them.
 
 Resets
@@ -299,10 +299,10 @@ No combinational path runs through the block between two ports. The load-return
 bus belongs to the shader core. The block owns only its two register stages,
 and the chip must count them in the core's load pipeline.
 
-Run 5's whole sign-off read +16.5 ps of setup in both modes, and -3.1 ps of hold at FF in both modes at five endpoints behind request
-inputs (``req_line_addr1[0]`` and others to the request register), 8.7 ps in
-all (runs/signoff.rst, Run 5). Until a run closes that miss, the chip must
-hold those request inputs at least 3.1 ps past the mean clock arrival at FF.
+Run 7's whole sign-off read +20.3 ps of setup and +6.7 ps of hold (at FF) in
+both modes, with every port on its budget (runs/signoff.rst, Run 7). Run 5
+had left -3.1 ps of hold at FF at five request inputs; the third ECO round
+closed them.
 The tightest setup port path after global routing of run 2 was ``req_ready``
 from the replay read pointer (runs/routing.rst, section Routing).
 
@@ -416,7 +416,8 @@ After a full load of L shifts, the flop at position p holds the bit applied
 at shift L - p, complemented where ``inverted`` is 1, and ``scan_out`` carries
 the complement of the flop at position L - 1. ``make scan-check`` traces every
 chain in the scan-inserted netlist and shifts a flush pattern through all 17,
-and it passed on run 5 (runs/signoff.rst, Run 5).
+and it passed on run 7's hand-off netlist and chain view (runs/signoff.rst,
+Run 7).
 
 Hand-off views
 --------------
@@ -483,9 +484,9 @@ The read-back check compares ports and directions in the LEF, each model and
 both netlists with the database, each pin's edge, the chain lengths and clocks
 traced through the netlist, the SPEF's nets, the GDS layer set (nothing but
 the supply straps above M7) and the SDC and activity against the sign-off run.
-Each part was seen to fail on a doctored view. No run record yet holds a set
-of views built from a whole ``make signoff``. Run 5's views were not built
-(runs/signoff.rst, Run 5).
+Each part was seen to fail on a doctored view. Run 7's ``make signoff``
+built the views from its final database and passed all 45 read-back checks
+(runs/signoff.rst, Run 7).
 
 Figures that rest on an estimate
 --------------------------------
@@ -506,11 +507,11 @@ Figures that rest on an estimate
   not from timing analysis.
 - The cell counts per unit in the specification, which are the plan's.
 
-Not signed off yet
-------------------
+Sign-off
+--------
 
-The block is not signed off. After run 5 two items stay open, each listed in
-``signoff/pending``: FF hold at five request inputs (-3.1 ps) and the core
-clock skew (83.4 ps over all ``clk`` sinks against 80 ps). The third ECO round
-and the gate-pin delay buffers in the flow address both and have not yet been
-run. The status of sign-off, with every open item, is in the README.
+The block is signed off as release 1.0 (commit 9e8d692): run 7's whole
+sign-off gave SIGNOFF PASS with 28 checks passed, the release run gave
+SIGNOFF PASS with 29 checks passed, ``signoff/pending`` is empty, and every project check passes
+on run 7's database, the core clock skew at 75.3 ps over all ``clk`` sinks
+against 80 ps. The weaknesses that stay listed are in the README.

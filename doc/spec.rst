@@ -397,9 +397,9 @@ clock gates among 41,991 cells (runs/synthesis.rst, section Fill line buffer).
 The plan came to about 31,150 cells before the flow and 42,150 placed. The
 first synthesis was a third higher, mostly in the crossbar and the output
 queue, and we kept ``PRED_ENTRIES`` at 512 because 384 and 640 entries both
-land further from the planned 48,000 (runs/synthesis.rst). Run 5 placed 44,505
-cells and ended with 48,923 after the clock tree, repair and two ECO rounds
-(runs/routing.rst, section Run 5, and runs/signoff.rst). Nothing was added to
+land further from the planned 48,000 (runs/synthesis.rst). Run 7 placed 44,505
+cells and ended with 49,498 after the clock tree, repair and three ECO rounds
+(runs/routing.rst, section Run 7, and runs/signoff.rst). Nothing was added to
 reach a size.
 
 The instances inside ``ttag`` are ``u_reset_sync``, ``u_request``,
@@ -554,7 +554,7 @@ vertical M3 tracks (0.036 um pitch), 333 on M5 (0.048 um) and 250 on M7
 (0.064 um) before straps, against the 256 line write nets and the address and
 control nets that run along it. Placement is not fenced, so no region below
 is enforced. The placer puts each unit near its pins and macros, as
-``doc/units.png`` shows for run 5's final database.
+``doc/units.png`` shows for run 7's final database.
 
 Regions
 ^^^^^^^
@@ -818,8 +818,10 @@ takes the lighter ``BUFx3``, which delays the gate and its flops by 21 to
 Run 5, with two ECO rounds and without the gate-pin buffers, read 83.4 ps over
 all 8,046 sinks, with register pins over 67.7 ps, gate pins from 265.7 to
 306.7 ps and SRAM pins from 285.6 to 306.5 ps (runs/routing.rst, section Run
-5). The gate-pin buffers and the third ECO round came after it, and no run
-record holds their result yet.
+5). Run 7, with the gate-pin buffers and the third ECO round, read 75.3 ps:
+gate pins from 277.1 to 312.1 ps, register pins from 284.8 to 352.4 ps and
+SRAM pins from 296.2 to 315.5 ps (runs/clock_tree.rst, section Final figure).
+That meets the 80 ps target with 4.7 ps to spare.
 
 Clock gating
 ^^^^^^^^^^^^
@@ -986,8 +988,8 @@ points along the strap, spread over 12 um under the square
 - The VSS straps under the north row of bumps (y = 175 um) end at about
   y = 178.3 um, so their feed points run from 169.0 to 177.8 um.
 
-Run 5's worst drop was 10.61 mV (1.52%) on VDD and 9.50 mV (1.36%) on VSS at
-44.8 mW, with 37% of the limit to spare, so no hot spot needed straps, vias
+Run 7's worst drop was 10.66 mV (1.52%) on VDD and 9.59 mV (1.37%) on VSS at
+45.5 mW, with 36% of the limit to spare, so no hot spot needed straps, vias
 or a clock buffer moved. The worst pins lie in the east region between bumps
 of their rail, not in the SRAM channel (runs/ir.rst). Hot spots are cleared
 with straps, vias and clock-buffer placement, never by cutting activity or the

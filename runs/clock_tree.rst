@@ -392,3 +392,47 @@ The second round found 343 more delay buffers (190 at gate pins) and then,
 after 403 FF hold buffers, SS setup at -15.9 ps (TNS -91.4 ps), which the
 round only reports, since the third round repairs setup again. Run 6 was
 stopped in the second round's route, so this attempt has no final figure.
+
+Final figure (run 7)
+~~~~~~~~~~~~~~~~~~~~
+
+Run 7 (``make signoff`` on a fresh clone of commit cc5d04a, the same flow
+files as run 6 with the ECO route's fallback) reached the end. Its first
+round equals run 6's, and its second round balanced the extracted sinks at
+263.8 to 355.0 ps with 332 delay buffers, 183 of them ``BUFx3`` at gate
+pins. The third round left the clock alone. The project's skew check on the
+final database (SS, extracted, latest rising arrival)::
+
+    sinks: 10 SRAM pins, 501 clock gate pins, 7535 register pins
+    earliest 277.1 ps at u_replay.g_entry\[7\].u_gate.u_icg_clone1/CLK
+    latest 352.4 ps at u_assemble.g_queue\[1\].data\[468\]$_DFF_P_/CLK
+    SRAM pins 296.2 to 315.5 ps, spread 19.3 ps
+    clock gate pins 277.1 to 312.1 ps, spread 35.0 ps
+    register pins 284.8 to 352.4 ps, spread 67.5 ps
+    PASS core clock skew: 75.3 ps over 8046 sinks, limit 80 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, final database
+     - Gate pins (ps)
+     - Register pins (ps)
+     - SRAM pins (ps)
+     - All sinks (ps)
+   * - run 5 (attempt 2)
+     - 265.7 to 306.7
+     - 281.4 to 349.1
+     - 285.6 to 306.5
+     - 83.4
+   * - run 7 (attempt 3)
+     - 277.1 to 312.1
+     - 284.8 to 352.4
+     - 296.2 to 315.5
+     - 75.3
+
+The earliest gate pin moved 11.4 ps later and the latest sink 3.3 ps, so the
+gate-pin buffers, together with the second balanced round, closed the target
+with 4.7 ps of margin, less than the 10 ps that a 70 ps aim would leave. The
+latest sinks are still the output queue's flops in the north-east behind
+their gate clones, and the earliest are now a replay gate in the west.
+Sign-off's register skew is 60.2 ps and its clock-pin slew 47.0 ps at TT.

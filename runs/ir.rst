@@ -35,6 +35,11 @@ strap crossing above. The SRAMs join the M5 straps through their M4 pins.
      - 44.8 mW
      - 10.61 mV (1.52%)
      - 9.50 mV (1.36%)
+   * - run 7, commit cc5d04a
+     - the same window
+     - 45.5 mW
+     - 10.66 mV (1.52%)
+     - 9.59 mV (1.37%)
 
 The new window raised power by 7.1 mW, mostly in the crossbar, assembly and
 output queue, which now pass a quad in most cycles, and in the clock tree
@@ -50,19 +55,27 @@ region with the predictor, so the channel, which the requirements name as the
 likely hot spot, sits between the bumps at (75, 75) and (75, 125) and is not
 the worst place.
 
-Both rails hold the limit with 37% margin, so no hot spot needed straps, vias
+Run 7 drew the same window on the database with three ECO rounds and the
+gate-pin delay buffers. Power rose by 0.7 mW, of which the clock tree took
+5.8 mW against 5.1, and the worst pins are the same two cells as in run 5:
+VDD 10.66 mV at ``clkbuf_leaf_63_clk_split2`` (129.2, 86.7) um and VSS 9.59 mV
+at ``place9696`` (102.7, 108.0) um.
+
+Both rails hold the limit with 36% margin, so no hot spot needed straps, vias
 or a clock buffer moved. The IR maps of both rails (doc/ir_VDD.png and
-doc/ir_VSS.png, ``make ir-maps``) come from run 5's sign-off.
+doc/ir_VSS.png, ``make ir-maps SIGNOFF_OUT=build/signoff/release``) come from
+the release run of release 1.0 on run 7's database (signoff.rst).
 
 
 .. figure:: ../doc/ir_VDD.png
 
-   Drop at every VDD pin in run 5's virus window (``make ir-maps``), worst
-   10.61 mV (1.52% of 0.7 V). The scale ends at the specification's 2.4%.
+   Drop at every VDD pin in the virus window of the release run on run 7's
+   database, worst 10.66 mV (1.52% of 0.7 V). The scale ends at the
+   specification's 2.4%.
 
 .. figure:: ../doc/ir_VSS.png
 
-   The same for VSS, worst 9.50 mV (1.36%).
+   The same for VSS, worst 9.59 mV (1.37%).
 
 Not checked: where run 3's worst pins lay, which its record does not give,
 and IR at other power than the virus window's.

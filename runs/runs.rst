@@ -195,6 +195,28 @@ beside this table give the tools' lines and the diagnosis of each run.
      - 0
      -
      - routing.rst
+   * - final-7
+     - cc5d04a
+     - clean ``make signoff``: GDS, three ECO rounds, whole sign-off (SIGNOFF
+       PASS, 28 checks); core clock skew 75.3 ps; scan flush step failed on
+       the power netlist (fixed and rerun at 9e8d692)
+     - +20.3
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 6,657
+     - routing.rst, clock_tree.rst, signoff.rst, ir.rst
+   * - release-1.0
+     - 9e8d692, run 7's database
+     - ``signoff run signoff/ttag.toml --release``: SIGNOFF PASS, 29 checks
+     - +20.3
+     - 0
+     - +6.7 (FF)
+     - 0
+     - DRC and LVS pass
+     - 6,657
+     - signoff.rst
 
 Verification runs (bench, mutants, models) are recorded in
 function.rst.

@@ -1,6 +1,108 @@
 Whole sign-off
 ==============
 
+Run 7: clean build of commit cc5d04a
+------------------------------------
+
+``SIGNOFF_ARGS=--record make signoff`` ran on a fresh clone of commit cc5d04a
+with an empty ``build/``, the flow on 14 threads and sign-off on eight. It
+started at 19:11, reached the sign-off command at 23:09 after three ECO
+rounds (runs/routing.rst, section Run 7), and ended at 23:52, after 4 hours
+40 minutes. The sign-off run took 24 minutes. Its verdict::
+
+    SIGNOFF PASS ttag: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures and notes
+   * - lock, size, structure, placement, grid, macros, goals
+     - pass
+     - die 25,086 um2 (the frozen outline), cells 6,657.5 um2, 49,498 cells;
+       every goal passes, macro power 17.20 mW and the hit latency of 7
+       cycles among them
+   * - design, bench, coverage, mutants, gatesim, rtl, equiv
+     - pass
+     - 12 runs on the RTL and both netlists; 41,981 synthesized cells;
+       mutants 28 of 30 and 18 of 20 with the same four survivors;
+       coverage 100% of lines, 99.46% of branches
+   * - parasitics, corners, electrical, sdc, constrained, exceptions,
+       crossings
+     - pass
+     - 42,922 timed endpoints, 10 exceptions over 722 endpoints, longest
+       ``set_max_delay`` 15.776 ns
+   * - slack
+     - pass, 36 of 36
+     - setup +20.3 ps at SS in func; hold +9.6 ps (SS), +10.2 ps (TT), +6.7
+       ps (FF), the same in shift
+   * - clocks
+     - pass
+     - clock-pin slew 47.0 ps at TT against 60 ps; register skew 60.2 ps,
+       port skew 35.8 ps at SS against 58.8 ps, latency 303.0 ps
+   * - routing, drc, lvs
+     - pass
+     - 395,266 um of signal wire, 517,613 vias; the deck ran on 54 of 266
+       windows, as sign-off draws them
+   * - power, ir
+     - pass
+     - 45.5 mW in the virus window (3,209.9 to 6,211.0 ns); VDD 1.52% (10.66
+       mV), VSS 1.37% (9.59 mV), see ir.rst
+   * - record
+     - not applicable
+     - ``--record`` wrote 19 figures to ``runs/signoff.csv``
+
+The project's steps of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - views
+     - pass, 45 read-back checks on the views in ``build/ttag/views``
+   * - ir-maps, layout-image, unit-image
+     - pass
+   * - four-state reset check
+     - pass
+   * - scan shift
+     - fail: the check took the newest netlist beside the newest chain file,
+       which was the views' ``ttag_power.v``, and stopped on its first supply
+       pin (``_38756_: AND2x2_ASAP7_75t_R has no pin VDD``) without shifting
+   * - outline, SLVT share, core clock skew, clock-path slew
+     - pass: core aspect 1.400, utilization 0.507; 0% SLVT of 49,498 cells;
+       skew 75.3 ps over 8,046 sinks against 80 ps (clock_tree.rst); no
+       ``-clock_path`` limit in either SDC, so nothing to measure
+   * - floorplan and scan targets
+     - pass
+   * - data SRAMs enabled in every virus cycle
+     - pass, all four in 2,551 of 2,551 cycles
+
+``make signoff`` itself ended with 10 steps passed and 1 failed (scan). The
+scan flush now reads ``ttag.v`` beside a chain file, and ``make signoff``
+names the views' chain file and netlist (commit 9e8d692). On run 7's views at
+that commit ``make scan-check`` passed all 17 chains (16 of 470 or 471 flops
+on ``clk``, the ring chain of 106) in 45 s, and ``make scan-check-break``
+failed, as it must, on chain 9 alone. The whole ``make signoff`` was not run
+again at that commit.
+
+Release 1.0
+-----------
+
+``signoff run signoff/ttag.toml --release -j 14 --out build/signoff/release``
+ran at commit 9e8d692 on run 7's database, views and build, from 23:56 to
+00:16 (20 min 36 s). The release bars judge the same checks with nothing
+left open. Its verdict::
+
+    SIGNOFF PASS ttag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals run 7's above, and the record check compared the 19
+figures with ``runs/signoff.csv`` as run 7 wrote it and passed. ``make ir-maps
+SIGNOFF_OUT=build/signoff/release`` drew maps equal byte for byte to those
+that run 7 drew (VDD 10.66 mV, 1.52%; VSS 9.59 mV, 1.37%), which are the ones
+in doc/. Release 1.0 is commit 9e8d692.
+
 Run 5: clean build of commit 00e30ce
 ------------------------------------
 
