@@ -52,6 +52,7 @@ include model/murphi/model.mk
 include scripts/targets.mk
 -include tests/scan/scan.mk
 -include flow/views.mk
+include eco/eco.mk
 
 # WHOLE SIGN-OFF: every stage to GDS, the sign-off command and the project's own checks
 signoff:

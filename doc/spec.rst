@@ -1423,3 +1423,88 @@ writes to one bank in one cycle. The tag row kept with a miss always equals
 the row in the macros when the miss is raised and when it is written, so no
 write can come between them. A complete line never waits more than two cycles
 for its write. A fill hit never shares its PB cycle with a flush.
+
+ECO 1
+-----
+
+Release 1.2 is release 1.1 with one functional ECO made on its routed
+database. Two rules change. Each event counter saturates at 2^32 - 1 instead
+of wrapping, so a snapshot of all ones means that the counter overflowed. The
+ring's S[1] resets to 1, the reset value of U, so an update after a ring reset
+and before any capture or shift keeps predictor enable at 1. No port,
+register or clock is added, and the clock tree, scan chains and outline stay
+as they are.
+
+Plan
+~~~~
+
+The RTL, testbench, model and test changes are patches applied by make to a
+copy of the frozen sources (``eco/``). The base flow rebuilds release 1.1
+exactly, and a scripted stage patches its final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cone
+     - Change in the layout
+   * - counter D inputs (3 x 32 flops)
+     - The D net of each count flop carries the reset-gated sum bit. With
+       bit 31 set, a count plus an increment of at most 3 wraps exactly when
+       the sum's bit 31 is clear, so the saturation term is
+       NOR3(QN[31], rst, D[31]) with only existing nets as inputs. Each flop
+       takes OR2(old D, saturation term). One NOR3 drives a group of at most
+       8 OR gates, the groups split by location (12 NOR3 and 96 OR2 cells).
+       The base's adders stay as they are.
+   * - ring S[1] D input
+     - The D net of S[1] is its next value gated low by the ring reset
+       (an AOI21 with the ring reset on B). One OR2 of that net and the ring
+       reset loads 1 at reset and leaves every other case as it was.
+   * - everything else
+     - unchanged. No gate is left dead, so none is removed.
+
+The gates are written by hand from these two derivations. The rst and ring
+reset inputs are taken from the net of the reset's buffer tree whose driver
+stands nearest the new gate and has room for more loads. Fill comes out, the
+new cells are placed at their loads (the OR2 at its flop, the NOR3 at its
+group's centre) and legalized with every base cell locked, and fill goes back
+in the final stage. The nets of the new cells and of the cells beside them
+lose their wires and are routed again incrementally. The clock nets are not
+touched. Timing is read on the extracted result at SS and FF, one corner to a
+session, and any setup or hold miss on a changed path is repaired on those
+nets only. The data SRAM way-bit pins get no cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it shows
+   * - sign-off equivalence
+     - The ECO's final netlist equals a resynthesis of the patched RTL,
+       register by register, so the hand-written gates implement the new
+       rules.
+   * - frozen layout
+     - Ports, pins, pin order, outline, placement and clock tree equal
+       release 1.1's final database. cells_moved is 0.
+   * - formal proof of the counters (``make eco-formal``)
+     - By induction from any state, for each counter: no wrap, the exact
+       increment below saturation, 2^32 - 1 loaded at and past it and held
+       there, 0 on reset. It fails on the release 1.1 counters
+       (``make eco-formal-unpatched``).
+   * - patched bench and model
+     - Every locked run passes with only the S[1] expectations changed, and a
+       new test checks an update straight after a ring reset, with and
+       without an earlier capture or shift. The new test fails on the
+       release 1.1 RTL.
+   * - gate simulation, mutants, coverage
+     - The bench on the ECO's netlist, and the mutant and coverage bars of
+       the specification on the patched RTL.
+   * - project checks on the ECO database
+     - Skew, latest sink, clock-path slew, SLVT, outline, scan flush of the
+       17 chains through the ECO's hand-off netlist, four-state reset,
+       floorplan, view read-back and virus enables.
+
+Saturation needs 2^31 or more cycles, so no simulation reaches it. A mutant
+in the saturation logic that the bench cannot kill is covered by the formal
+proof and listed in the function run record.
