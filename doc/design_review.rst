@@ -7,7 +7,8 @@ case. The fixes are in the specification, and no requirement was eased. A
 second review of the specification itself added S1 to S4, and a review of the
 amended miss and fill rules added R12 to R14 (second round below). The
 clock plan of release 1.1 added C1 to C9 (third round), and its changed root
-and hold cells C10 to C16 (fourth round).
+and hold cells C10 to C16 (fourth round). ECO 1 on release 1.1 added E1 to
+E19 (fifth round).
 
 Testbench runs are named by their ``+test`` argument. An RTL assertion named
 here is evaluated in every testbench run. Every run and model named below
@@ -443,3 +444,264 @@ Checked and found sound: the path from the pin to the latest sink, port
 timing against the mean clock arrival, scan shift at 100 MHz, the ring
 clock, the way bits held through both hold sessions, the die, and the new
 tree loop.
+
+Fifth round: ECO 1
+------------------
+
+ECO 1 makes the three event counters saturate at 2^32 - 1 and resets the
+ring's S[1] to 1, as a scripted functional change on release 1.1's routed
+database (specification, section ECO 1). The review was given the
+requirements, the specification with that section, the interface note, the
+release RTL of the counters and the ring, the RTL patch, the patch script and
+the base's legalize step, and the first trial of the script on release 1.1's
+database with its list of added cells and its SS timing. The cases were
+worked by reading and by tracing values through the gates that the trial
+added (12 ``NOR3x1`` and 97 ``OR2x2``), cycle by cycle where it mattered.
+Timing was read again at SS and FF on a copy of the trial's database, with
+placement estimates for the new nets and release 1.1's extraction for the
+rest, and the placement was read from it. Nothing was simulated, placed or
+routed for the review.
+
+In the hit counter the trial's gates are ``eco1_hit_saturate_0`` to ``_3``,
+each NOR3(A = ``_00919_``, the QN of bit 31, B = ``net10231``, the
+synchronized core reset, C = ``_10927_``, the D net of bit 31, driven by
+``AOI21`` ``_45817_`` with the reset ``net10227`` on B), and one
+``eco1_hit_count_or_<i>`` per bit, OR2(A = the bit's old D net, B = its
+group's saturation term). The mispredict and miss counters have the same
+shape. Below, "sat" is the NOR3 output and "old D" the reset-gated sum bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 10 29 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - E1
+     - No fault: a counter at 2^32 - 2 with an increment of 2. QN[31] = 0,
+       reset 0, and the sum wraps to 0, so old D[31] = 0 and sat = 1. Every
+       OR2 gives 1, and the counter loads 2^32 - 1. In the next cycle an
+       increment of 1 to 3 wraps the sum to 0 to 2, so D[31] = 0, sat = 1 and
+       the counter holds. An increment of 0 gives D[31] = 1, sat = 0 and old D
+       all ones, so it holds too. At 2^32 - 3 with 2 the sum is 2^32 - 1,
+       D[31] = 1 and nothing clamps, as the RTL gives.
+     - none
+     -
+     - ``make eco-formal`` (``reach_full_by_two``, ``saturate`` and ``hold``
+       on the RTL), sign-off equivalence of the gates
+   * - E2
+     - No fault: two counters saturating in one cycle. Each counter's NOR3
+       gates read only its own QN[31] and D[31], and share only the reset
+       net. With the hit and mispredict counters both at 2^32 - 1 and an
+       increment of 1 each, both sums wrap to 0, each counter's own NOR3
+       gives 1 and both hold. With the hit counter at 2^32 - 2 and 1 instead,
+       its sum is exactly 2^32 - 1, its NOR3 stays at 0 and the other still
+       clamps.
+     - none
+     -
+     - ``make eco-formal`` (cover ``two_saturating``), sign-off equivalence
+   * - E3
+     - No fault: a snapshot copy at the edge where a counter saturates. The
+       snapshot register copies the counter's outputs, whose cone the ECO
+       does not touch (each old D net fed only its flop). At that edge it
+       gets the value before the clamp (2^32 - 2, say), which is the rule for
+       any increment loaded at the edge of the copy, and the next capture
+       reads 2^32 - 1.
+     - none
+     -
+     - ``make eco-formal`` (``snapshot_load``, cover ``snapshot_full``)
+   * - E4
+     - No fault: a core reset of a saturated counter, and a reset in the very
+       cycle in which the counter would saturate. With the reset high, the
+       ``AOI21`` on D[31] gives 0 and every other old D bit is 0, and NOR3
+       input B is 1, so sat = 0 and the counter loads 0 whatever QN[31] and
+       the increment are. Both reset branches are the one synchronizer
+       output (the ``rst`` net of ``rst_n_sync``) through buffers, so they
+       agree at every edge. Without B in the NOR3, a counter with bit 31
+       set would load all ones through the whole reset.
+     - none
+     -
+     - ``make eco-formal`` (``reset``), sign-off equivalence
+   * - E5
+     - No fault: the derivation of the saturation term. With bit 31 set and
+       an increment k of 0 to 3, count + k reaches 2^32 exactly when its low
+       32 bits are below 3, so their bit 31 is clear, and without a wrap
+       bit 31 stays set. With bit 31 clear no wrap is possible, and QN[31]
+       = 1 holds sat at 0. The D net is the reset-gated sum whatever gates
+       drive it (an ``AOI21`` in two counters, an ``OA21`` in the miss
+       counter), because these flops have no enable or clock gate, so their
+       D is their next state, which release 1.1's equivalence proved. A hold
+       buffer on that net would change nothing. The script does not check
+       this itself, and only the equivalence would catch a D net of another
+       kind.
+     - none
+     - The specification states that the equivalence is the only check of
+       the hand-written gates, since no simulation reaches saturation.
+     - sign-off equivalence of the ECO's netlist against the resynthesized
+       RTL
+   * - E6
+     - No fault: a ring reset during a handshake, then an update, then a
+       capture. During the reset the ``OR2`` on S[1] sees the ring reset high
+       and the ``AOI21`` output low, so S[1] loads 1 at every reset edge, U
+       loads 1, and the request and pending load drop. Updates at release
+       edges 1 and 2 are ignored, and an update at edge 3 loads U from
+       S[1] = 1, so predictor enable stays 1 (release 1.1 loaded 0 and
+       cleared it). A capture at edge 4 sets S[1] to U = 1 and waits for the
+       core's acknowledge to fall, then loads a fresh snapshot.
+     - none
+     -
+     - the new ring test of the patched bench, ``ring_reset``,
+       ``both_resets``
+   * - E7
+     - No fault: a shift straight after a ring reset. At edge 3 ``ring_out``
+       is S[0] = 0, and after the shift S[0] = 1, the old S[1], so the
+       controller reads 0, 1 and then zeros where release 1.1 gave all
+       zeros. No locked run reads S straight after a ring reset without a
+       capture, so no expectation changes.
+     - none
+     -
+     - the new ring test of the patched bench
+   * - E8
+     - The bench shows that commands at release edges 1 and 2 are ignored
+       only by updating there before the capture at edge 3. In release 1.1
+       an update that acted would load S[1] = 0 and the capture would show
+       predictor enable 0. With S[1] reset to 1, an update that acts loads
+       1 = U, so a ring synchronizer one stage short would pass the
+       ``ring_reset`` run. The specification's claim for that run no longer
+       holds.
+     - breaks verification
+     - The bench shifts at release edges 1 and 2 (with ``ring_in`` at 0) and
+       checks that ``ring_out`` stays 0 through edge 3. A shift that acted
+       would move S[1] = 1 into S[0], which the ECO makes visible.
+     - ``ring_reset`` on the patched RTL, and the same run with the ring
+       reset taken from the synchronizer's first stage, which must fail
+   * - E9
+     - The new test must update at edge 3 or later. An update at edge 1 or 2
+       is ignored in both releases, so such a test would pass on release
+       1.1. After a shift S[1] holds the shifted bit, so the case with an
+       earlier shift expects that bit in U, not 1.
+     - note
+     - The new test updates at the first honoured edge, and its fail-once
+       run on release 1.1 shows predictor enable cleared.
+     - ``make eco-bench-unpatched``
+   * - E10
+     - No fault: scan. In shift mode the counter and S[1] flops take SI, so
+       the new gates only toggle with the shifted data (QN[31] and the reset
+       flop are on chains). QN[31] is also the scan link into bit 30's SI,
+       and its four NOR3 loads (4.9 fF on the net at FF) only slow that
+       link.
+       In the capture after a shift every input of the new gates is a
+       shifted value, so the captured state is defined, and S[1] captures 1
+       wherever the shifted reset synchronizer holds the ring in reset. No
+       flop is added or moved, so the chains and their order are release
+       1.1's.
+     - none
+     -
+     - ``make eco-scan-check`` on the ECO's hand-off netlist, sign-off
+       equivalence in functional mode
+   * - E11
+     - No fault: hold of the new paths. They are QN[31] through a NOR3 and an
+       OR2 to the D pin of each bit of the same counter, the core reset
+       through its buffers, a NOR3 and an OR2, the adder through D[31], a
+       NOR3 and an OR2, and on ``ring_clk`` the ring reset flop and the old
+       D through one OR2 into S[1]. Every one launches and captures on the
+       same clock. The shortest at FF, ``hit_count[31]`` to ``hit_count[6]``,
+       leaves at 120.2 ps, is captured at 145.6 ps and takes 82.4 ps, for
+       58.4 ps of slack. The worst changed endpoint reads 46.5 ps at FF and
+       104.8 ps at SS, the reset path 146.0 ps at FF, and S[1] 32.8 ps at FF
+       (from ``ring_capture``). Setup of the changed endpoints is 177.4 ps at
+       SS, where the NOR3 and OR2 add about 125 ps after the carry chain.
+     - none
+     - These figures rest on placement estimates for the new nets. The
+       routed ECO is timed again at SS, TT and FF.
+     - the ECO's timing check after routing, sign-off timing at SS and FF
+   * - E12
+     - No fault: placement. Each OR2 stands 0.3 to 1.3 um from its flop and
+       each NOR3 at most 10.2 um from its farthest OR2, all in the counter
+       and ring area (x 20 to 36 um, y 4 to 39 um), far from the SRAM
+       channel. The largest move in legalization was 1.0 um, the cells take
+       R0 and MX with their rows, so their rails meet by abutment, and the
+       local cell density is 46 to 52%. The gates switch only with the
+       counters' D nets, at most a few microwatts against the 0.18 mW
+       between release 1.1's 43.02 mW and the ECO's 43.2 mW.
+     - none
+     -
+     - the ECO's cell picture, sign-off placement and power
+   * - E13
+     - The reset net is chosen by the distance to its driver. The counters'
+       own reset net (``net10227``, 22 loads) has no room, so nine NOR3
+       gates take ``net10231``, whose ``BUFx5`` stands at (31.6, 48.7) um,
+       11 to 43 um from them, and the other three take ``net10228``, 36 to
+       43 um away. The other loads of ``net10231`` lie up to x = 123 um (the
+       ``quad_valid`` reset gate and the output queue's clock gate enables).
+       The net now spans y = 8.5 to 48.7 um and is routed again in whole.
+       Those paths keep 230 and 351 ps of setup at SS.
+     - note
+     - Choose the net by the distance to its nearest load, among nets whose
+       loads lie in the counters' region.
+     - the ECO's timing check, sign-off slew and capacitance
+   * - E14
+     - The patch removes fill and the final stage fills again. Release 1.1's
+       final database holds 315,100 fill cells named by row and site
+       (``FILLER_<row>_<site>``), and each of the 109 new cells stands on
+       sites that held fill, so at least 109 start cells are gone. If
+       [frozen] placement counts fill as start cells, ``cells_removed``
+       exceeds its limit of 20. The plan does not say how fill is treated.
+     - blocks a target
+     - Show by a frozen check on the trial whether fill counts. If it does,
+       the ECO's configuration lists ``FILLER_*`` under ``except`` with the
+       reason that fill is remade around the new cells.
+     - sign-off frozen check on the ECO's final database
+   * - E15
+     - The resynthesized RTL names S[1] ``$_SDFFE_PN1P_`` where the layout
+       keeps ``$_SDFFE_PN0P_``, and 48 predictor entry flops of eight sets in
+       bank 1 also take other names (``set_entry[0][3]`` in place of
+       ``set_entry[2][0]``, for example), although their RTL is unchanged.
+       The equivalence must pair these 49 registers by function. No fault is
+       shown, and the layout's S[1] name no longer states its reset value.
+     - note
+     - None in the layout. The plan says that the equivalence pairs renamed
+       registers, and the trial's undecided points are read before sign-off.
+     - sign-off equivalence (its list of points not proved)
+   * - E16
+     - The plan reads timing at SS and FF only, but the ECO's hold target
+       also holds at TT. The ECO's sign-off configuration holds only the cell
+       counts, so its setup, hold, power (43.2 mW) and IR (1.52% VDD, 1.37%
+       VSS) targets are read by nothing that fails.
+     - unchecked target
+     - Time the routed ECO at SS, TT and FF and stop on setup below 20 ps or
+       hold below 5 ps. Add goals on setup and hold slack, power and IR drop
+       to the ECO's configuration.
+     - the ECO's timing check at three corners, the ECO's sign-off goals
+   * - E17
+     - The project's skew check runs with its default limit of 80 ps, not
+       the ECO's 70 ps, and nothing checks the latest sink against 280 ps.
+       The patch keeps the clock nets' wires, but detailed routing of the
+       touched nets can still move clock wires, and [frozen] clock_tree sees
+       only cells, places and sinks.
+     - unchecked target
+     - The ECO's target check passes a skew limit of 70 ps and a latest sink
+       limit of 280 ps.
+     - ``make eco-targets`` (skew and latest sink at SS, clock-path slew in
+       both modes at SS, TT and FF)
+   * - E18
+     - A mutant in the saturation branch (all ones replaced by zero, say)
+       cannot be killed by the bench, since saturation needs 2^31 cycles.
+       Listing it in the record does not count it as caught, so each one
+       drawn costs the mutant bar a thirtieth.
+     - costs margin
+     - The mutant run on the patched RTL is read against the bar before
+       sign-off, and the formal proof is named as the cover of such a
+       survivor.
+     - sign-off mutants on the patched RTL, ``make eco-formal``
+   * - E19
+     - The interface note still gives S = 0 after a ring reset in its
+       measured ring timing and in its reset table. Both the specification
+       and the interface note say that all ones means the counter
+       overflowed, but a count of exactly 2^32 - 1 also reads all ones.
+     - note
+     - Both tables give S[1] = 1 and the rest 0, and the text says that all
+       ones means 2^32 - 1 events or more.
+     - this document's revision, the bench's ring checks

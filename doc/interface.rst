@@ -790,8 +790,12 @@ resets against traffic and the memory side in Reset cases, and
 Counters
 --------
 
-Three 32-bit counters, cleared by a core reset and wrapping at 2^32, count the
-check results of valid lookups.
+Three 32-bit counters, cleared by a core reset, count the check results of
+valid lookups. Each counter saturates. Where a count plus the cycle's
+increment (0, 1 or 2) would reach 2^32 or more, the counter loads 2^32 - 1 and
+holds it until a core reset, so a snapshot field of all ones means that the
+counter overflowed. At 850 MHz and two lookups a cycle the hit counter reaches
+it after about 2.5 s. Release 1.1's counters wrapped at 2^32 instead.
 
 .. list-table::
    :header-rows: 1
@@ -846,7 +850,7 @@ predictor enable, which reaches the core through a two-flop synchronizer.
      - 0
    * - S[1]
      - predictor enable, copied from U
-     - 0
+     - 1
    * - S[33:2]
      - hit count
      - 0
@@ -878,9 +882,10 @@ acts. When more than one command input is high, the first in this table wins.
      - U <= S[1]
 
 After 98 shifts S[i] holds the bit that was on ``ring_in`` at shift i+1, and
-the controller has seen the old S[i] on ``ring_out`` before shift i+1. Note
-that S[1] is 0 after a ring reset, so an update before any capture or shift
-clears predictor enable.
+the controller has seen the old S[i] on ``ring_out`` before shift i+1. S[1]
+resets to 1, the reset value of U, so an update before any capture or shift
+keeps predictor enable at 1. In release 1.1 S[1] reset to 0, and such an
+update cleared predictor enable.
 
 Snapshot handshake
 ^^^^^^^^^^^^^^^^^^

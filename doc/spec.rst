@@ -277,6 +277,9 @@ Counting
   requests. A fill hit adds nothing.
 - The increments are registered, so the counters lag the check result by one
   cycle. A snapshot copies these registered values.
+- Each counter saturates at 2^32 - 1. Where the count plus the cycle's
+  increment would reach 2^32, it loads 2^32 - 1 and holds it until a core
+  reset. Release 1.1's counters wrapped (section ECO 1).
 
 Stall
 
@@ -318,6 +321,9 @@ Reset
   core can copy the counters again. The ring reset is at least 6 ``ring_clk``
   cycles, and the ring honours commands from the 3rd rising ``ring_clk`` edge
   that samples ``ring_rst_n`` high.
+- A ring reset loads S[1] and U with 1 and the rest of S with 0, so an update
+  before any capture or shift keeps predictor enable at 1. In release 1.1 S[1]
+  reset to 0 (section ECO 1).
 
 Units
 -----

@@ -231,7 +231,12 @@ def check_skew(arguments):
     problems = []
     if skew > arguments.limit:
         problems.append(f"{skew - arguments.limit:.1f} ps over the limit between the earliest and latest sink")
-    return verdict("core clock skew", f"{skew:.1f} ps over {len(arrivals)} sinks, limit {arguments.limit:.0f} ps",
+    latest = ""
+    if arguments.latest_limit is not None:
+        latest = f", latest sink {arrivals[-1][0]:.1f} ps, limit {arguments.latest_limit:.0f} ps"
+        if arrivals[-1][0] > arguments.latest_limit:
+            problems.append(f"latest sink {arrivals[-1][0] - arguments.latest_limit:.1f} ps over its limit")
+    return verdict("core clock skew", f"{skew:.1f} ps over {len(arrivals)} sinks, limit {arguments.limit:.0f} ps{latest}",
                    problems)
 
 
@@ -432,6 +437,7 @@ def selftest(arguments):
     ]
     if arguments.tree:
         cases.append(("core clock skew at 10 ps", 1, ["skew", arguments.tree, "--limit", "10"]))
+        cases.append(("latest sink at 10 ps", 1, ["skew", arguments.tree, "--limit", "1000", "--latest-limit", "10"]))
     failures = 0
     for label, expected, command in cases:
         run = subprocess.run(openroad + command, capture_output=True, text=True)
@@ -455,6 +461,7 @@ command.add_argument("database")
 command.add_argument("--spef")
 command.add_argument("--clock-layer", help="estimate unrouted clock wires as this layer")
 command.add_argument("--limit", type=float, default=SKEW_LIMIT_PS, help="ps")
+command.add_argument("--latest-limit", type=float, help="latest sink arrival, ps")
 command.set_defaults(run=check_skew)
 command = commands.add_parser("slvt")
 command.add_argument("database")

@@ -2,6 +2,7 @@
 CHECK_THREADS ?= 4
 TARGET_CHECK := openroad -no_splash -threads $(CHECK_THREADS) -python -exit scripts/check_targets.py
 TARGET_LOGS := $(BUILD)/targets
+SKEW_ARGS ?=
 FLOORPLAN_ODB := $(BUILD)/2_floorplan/ttag.odb
 FINAL_ODB := $(BUILD)/final/ttag.odb
 FINAL_SPEF := $(wildcard $(BUILD)/final/ttag.spef)
@@ -19,7 +20,7 @@ check-targets: $(FLOORPLAN_ODB) $(FINAL_ODB)
 	@status=0; \
 	$(call target_check,outline,outline $(FLOORPLAN_ODB)) \
 	$(call target_check,slvt,slvt $(FINAL_ODB)) \
-	$(call target_check,skew,skew $(FINAL_ODB) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF))) \
+	$(call target_check,skew,skew $(FINAL_ODB) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) $(SKEW_ARGS)) \
 	$(foreach mode,func shift,$(foreach corner,SS TT FF, \
 	    $(call target_check,clock_slew_$(mode)_$(corner),clock-slew $(FINAL_ODB) --mode $(mode) --corner $(corner) \
 	        $(if $(FINAL_SPEF),--spef $(FINAL_SPEF))))) \
