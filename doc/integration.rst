@@ -340,8 +340,13 @@ A controller must keep to these rules.
   core reset is served only after it, so a controller that reads S[0] = 0
   captures again.
 - To write predictor enable, shift the new value into S[1] and then update.
-  An update right after a ring reset, with no shift, clears predictor enable,
-  because S[1] resets to 0.
+  An update right after a ring reset, with no shift, keeps predictor enable
+  at 1, because S[1] resets to 1 like U. Release 1.1 reset S[1] to 0, so
+  there such an update cleared predictor enable.
+- A counter field of 2^32 - 1 means that the counter saturated (or counted
+  exactly 2^32 - 1 events). The counters no longer wrap, so a driver that
+  samples once a frame can tell an overflow from a small count. A core reset
+  clears them.
 - Wait for the third ``ring_clk`` edge that samples ``ring_rst_n`` high before
   the first command.
 
