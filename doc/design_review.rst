@@ -572,11 +572,12 @@ shape. Below, "sat" is the NOR3 output and "old D" the reset-gated sum bit.
        ``ring_reset`` run. The specification's claim for that run no longer
        holds.
      - breaks verification
-     - The bench shifts at release edges 1 and 2 (with ``ring_in`` at 0) and
-       checks that ``ring_out`` stays 0 through edge 3. A shift that acted
-       would move S[1] = 1 into S[0], which the ECO makes visible.
-     - ``ring_reset`` on the patched RTL, and the same run with the ring
-       reset taken from the synchronizer's first stage, which must fail
+     - The new test ``ring_reset_update`` shifts at release edges 1 and 2
+       and checks that ``ring_out`` stays 0, where a shift that acted would
+       move S[1] = 1 into S[0]. A run with the ring reset taken from the
+       synchronizer's first stage, which this check must fail, has not been
+       made.
+     - ``ring_reset_update`` on the patched RTL (sign-off bench)
    * - E9
      - The new test must update at edge 3 or later. An update at edge 1 or 2
        is ignored in both releases, so such a test would pass on release
@@ -639,8 +640,10 @@ shape. Below, "sat" is the NOR3 output and "old D" the reset-gated sum bit.
        The net now spans y = 8.5 to 48.7 um and is routed again in whole.
        Those paths keep 230 and 351 ps of setup at SS.
      - note
-     - Choose the net by the distance to its nearest load, among nets whose
-       loads lie in the counters' region.
+     - The script now takes the net with a pin nearest the new gate, among
+       nets with room for four more loads. All twelve NOR3 gates take
+       ``net10228``, a branch of the core reset's buffer tree beside the
+       counters.
      - the ECO's timing check, sign-off slew and capacitance
    * - E14
      - The patch removes fill and the final stage fills again. Release 1.1's
@@ -650,9 +653,9 @@ shape. Below, "sat" is the NOR3 output and "old D" the reset-gated sum bit.
        [frozen] placement counts fill as start cells, ``cells_removed``
        exceeds its limit of 20. The plan does not say how fill is treated.
      - blocks a target
-     - Show by a frozen check on the trial whether fill counts. If it does,
-       the ECO's configuration lists ``FILLER_*`` under ``except`` with the
-       reason that fill is remade around the new cells.
+     - A sign-off run on the trial's final database passed every frozen item
+       with fill removed and placed again, so fill is not counted and
+       ``except`` stays empty.
      - sign-off frozen check on the ECO's final database
    * - E15
      - The resynthesized RTL names S[1] ``$_SDFFE_PN1P_`` where the layout
@@ -671,9 +674,11 @@ shape. Below, "sat" is the NOR3 output and "old D" the reset-gated sum bit.
        counts, so its setup, hold, power (43.2 mW) and IR (1.52% VDD, 1.37%
        VSS) targets are read by nothing that fails.
      - unchecked target
-     - Time the routed ECO at SS, TT and FF and stop on setup below 20 ps or
-       hold below 5 ps. Add goals on setup and hold slack, power and IR drop
-       to the ECO's configuration.
+     - The routed ECO is timed at SS, TT and FF, one corner to a session,
+       and the stage stops on setup below 20 ps or hold below 5 ps. The
+       ECO's configuration has goals on setup slack at SS in both modes,
+       hold slack, power and the worse rail's IR drop. VSS is read from the
+       IR check's items.
      - the ECO's timing check at three corners, the ECO's sign-off goals
    * - E17
      - The project's skew check runs with its default limit of 80 ps, not
@@ -683,7 +688,8 @@ shape. Below, "sat" is the NOR3 output and "old D" the reset-gated sum bit.
        only cells, places and sinks.
      - unchecked target
      - The ECO's target check passes a skew limit of 70 ps and a latest sink
-       limit of 280 ps.
+       limit of 280 ps, and the skew check's self-test fails a latest sink
+       limit of 10 ps.
      - ``make eco-targets`` (skew and latest sink at SS, clock-path slew in
        both modes at SS, TT and FF)
    * - E18
@@ -692,9 +698,10 @@ shape. Below, "sat" is the NOR3 output and "old D" the reset-gated sum bit.
        Listing it in the record does not count it as caught, so each one
        drawn costs the mutant bar a thirtieth.
      - costs margin
-     - The mutant run on the patched RTL is read against the bar before
-       sign-off, and the formal proof is named as the cover of such a
-       survivor.
+     - The mutant run on the patched RTL was read against the bar. It
+       caught 28 of 30 and 18 of 20, and its survivors are release 1.1's
+       four, none in the counters. A saturation survivor in a later draw is
+       covered by the formal proof.
      - sign-off mutants on the patched RTL, ``make eco-formal``
    * - E19
      - The interface note still gives S = 0 after a ring reset in its
@@ -702,6 +709,7 @@ shape. Below, "sat" is the NOR3 output and "old D" the reset-gated sum bit.
        and the interface note say that all ones means the counter
        overflowed, but a count of exactly 2^32 - 1 also reads all ones.
      - note
-     - Both tables give S[1] = 1 and the rest 0, and the text says that all
+     - The ring timing table gives S[1] = 1 and the rest 0, the ring cases
+       gain the update after a ring reset, and both documents say that all
        ones means 2^32 - 1 events or more.
      - this document's revision, the bench's ring checks

@@ -794,7 +794,7 @@ Three 32-bit counters, cleared by a core reset, count the check results of
 valid lookups. Each counter saturates. Where a count plus the cycle's
 increment (0, 1 or 2) would reach 2^32 or more, the counter loads 2^32 - 1 and
 holds it until a core reset, so a snapshot field of all ones means that the
-counter overflowed. At 850 MHz and two lookups a cycle the hit counter reaches
+counter has seen 2^32 - 1 events or more. At 850 MHz and two lookups a cycle the hit counter reaches
 it after about 2.5 s. Release 1.1's counters wrapped at 2^32 instead.
 
 .. list-table::
@@ -952,7 +952,7 @@ We measured these figures by directed simulation of the ring.
      - 2 ``clk`` edges after the ``ring_clk`` edge that sets U (3 with a
        metastable first stage)
    * - Ring reset
-     - S = 0, U = 1, request low. Commands at edges 1 and 2 with
+     - S[1] = 1, the rest of S 0, U = 1, request low. Commands at edges 1 and 2 with
        ``ring_rst_n`` high are ignored, and commands from edge 3 are honoured.
    * - Core reset of 64 ``clk`` cycles, starting 0 to 47 ``clk`` cycles after a
        capture
@@ -1004,6 +1004,13 @@ We measured these figures by directed simulation of the ring.
        drops its acknowledge. A capture after the reset waits until the ring
        sees the acknowledge low, then is served.
      - ``ring_reset`` (ring reset in each of the 8 ring cycles of a capture)
+   * - Update at the first honoured edge after a ring reset
+     - U stays 1, so predictor enable stays 1, and S reads S[1] = 1 and the
+       rest 0. After an earlier shift U takes the shifted bit, and after a
+       capture the value copied from U. A shift at release edge 1 or 2 is
+       ignored, so ``ring_out`` stays 0.
+     - ``ring_reset_update`` (13 cases in mid-traffic, run after
+       ``ring_reset`` in the same bench run)
    * - ``ring_capture``, ``ring_shift`` and ``ring_update`` at one edge
      - Only the first in the order of Ring commands above acts.
      - ``capture_reset``, edge cases (capture with shift, with update and with both, and shift

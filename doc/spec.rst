@@ -1435,7 +1435,8 @@ ECO 1
 
 Release 1.2 is release 1.1 with one functional ECO made on its routed
 database. Two rules change. Each event counter saturates at 2^32 - 1 instead
-of wrapping, so a snapshot of all ones means that the counter overflowed. The
+of wrapping, so a snapshot of all ones means that the counter has seen
+2^32 - 1 events or more. The
 ring's S[1] resets to 1, the reset value of U, so an update after a ring reset
 and before any capture or shift keeps predictor enable at 1. No port,
 register or clock is added, and the clock tree, scan chains and outline stay

@@ -10,14 +10,15 @@ names=()
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     echo "=== $name: $*"
     if "$@"; then
         passed=$((passed + 1))
-        echo "=== $name: PASS"
+        echo "=== $name: PASS in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
         names+=("$name")
-        echo "=== $name: FAIL"
+        echo "=== $name: FAIL in $((SECONDS - start)) s"
     fi
 }
 
@@ -31,7 +32,7 @@ step targets make check-targets
 step floorplan make check-floorplan
 
 # ECO 1 ON THE BASE'S FINAL DATABASE
-step eco make eco-final
+step eco make eco-synth eco-final
 step eco-signoff signoff run signoff/ttag_eco1.toml -j "${SIGNOFF_CORES:-8}" --out build/signoff/ttag_eco1 ${SIGNOFF_ARGS:-}
 
 # HAND-OFF VIEWS FROM THE ECO DATABASE
