@@ -515,6 +515,22 @@ Figures that rest on an estimate
   not from timing analysis.
 - The cell counts per unit in the specification, which are the plan's.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is release 1.1 with ECO 1. Nothing changes at the pins. The die,
+pins and their order, the power grid, the clock tree, the scan chains and
+their order, and the port budgets are release 1.1's, so a chip that
+integrated 1.1 takes 1.2's views in their place. Two things change for the
+driver and the ring controller.
+
+- A counter field of 2^32 - 1 means that the counter saturated. Release 1.1
+  wrapped at 2^32, which at 850 MHz and two lookups a cycle happens to the
+  hit counter about every 2.5 s.
+- An update right after a ring reset keeps predictor enable at 1. Release 1.1
+  cleared it, so a controller that relied on that to disable prediction must
+  now shift a 0 into S[1] first.
+
 Sign-off
 --------
 

@@ -259,6 +259,30 @@ beside this table give the tools' lines and the diagnosis of each run.
      - 6,440
      - Scan, clock tree and routing, Clock tree skew, Whole sign-off, Static IR drop, Power and clock network
 
+   * - eco1-1
+     - 349680c
+     - ECO 1 on final-10's database: 109 cells placed and routed, but the
+       NOR3 cells named like their nets stopped sign-off's netlist reading
+     - +26.1
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 (router)
+     - 6,451
+     - ECO 1
+   * - eco1-2
+     - 27309e3
+     - ECO 1 on final-10's database: 109 cells added, 667 nets rerouted,
+       none moved; sign-off passed every check but the missing record row;
+       43.017 mW, IR 1.45% and 1.30%
+     - +26.1
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 6,451
+     - ECO 1
+
 Verification runs (bench, mutants, models) are recorded in
 the run record "Bench, mutants and the Yosys view of the RTL".
 

@@ -107,17 +107,21 @@ Weaknesses that stay listed:
 ## Using the repository
 
 Tools that the project needs and does not install: `signoff` (the sign-off command, version 1.6d
-or later), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Rumur,
+or later), OpenROAD, Yosys with `read_slang`, SymbiYosys with Z3, Verilator 5, Icarus Verilog 13, KLayout and Rumur,
 with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with mutants and coverage, the reference model tests, the four-state check, the flow through placement, early sign-off on the placed database and the floorplan check. It ends with a count line `N passed, N failed`. |
+| `make ci` | The test command: the bench with mutants and coverage, the reference model tests and the four-state check, each for release 1.1 and for ECO 1's patched sources, the ECO's formal proof and the two checks that fail on release 1.1's sources, the flow through placement, early sign-off on the placed database and the floorplan check. It ends with a count line `N passed, N failed`. |
 | `make bench` | `signoff run signoff/ttag.toml --only lock,design,bench` |
 | `make place` | Synthesis, floorplan, power grid, placement and the scan swap, each stage saved under `build/ttag/` |
 | `make model` | The Rumur protocol models (outside CI, about five minutes) |
-| `make signoff` | Rebuilds every stage to GDS with the two ECO rounds, runs the whole sign-off, writes and checks the hand-off views, draws the IR maps and the pictures, and runs the project's own checks (4 h 40 min on 14 threads for release 1.0, 2 h 36 min for run 9 of release 1.1) |
-| `make views` | The hand-off views from the final database and the sign-off run, read back against the database |
+| `make signoff` | Rebuilds release 1.1 to GDS with its two ECO rounds and signs it off (`signoff/ttag.toml`), runs ECO 1 on its final database and signs that off (`signoff/ttag_eco1.toml`), writes and checks the hand-off views from the ECO's database, draws the IR maps and the pictures, and runs the project's own checks. Each step prints its time. |
+| `make final` | Release 1.1's database and GDS, as the base flow builds them, under `build/ttag/` |
+| `make eco-final` | ECO 1 on that database: patched sources and their synthesis, the patch, the incremental route, fill, extraction, GDS and a timing check at SS, TT and FF, under `build/eco1/` |
+| `make eco-views` | The hand-off views from the ECO's final database and its sign-off run, read back against the database |
+| `make eco-formal`, `make eco-formal-unpatched` | The formal proof of the saturating counters, and the same proof failing on release 1.1's counters |
+| `make eco-bench`, `make eco-bench-unpatched` | The patched bench on the patched RTL, and its new ring test failing on release 1.1's RTL |
 
 `build/` may be a link to a cache folder. A stage reruns when the content of its inputs changes.
 
@@ -127,4 +131,4 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/as
 - `doc/interface.rst`: ports, protocols and every outcome seen from outside
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and the tests that cover them
-- `runs/runs.rst`: the table of flow runs, with a record of each run that decided something (clock_tree.rst, routing.rst, constraints.rst, signoff.rst, function.rst, synthesis.rst, placement.rst)
+- `runs/runs.rst`: the table of flow runs, with a record of each run that decided something (clock_tree.rst, routing.rst, constraints.rst, signoff.rst, function.rst, synthesis.rst, placement.rst, eco1.rst)
