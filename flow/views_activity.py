@@ -22,7 +22,8 @@ def digest(path):
 
 # SIGN-OFF RUN
 # The activity belongs to the netlist that sign-off judged, so its run must
-# have read this very database.
+# have judged this very database. An ECO's run also reads its frozen start,
+# so the judged database is taken from the copy in the run's layout folder.
 report_path = os.path.join(signoff, "report.json")
 activity_path = os.path.join(signoff, "activity", "activity.tcl")
 for path in (report_path, activity_path):
@@ -30,9 +31,9 @@ for path in (report_path, activity_path):
         fail(f"{path} is missing, so run the whole sign-off on the final database first")
 with open(report_path) as file:
     inputs = json.load(file).get("inputs", {})
-judged = [value for key, value in inputs.items() if key.endswith(".odb")]
 source = digest(database_path)
-if judged != [source]:
+judged_path = os.path.join(signoff, "layout", "final.odb")
+if not os.path.isfile(judged_path) or digest(judged_path) != source or source not in inputs.values():
     fail(f"the sign-off run in {signoff} judged another database than {database_path}")
 
 # WINDOW

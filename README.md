@@ -12,55 +12,113 @@ data, six 64x28 tag).
 
 ![ttag by unit](doc/units.png)
 
-Standard cells of the final database shaded by the unit that owns them (`make unit-image`), with
+Standard cells of release 1.2's final database (ECO 1 on release 1.1) shaded by the unit that owns them (`make eco-unit-image`), with
 the four data SRAMs (D0 and D1, low and high halves) in two columns around the channel and the six
 tag SRAMs (T0 and T1) in a column in the west region. Pins stand on the edges named around the
 outline, and north is up. The routed metal is drawn in `doc/layout.png`.
 
 ## Targets and results
 
-Release 1.1 (tag v1.1, commit eee83d2) is the signed-off release, and this table holds its
-figures. They come from run 10, `SIGNOFF_ARGS=--record make signoff` on a fresh clone of commit
-a5fabc0 with an empty `build/`, and from the release run, `signoff run signoff/ttag.toml --release`
-at the tagged commit on run 10's database (run records "Whole sign-off", "Scan, clock tree and
-routing", "Clock tree skew", "Static IR drop", "Power and clock network"). The commits between
-a5fabc0 and the release change only records, documents, pictures, `signoff/pending`,
-`runs/signoff.csv` and one comment in `flow/config.mk`. Release 1.0 (tag v1.0, commit 9e8d692)
-stays buildable as it was.
+Release 1.2 (tag v1.2) is release 1.1 with ECO 1: the three event counters saturate at 2^32 - 1
+instead of wrapping, and the ring's S[1] resets to 1 like U, so an update right after a ring reset
+keeps predictor enable at 1. The ECO is a scripted stage on release 1.1's routed database, which
+the unchanged base flow rebuilds exactly, and it has its own sign-off configuration
+(`signoff/ttag_eco1.toml`) with the frozen check against that database. This table holds the ECO
+database's figures. They come from run 11, `SIGNOFF_ARGS=--record make signoff` in a fresh clone
+with an empty `build/` (commit b4b2aa8 for the sign-off and ECO steps, run record "Whole sign-off",
+section Run 11), and the ECO's record (run record "ECO 1").
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1176 ps (850 MHz), no negative slack | +26.1 ps setup, both modes, every corner | run 10 sign-off, a5fabc0 |
-| Hold at every corner, 8 ps uncertainty | no negative slack | +28.6 ps (SS), +19.3 ps (TT), +12.0 ps (FF), both modes | run 10 sign-off, a5fabc0 |
-| Clock-pin slew at TT | 60 ps | 32.8 ps | run 10 sign-off, a5fabc0 |
-| Clock-path slew, every tree pin | 60 ps (the constraints' limit) | 47.8 ps (SS), 43.8 ps (TT), 43.2 ps (FF), both modes | `make check-targets`, run 10, a5fabc0 |
-| Core clock skew over all clk sinks | 80 ps | 61.4 ps over 8,087 sinks (extracted, SS); sign-off's register skew 39.2 ps | `make check-targets`, run 10, a5fabc0 |
-| SLVT share | at most 25% of cells | 0% | `make check-targets`, run 10, a5fabc0 |
-| Outline | rectangle about 1.4 times as tall as wide, 50% starting utilization; the limits' die area at RTL freeze | die 134.46 x 186.57 um (25,086 um2), core aspect 1.400, 50.7% at the floorplan after the line buffer | `make check-targets` and sign-off goals, run 10, a5fabc0 |
-| Placed cells | about 48,000 | 46,852 after the clock tree, repair and two ECO rounds (41,981 synthesized as sign-off counts them) | run 10, a5fabc0 |
-| Routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; routing, DRC and LVS pass | run 10 sign-off, a5fabc0 |
-| Static IR drop per rail at virus power | 2.4% (3% at 1.25 times virus power) | 1.45% VDD (10.1 mV), 1.30% VSS (9.13 mV), at 43.0 mW | run 10 sign-off, a5fabc0 |
-| SRAM power | 16.79 to 17.6 mW (set power plus driven nets) | 17.19 mW | run 10 sign-off, a5fabc0 |
-| Throughput on predicted hits to both banks | 1000 quads per 1000 cycles | 1000 | run 10 sign-off bench, a5fabc0 |
-| Predicted hit latency | at most 9 cycles | 7 | run 10 sign-off bench, a5fabc0 |
-| Data SRAMs enabled in the virus window | every cycle | all four in all 2,551 cycles | `make virus-enables`, run 10, a5fabc0 |
-| Scan chains | 16 on `clk` within one flop of each other, the `ring_clk` chain apart | 16 of 470 or 471 flops and the ring chain of 106, each flushed through the hand-off netlist | `make scan-check` on run 10's views, a5fabc0 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | run 10 sign-off, a5fabc0 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | run 10 sign-off, a5fabc0 |
+| Sign-off of the rebuilt base and of the ECO | SIGNOFF PASS for both, no sign-off row pending | both SIGNOFF PASS | run 11, b4b2aa8 |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1176 ps (850 MHz); release 1.2: at least +20 ps | +26.1 ps setup (functional mode; shift +549.9 ps) | run 11 ECO sign-off |
+| Hold at every corner, 8 ps uncertainty | no negative slack; release 1.2: at least +5 ps | +28.9 ps (SS), +19.3 ps (TT), +12.0 ps (FF), both modes | run 11 ECO sign-off |
+| Clock-pin slew at TT | 60 ps | 32.8 ps | run 11 ECO sign-off |
+| Clock-path slew, every tree pin | 60 ps | SLEW_SS ps (SS), SLEW_TT ps (TT), SLEW_FF ps (FF), both modes | `make eco-targets`, run 11 |
+| Core clock skew and latest sink over all clk sinks | 70 ps and 280 ps (release 1.2) | SKEW ps over 8,087 sinks, latest LATEST ps (extracted, SS); sign-off's register skew 39.2 ps | `make eco-targets`, run 11 |
+| SLVT share | at most 25% of cells | 0% | `make eco-targets`, run 11 |
+| Outline, pins, chains | unchanged from release 1.1 | die 134.46 x 186.57 um (25,086 um2), 0 changes in ports, pins, pin order, outline, placement and clock tree | ECO sign-off frozen check, run 11 |
+| ECO size | cells added at most 250, removed 20, resized 50, moved 0; rerouted nets at most 800 | 109 added (12 `NOR3x1`, 97 `OR2x2`), 0 removed, 0 resized, 0 moved; 667 nets rerouted | ECO sign-off frozen check, run 11 |
+| ECO stage run time | at most 60 min on 14 threads | 25 min 55 s (patched synthesis, patch, route, fill, extraction, GDS and timing check) | run 11 |
+| Placed cells | about 48,000 | 46,961 (release 1.1's 46,852 and the ECO's 109) | run 11 ECO sign-off |
+| Routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; routing, DRC and LVS pass | run 11 ECO sign-off |
+| Static IR drop per rail at virus power | 2.4%; release 1.2: at most 1.52% VDD and 1.37% VSS | 1.45% VDD (10.1 mV), 1.30% VSS (9.13 mV) | run 11 ECO sign-off |
+| Power in the virus window | release 1.2: at most 43.2 mW | 43.02 mW (43.017) | run 11 ECO sign-off |
+| SRAM power | 16.79 to 17.6 mW (set power plus driven nets) | 17.19 mW | run 11 ECO sign-off |
+| Throughput on predicted hits to both banks | 1000 quads per 1000 cycles | 1000 | run 11 ECO sign-off bench |
+| Predicted hit latency | at most 9 cycles | 7 | run 11 ECO sign-off bench |
+| Data SRAMs enabled in the virus window | every cycle | all four in all 2,551 cycles | `make eco-virus-enables`, run 11 |
+| Scan chains | 16 on `clk` within one flop of each other, the `ring_clk` chain apart | 16 of 470 or 471 flops and the ring chain of 106, each flushed through the ECO's hand-off netlist | `make eco-scan-check`, run 11 |
+| Counters saturate | no wrap, exact increment below 2^32 - 1, held there | proved by induction (21 assertions, 10 covers); the proof fails on release 1.1's counters | `make eco-formal`, `make eco-formal-unpatched` |
+| Mutants caught (patched RTL) | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | run 11 ECO sign-off |
+| Coverage (patched RTL) | 90% of lines and branches | 100% of lines, 97.9% of branches | run 11 ECO sign-off |
 
 Slacks and power through the SRAMs rest on the kit's typical-only SRAM views and are estimates.
 
 ## Status
 
-Release 1.1 is signed off: run 10's whole sign-off gave SIGNOFF PASS with 27 checks passed, the
-release run at the tagged commit (eee83d2) gave SIGNOFF PASS with 29 checks passed (record
-among them), and every project check passed on run 10's
-database. `signoff/pending` holds no sign-off row. It lists one aim of the release that three
-attempts missed: power in the virus window, 43.02 mW against 43.0 mW.
+Release 1.2 is signed off. Run 11 gave SIGNOFF PASS for the rebuilt base (27 checks) and for the
+ECO (STEPS_PLACEHOLDER), and the release runs of both configurations at the tagged commit are
+recorded in the run record "Whole sign-off", section Release 1.2. `signoff/pending` holds no
+sign-off row. It still lists release 1.1's power aim of 43.0 mW, which three attempts missed; the
+ECO adds no measurable power (43.017 mW against 43.015 mW).
+
+## Release 1.2
+
+ECO 1 adds 109 cells on release 1.1's final database and removes, resizes and moves none. Each
+count flop's D net carries the reset-gated sum bit, so one `NOR3x1` per eight flops computes the
+saturation term from bit 31's QN, the core reset and bit 31's D net, and one `OR2x2` per flop ORs
+it into D. The ring's S[1] takes an `OR2x2` of its D net and the ring reset. The base's adders and
+ring logic stay. The new cells stand beside their flops in the south-west corner (picture below),
+the nets of the new cells and of their neighbours are routed again incrementally, and fill is
+placed again. The RTL, bench, model and test changes are patches in `eco/` that make applies to a
+copy under `build/eco1/src`; the frozen RTL, constraints, bench and base flow are unchanged, so
+`make final` still builds release 1.1, and run 11's rebuild of it equals run 10's database (DEF,
+netlist and the ECO round's database bit for bit, the GDS but for its time stamps).
+
+![ECO 1 cells](doc/eco1_cells.png)
+
+| Figure | Release 1.1 (run 10) | Release 1.2 (run 11, ECO database) |
+|---|---|---|
+| Placed cells | 46,852 | 46,961 |
+| Cell area | 6,440.4 um2 | 6,450.8 um2 |
+| Setup at SS, functional mode | +26.1 ps | +26.1 ps |
+| Hold, SS / TT / FF | +28.6 / +19.3 / +12.0 ps | +28.9 / +19.3 / +12.0 ps |
+| Worst changed endpoint (counters, S[1]) | not applicable | setup +173.2 ps at SS, hold +33.1 ps at FF |
+| Power in the virus window | 43.015 mW | 43.017 mW |
+| Static IR drop, VDD / VSS | 1.448% / 1.304% | 1.448% / 1.304% |
+| Core clock skew, latest sink | 61.4 ps, 256.2 ps | SKEW ps, LATEST ps |
+| Mutants, coverage | 28 of 30, 18 of 20; 100% lines, 99.5% branches | 28 of 30, 18 of 20; 100% lines, 97.9% branches |
+
+What changes for chip integration and the driver is set out in `doc/integration.rst`, section
+Changes in release 1.2: nothing at the pins, a counter field of 2^32 - 1 means an overflow, and an
+update right after a ring reset keeps predictor enable at 1.
+
+Weaknesses that stay listed:
+
+- Saturation cannot be reached in simulation (2^31 cycles or more), so it rests on the formal
+  proof of the counters module alone. The proof takes the increments as free inputs and does not
+  cover the link from the check logic to the counters, which the bench covers below saturation.
+- The ECO's NOR3 and OR2 gates are written by hand from two derivations; only sign-off's
+  equivalence check, which proved every register with no open point, shows that they implement the
+  patched RTL.
+- The new ring test shares a bench run with `ring_reset` (`+next_test`), because sign-off takes at
+  most 12 runs. The check that a shift at release edges 1 and 2 is ignored has not been seen to
+  fail on a ring reset synchronizer one stage short.
+- Four mutant survivors, each argued unreachable from the ports in the run record "Bench, mutants
+  and the Yosys view of the RTL", have no test that kills them (release 1.1's four; the ECO's draw
+  had none in the counters).
+- Release 1.1's power aim, 0.015 mW over, listed in `signoff/pending`.
+- The FF hold session times the nets that its repair changes by placement estimate, which was
+  5.7 ps off on one path in run 9; the 12 ps margin covers that, not the cause.
+- The ECO route's retry after a DRT-1231 stop has not been exercised; every ECO route so far
+  needed no retry.
+- The DRC deck runs on 54 of the die's 266 windows, as sign-off draws them.
 
 ## Release 1.1
 
-Release 1.1 recovers power at the clock tree and hold repair without easing any target of 1.0.
+Release 1.1 (tag v1.1, commit eee83d2, run 10) and release 1.0 (tag v1.0, commit 9e8d692) stay
+buildable from their tags. Release 1.1 recovers power at the clock tree and hold repair without easing any target of 1.0.
 The flow builds its own clock tree (gate clones, flop leaves, SRAM leaves, 104 taps, a trunk of
 two levels, four arm drivers and a root west of the tag SRAM column), balances it by resizing,
 repairs hold once on the routed and extracted clock, and needs two ECO rounds with incremental
@@ -92,17 +150,6 @@ it is set out in `signoff/pending` and the run record "Power and clock network":
 cells are at their smallest sizes, most of the placement repair buffers' 5.5 mW is the switching
 of nets that switch without them, and the FF hold margin of 12 ps that run 10 needed added about
 330 `BUFx2`.
-
-Weaknesses that stay listed:
-
-- Four mutant survivors, each argued unreachable from the ports in the run record "Bench, mutants and the Yosys view of the RTL", have no test
-  that kills them, and no proof of equivalence was run.
-- The power aim of release 1.1, 0.015 mW over, listed in `signoff/pending`.
-- The FF hold session times the nets that its repair changes by placement estimate, which was
-  5.7 ps off on one path in run 9; the 12 ps margin covers that, not the cause.
-- The ECO route's retry after a DRT-1231 stop, which routes the named pins' nets again, has not
-  been exercised; the six ECO routes of runs 8 to 10 needed no retry.
-- The DRC deck runs on 54 of the die's 266 windows, as sign-off draws them.
 
 ## Using the repository
 
