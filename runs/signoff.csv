@@ -18,3 +18,22 @@ ttag,setup_slack_ns,0.026055
 ttag,synth_cells,41981
 ttag,timed_endpoints,43045
 ttag,wire_length_um,393473
+ttag_eco1,bench_hit_latency_cycles,7
+ttag_eco1,bench_hit_quads_per_kcycle,1000
+ttag_eco1,bench_throughput_end_ns,3117.6
+ttag_eco1,bench_throughput_start_ns,1948.6
+ttag_eco1,bench_virus_end_ns,6211
+ttag_eco1,bench_virus_start_ns,3209.9
+ttag_eco1,cell_area_um2,6450.76
+ttag_eco1,core_area_um2,23718
+ttag_eco1,die_area_um2,25086.2
+ttag_eco1,excepted_endpoints,722
+ttag_eco1,exceptions,10
+ttag_eco1,hold_slack_ns,0.011956
+ttag_eco1,max_delays_ns,15.776
+ttag_eco1,period_ns,1.176
+ttag_eco1,power_mw,43.0172
+ttag_eco1,setup_slack_ns,0.026052
+ttag_eco1,synth_cells,42057
+ttag_eco1,timed_endpoints,43045
+ttag_eco1,wire_length_um,393900

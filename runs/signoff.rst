@@ -1,6 +1,79 @@
 Whole sign-off
 ==============
 
+Run 11: release 1.2
+-------------------
+
+Run 11 built release 1.1 from a fresh clone with an empty ``build/`` and
+then ran ``make signoff`` with ECO 1 on it, the flow on 14 threads.
+
+- ``make final sram-libs`` ran in the clone at commit 612bcb4 from 16:50 to
+  19:02 (132 min 20 s), while the ECO trials and a CI run shared the
+  machine. Its database equals run 10's: the DEF, the netlist and the second
+  ECO round's database are equal bit for bit, the SPEF differs only in its
+  date line, and the GDS only in the time stamps of its library and
+  structure records.
+- The clone was then brought to commit b4b2aa8, which changes no input of a
+  base stage, and ``SIGNOFF_ARGS=--record SIGNOFF_CORES=14 make signoff``
+  started at 19:02:31. Its build step found every base stage up to date.
+
+The sign-off of the rebuilt base (1,025 s)::
+
+    SIGNOFF PASS ttag: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with every figure equal to run 10's, so ``--record`` left its rows of
+``runs/signoff.csv`` as they were. The ECO stage (``make eco-synth
+eco-final``) took 1,555 s (25 min 55 s) on 14 threads, against the
+release's 60 minutes. Its patch, cells and nets equal trial 2's, and so do
+its final DEF and netlist. The ECO's sign-off (1,104 s)::
+
+    SIGNOFF PASS ttag_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures and notes
+   * - frozen
+     - pass
+     - 0 changes in ports, pins, pin order, outline, placement and clock
+       tree; 109 cells added, 0 removed, resized or moved, 667 nets rerouted
+   * - equiv, rtl
+     - pass
+     - the final netlist proved equal to the patched RTL's synthesis with
+       no open point, and to the patched RTL
+   * - slack
+     - pass
+     - setup +26.1 ps (SS, functional; shift +549.9 ps), hold +28.9 ps (SS),
+       +19.3 ps (TT), +12.0 ps (FF), both modes
+   * - clocks
+     - pass
+     - clock-pin slew 32.8 ps at TT, register skew 39.2 ps, port skew
+       24.6 ps, mean latency 222.6 ps
+   * - power
+     - pass
+     - 43.017 mW in the virus window: clock 3.92, sequential 8.79,
+       combinational 13.12, macro 17.19 mW
+   * - ir
+     - pass
+     - VDD 1.448% (10.1 mV at ``clkbuf_tap_30``), VSS 1.304% (9.13 mV at
+       ``place9696``)
+   * - routing, drc, lvs
+     - pass
+     - 393,900 um, 0 violations, 0 opens and shorts
+   * - bench, gatesim, mutants, coverage
+     - pass
+     - the patched bench on the patched RTL and on both netlists; 28 of 30
+       and 18 of 20 mutants, 100% of lines and 97.9% of branches
+   * - goals, size, placement
+     - pass
+     - 46,961 placed cells, 6,450.8 um2 of cells, die 25,086 um2, and the
+       ECO's goals on its cells, rerouted nets, slack, power and IR drop
+
+The project's steps after the two sign-offs are recorded below as they
+end.
+
 Release 1.1
 -----------
 

@@ -34,8 +34,8 @@ section Run 11), and the ECO's record (run record "ECO 1").
 | Core clock at SS, 5% OCV, 35 ps uncertainty | 1176 ps (850 MHz); release 1.2: at least +20 ps | +26.1 ps setup (functional mode; shift +549.9 ps) | run 11 ECO sign-off |
 | Hold at every corner, 8 ps uncertainty | no negative slack; release 1.2: at least +5 ps | +28.9 ps (SS), +19.3 ps (TT), +12.0 ps (FF), both modes | run 11 ECO sign-off |
 | Clock-pin slew at TT | 60 ps | 32.8 ps | run 11 ECO sign-off |
-| Clock-path slew, every tree pin | 60 ps | SLEW_SS ps (SS), SLEW_TT ps (TT), SLEW_FF ps (FF), both modes | `make eco-targets`, run 11 |
-| Core clock skew and latest sink over all clk sinks | 70 ps and 280 ps (release 1.2) | SKEW ps over 8,087 sinks, latest LATEST ps (extracted, SS); sign-off's register skew 39.2 ps | `make eco-targets`, run 11 |
+| Clock-path slew, every tree pin | 60 ps | 47.8 ps (SS), 43.8 ps (TT), 43.2 ps (FF), both modes | `make eco-targets`, run 11 |
+| Core clock skew and latest sink over all clk sinks | 70 ps and 280 ps (release 1.2) | 61.4 ps over 8,087 sinks, latest 256.2 ps (extracted, SS); sign-off's register skew 39.2 ps | `make eco-targets`, run 11 |
 | SLVT share | at most 25% of cells | 0% | `make eco-targets`, run 11 |
 | Outline, pins, chains | unchanged from release 1.1 | die 134.46 x 186.57 um (25,086 um2), 0 changes in ports, pins, pin order, outline, placement and clock tree | ECO sign-off frozen check, run 11 |
 | ECO size | cells added at most 250, removed 20, resized 50, moved 0; rerouted nets at most 800 | 109 added (12 `NOR3x1`, 97 `OR2x2`), 0 removed, 0 resized, 0 moved; 667 nets rerouted | ECO sign-off frozen check, run 11 |
@@ -58,7 +58,7 @@ Slacks and power through the SRAMs rest on the kit's typical-only SRAM views and
 ## Status
 
 Release 1.2 is signed off. Run 11 gave SIGNOFF PASS for the rebuilt base (27 checks) and for the
-ECO (STEPS_PLACEHOLDER), and the release runs of both configurations at the tagged commit are
+ECO (28 checks), and the release runs of both configurations at the tagged commit are
 recorded in the run record "Whole sign-off", section Release 1.2. `signoff/pending` holds no
 sign-off row. It still lists release 1.1's power aim of 43.0 mW, which three attempts missed; the
 ECO adds no measurable power (43.017 mW against 43.015 mW).
@@ -87,7 +87,7 @@ netlist and the ECO round's database bit for bit, the GDS but for its time stamp
 | Worst changed endpoint (counters, S[1]) | not applicable | setup +173.2 ps at SS, hold +33.1 ps at FF |
 | Power in the virus window | 43.015 mW | 43.017 mW |
 | Static IR drop, VDD / VSS | 1.448% / 1.304% | 1.448% / 1.304% |
-| Core clock skew, latest sink | 61.4 ps, 256.2 ps | SKEW ps, LATEST ps |
+| Core clock skew, latest sink | 61.4 ps, 256.2 ps | 61.4 ps, 256.2 ps |
 | Mutants, coverage | 28 of 30, 18 of 20; 100% lines, 99.5% branches | 28 of 30, 18 of 20; 100% lines, 97.9% branches |
 
 What changes for chip integration and the driver is set out in `doc/integration.rst`, section
