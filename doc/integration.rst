@@ -75,9 +75,10 @@ the bump holds each landing at its nominal voltage.
 The block's share of the static IR drop is 2.4% of supply at power-virus
 power, which is the requirements' 3% at 1.25 times that power. The chip grid
 and bumps above the landings must keep their own drop out of that share,
-since the drops of the two levels add. Run 10 (release 1.1) read 1.45% on
-VDD and 1.30% on VSS at 43.0 mW in the virus window, and run 7 (release 1.0)
-1.52% and 1.37% at 45.5 mW (run record "Static IR drop").
+since the drops of the two levels add. Run 11's ECO database (release 1.2)
+read 1.45% on VDD and 1.30% on VSS at 43.0 mW in the virus window, as run 10
+(release 1.1) did, and run 7 (release 1.0) 1.52% and 1.37% at 45.5 mW (run
+records "Static IR drop" and "Whole sign-off", section Run 11).
 
 Clocks
 ------
@@ -110,10 +111,11 @@ them.
 The block's tree on ``clk`` has an 80 ps skew target at SS. The port budgets
 count from the clock's mean arrival at the block's registers, not at the
 ``clk`` pin. ``at_mean_arrival`` in the constraints takes as reference the
-register whose latency is nearest the mean. Run 10's sign-off (release 1.1)
-read a mean latency of 222.6 ps and a skew of 24.6 ps among the port
-registers at SS, against release 1.0's 303.0 and 35.8 ps (run record "Whole
-sign-off", sections Run 10 and Run 7). The Liberty models carry the latency in their arcs from the ``clk``
+register whose latency is nearest the mean. The ECO's sign-off in run 11
+(release 1.2) read a mean latency of 222.6 ps and a skew of 24.6 ps among the
+port registers at SS, as run 10 (release 1.1) did, against release 1.0's
+303.0 and 35.8 ps (run record "Whole sign-off", sections Run 11, Run 10 and
+Run 7). The Liberty models carry the latency in their arcs from the ``clk``
 pin, so chip timing should read the block through them.
 
 Resets
@@ -301,9 +303,10 @@ No combinational path runs through the block between two ports. The load-return
 bus belongs to the shader core. The block owns only its two register stages,
 and the chip must count them in the core's load pipeline.
 
-Run 10's whole sign-off (release 1.1) read +26.1 ps of setup and +12.0 ps
-of hold (at FF) in both modes, with every port on its budget (run record
-"Whole sign-off", section Run 10). Release 1.0 read +20.3 and +6.7 ps. Run 5
+The ECO's sign-off in run 11 (release 1.2) read +26.1 ps of setup and
++12.0 ps of hold (at FF) in both modes, with every port on its budget, as
+run 10 (release 1.1) did (run record "Whole sign-off", sections Run 11 and
+Run 10). Release 1.0 read +20.3 and +6.7 ps. Run 5
 had left -3.1 ps of hold at FF at five request inputs; the third ECO round
 closed them.
 The tightest setup port path after global routing of run 2 was ``req_ready``
@@ -424,8 +427,8 @@ After a full load of L shifts, the flop at position p holds the bit applied
 at shift L - p, complemented where ``inverted`` is 1, and ``scan_out`` carries
 the complement of the flop at position L - 1. ``make scan-check`` traces every
 chain in the scan-inserted netlist and shifts a flush pattern through all 17,
-and it passed on run 10's hand-off netlist and chain view (run record "Whole
-sign-off", section Run 10).
+and it passed on the hand-off netlist and chain view of run 11's ECO
+database (run record "Whole sign-off", section Run 11).
 
 Hand-off views
 --------------
@@ -492,9 +495,9 @@ The read-back check compares ports and directions in the LEF, each model and
 both netlists with the database, each pin's edge, the chain lengths and clocks
 traced through the netlist, the SPEF's nets, the GDS layer set (nothing but
 the supply straps above M7) and the SDC and activity against the sign-off run.
-Each part was seen to fail on a doctored view. Run 10's ``make signoff``
-built the views from its final database and passed all 45 read-back checks
-(run record "Whole sign-off", section Run 10).
+Each part was seen to fail on a doctored view. Release 1.2's views come from
+run 11's ECO database and its sign-off run, and passed all 45 read-back
+checks (run record "Whole sign-off", section Run 11).
 
 Figures that rest on an estimate
 --------------------------------
@@ -534,10 +537,12 @@ driver and the ring controller.
 Sign-off
 --------
 
-The block is signed off as release 1.1 (tag v1.1): run 10's whole sign-off
-gave SIGNOFF PASS with 27 checks passed, ``signoff/pending`` holds no
-sign-off row, and every project check passes on run 10's database, the core
-clock skew at 61.4 ps over all ``clk`` sinks against 80 ps. Its release run
-is recorded in the run record "Whole sign-off", section Release 1.1. Release
-1.0 (tag v1.0, commit 9e8d692) stays buildable. The weaknesses that stay
-listed are in the README.
+The block is signed off as release 1.2 (tag v1.2), release 1.1 with ECO 1.
+In run 11 the sign-off gave SIGNOFF PASS for the rebuilt base (27 checks)
+and for the ECO (28 checks, with the frozen check against release 1.1's
+database), ``signoff/pending`` holds no sign-off row, and every project check
+passes on the ECO's database, the core clock skew at 61.4 ps over all
+``clk`` sinks against 70 ps. The release runs are recorded in the run record
+"Whole sign-off", section Release 1.2. Releases 1.1 (tag v1.1, commit
+eee83d2) and 1.0 (tag v1.0, commit 9e8d692) stay buildable. The weaknesses
+that stay listed are in the README.

@@ -1515,3 +1515,14 @@ nets only. The data SRAM way-bit pins get no cell.
 Saturation needs 2^31 or more cycles, so no simulation reaches it. A mutant
 in the saturation logic that the bench cannot kill is covered by the formal
 proof and listed in the function run record.
+
+As built
+~~~~~~~~
+
+Run 11 built the plan as written. The patch added 12 ``NOR3x1`` and 97
+``OR2x2`` cells and removed, resized and moved none, 667 nets were routed
+again, and the frozen check found no change to ports, pins, outline,
+placement or clock tree. Setup at SS stayed at +26.1 ps and hold at FF at
++12.0 ps, since the worst paths are release 1.1's. The changed endpoints
+kept +173.2 ps of setup at SS and +33.1 ps of hold at FF (run record
+"ECO 1").

@@ -282,6 +282,19 @@ beside this table give the tools' lines and the diagnosis of each run.
      - 0 (router); DRC and LVS pass
      - 6,451
      - ECO 1
+   * - final-11
+     - 612bcb4, b4b2aa8
+     - Release 1.2: release 1.1 rebuilt from a fresh clone equal to
+       final-10, then ``make signoff`` with ECO 1; SIGNOFF PASS for ``ttag``
+       (27 checks) and ``ttag_eco1`` (28 checks), ECO stage 25 min 55 s,
+       views passed after the activity check's fix
+     - +26.1
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 6,451
+     - Whole sign-off, ECO 1
 
 Verification runs (bench, mutants, models) are recorded in
 the run record "Bench, mutants and the Yosys view of the RTL".

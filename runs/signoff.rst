@@ -1,6 +1,25 @@
 Whole sign-off
 ==============
 
+Release 1.2
+-----------
+
+At commit eac5ae7, which holds run 11's renewed ``runs/signoff.csv``, both
+configurations ran with ``--release`` in the project's checkout on run 11's
+build, side by side on seven cores each, from 20:26:57::
+
+    signoff run signoff/ttag.toml --release -j 7 --out build/signoff/release
+    SIGNOFF PASS ttag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/ttag_eco1.toml --release -j 7 --out build/signoff/release_eco1
+    SIGNOFF PASS ttag_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+They took 27 min 34 s and 28 min 2 s. ``lock`` compared the 26 locked files,
+among them the new ``signoff/ttag_eco1.limits.toml``, and passed, and
+``record`` compared every figure of each configuration with its rows in
+``runs/signoff.csv`` and passed. Release 1.2 is commit eac5ae7, tag v1.2.
+The commits after it change only records and documents.
+
 Run 11: release 1.2
 -------------------
 
@@ -71,8 +90,60 @@ its final DEF and netlist. The ECO's sign-off (1,104 s)::
      - 46,961 placed cells, 6,450.8 um2 of cells, die 25,086 um2, and the
        ECO's goals on its cells, rerouted nets, slack, power and IR drop
 
-The project's steps after the two sign-offs are recorded below as they
-end.
+``make signoff`` ended at 20:28:32 after 86 min 0 s, with 18 steps passed
+and one failed, so the whole run took 3 h 38 min with the base build. The
+steps and their times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - build (every base stage up to date)
+     - pass
+     - 9 s
+   * - signoff (``ttag``), targets, floorplan
+     - pass
+     - 1,025 s, 230 s, 9 s
+   * - eco (``make eco-synth eco-final``), eco-signoff (``ttag_eco1``)
+     - pass
+     - 1,555 s, 1,104 s
+   * - views (``make eco-views``)
+     - fail
+     - 12 s
+   * - ir-maps, layout-image, unit-image, eco-image
+     - pass
+     - 7 s, 18 s, 23 s, 19 s
+   * - eco-targets
+     - pass
+     - 184 s: outline, SLVT 0% of 46,961 cells, skew 61.4 ps over 8,087
+       sinks with the latest at 256.2 ps (limits 70 and 280 ps), clock-path
+       slew at most 47.8 ps (SS), 43.8 ps (TT) and 43.2 ps (FF) in both modes
+   * - eco-scan
+     - pass
+     - 50 s: 17 chains flushed through the ECO's hand-off netlist
+   * - eco-floorplan, eco-xcheck
+     - pass
+     - 29 s, 2 s
+   * - eco-virus-enables
+     - pass
+     - 759 s: every data SRAM enabled in all cycles of the window, 6,291.7
+       bits switched per cycle against 3,711.6
+   * - eco-formal, eco-formal-unpatched, eco-bench-unpatched
+     - pass
+     - 1 s, 1 s, 123 s
+
+The views step stopped in the activity view: ``views_activity: the sign-off
+run in build/signoff/ttag_eco1 judged another database than
+build/eco1/final/ttag.odb``. The check wanted the run's inputs to hold one
+database, and the ECO's run also reads its frozen start. It now compares the
+database with the copy that the run judged (commit 6152d4f), and fails on a
+run that judged the other database in either direction (seen on the base's
+run with the ECO's database and on the ECO's run with the base's). With that
+commit pulled into the clone, ``make eco-views`` on run 11's ECO database
+and ECO sign-off run wrote every view and passed all 45 read-back checks
+(``PASS views: 45 checks``, 9 min 32 s). No other step was run again.
 
 Release 1.1
 -----------

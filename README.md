@@ -19,14 +19,15 @@ outline, and north is up. The routed metal is drawn in `doc/layout.png`.
 
 ## Targets and results
 
-Release 1.2 (tag v1.2) is release 1.1 with ECO 1: the three event counters saturate at 2^32 - 1
+Release 1.2 (tag v1.2, commit eac5ae7) is release 1.1 with ECO 1: the three event counters saturate at 2^32 - 1
 instead of wrapping, and the ring's S[1] resets to 1 like U, so an update right after a ring reset
 keeps predictor enable at 1. The ECO is a scripted stage on release 1.1's routed database, which
 the unchanged base flow rebuilds exactly, and it has its own sign-off configuration
 (`signoff/ttag_eco1.toml`) with the frozen check against that database. This table holds the ECO
-database's figures. They come from run 11, `SIGNOFF_ARGS=--record make signoff` in a fresh clone
-with an empty `build/` (commit b4b2aa8 for the sign-off and ECO steps, run record "Whole sign-off",
-section Run 11), and the ECO's record (run record "ECO 1").
+database's figures. They come from run 11 (run record "Whole sign-off", section Run 11): a fresh
+clone with an empty `build/` built the base at commit 612bcb4, equal to run 10's database, and then
+ran `SIGNOFF_ARGS=--record make signoff` at commit b4b2aa8, which changes no base input; the ECO's
+own record is the run record "ECO 1".
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -59,8 +60,10 @@ Slacks and power through the SRAMs rest on the kit's typical-only SRAM views and
 
 Release 1.2 is signed off. Run 11 gave SIGNOFF PASS for the rebuilt base (27 checks) and for the
 ECO (28 checks), and the release runs of both configurations at the tagged commit are
-recorded in the run record "Whole sign-off", section Release 1.2. `signoff/pending` holds no
-sign-off row. It still lists release 1.1's power aim of 43.0 mW, which three attempts missed; the
+recorded in the run record "Whole sign-off", section Release 1.2. Of the 19 steps of run 11's `make signoff` 18
+passed; the views step stopped on a check that wanted one database among the sign-off run's
+inputs, and after its fix (6152d4f) the views from the same database passed all 45 read-back
+checks. `signoff/pending` holds no sign-off row. It still lists release 1.1's power aim of 43.0 mW, which three attempts missed; the
 ECO adds no measurable power (43.017 mW against 43.015 mW).
 
 ## Release 1.2
