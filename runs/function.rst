@@ -372,3 +372,24 @@ commit 33dbe8f (``.ci/run`` with an empty HOME, 7 passed, 0 failed, 17 min
 beside a flow run) gave the same mutant figures as before, 28 of 30 and 18 of
 20 with the same four survivors, and coverage of 100% of lines and 99.46% of
 branches. The edge cases kill none of the four survivors.
+
+ECO 1 sources
+-------------
+
+The patched bench (``eco/tb.patch``) keeps every locked run and adds
+``ring_reset_update``, run after ``ring_reset`` in the same bench run because
+sign-off takes at most 12 runs. None of the locked expectations changed,
+since every read of S[1] after a ring reset in the locked bench follows a
+capture or a shift. On the patched RTL, ``make eco-mutants`` and the ECO's
+sign-off in run 11 caught 28 of 30 and 18 of 20 mutants with release 1.1's
+four survivors, none in the counters, and covered 100% of lines and 97.9% of
+branches. Three of the four branches not reached (coverage's
+``uncovered.txt`` in the release run) are the saturation branches of the
+three counters, which need 2^31 cycles or more, and the fourth is release
+1.1's. It is covered by the formal proof
+(``make eco-formal``: 21 assertions by induction, 10 covers), which fails
+with a wrap counterexample on release 1.1's counters
+(``make eco-formal-unpatched``). ``make eco-bench-unpatched`` builds the
+patched bench on release 1.1's RTL, where ``ring_reset_update`` fails with
+``S read out as ...0, expected ...2`` in its first case, and on the patched
+RTL, where it passes.
