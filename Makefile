@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 14
 BUILD := build/ttag
 CONFIG := signoff/ttag.toml
 
-.PHONY: all ci lock bench mutants early model model-test xcheck virus-enables ir-maps signoff views clean
+.PHONY: all ci lock bench bench-failonce mutants early model model-test xcheck virus-enables ir-maps signoff views clean
 
 all: place
 
@@ -20,6 +20,10 @@ lock:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# The ring_reset_update run must fail with release 1.1's ring and pass on rtl/.
+bench-failonce:
+	tests/bench/ring_reset_update.sh
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/mutants
@@ -52,7 +56,7 @@ include model/murphi/model.mk
 include scripts/targets.mk
 -include tests/scan/scan.mk
 -include flow/views.mk
-include eco/eco.mk
+include formal/formal.mk
 
 # WHOLE SIGN-OFF: every stage to GDS, the sign-off command and the project's own checks
 signoff:

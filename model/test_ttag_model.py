@@ -6,9 +6,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import pytest  # noqa: E402
 
 from ttag_model import (  # noqa: E402
-    Counters, MissUnit, Pair, ProbeCycle, RingImage, TtagModel, decode_ring, default_memory,
-    encode_ring, fill_beats, line_word, load_return, next_miss_edge, pair_bank_cycles,
-    ring_after_capture, ring_after_load, ring_in_bits, ring_out_bits, split_address,
+    COUNTER_MASK, Counters, ExpectedCounters, MissUnit, Pair, ProbeCycle, Ring, RingImage, TtagModel,
+    decode_ring, default_memory, encode_ring, fill_beats, line_word, load_return, next_miss_edge,
+    pair_bank_cycles, ring_after_capture, ring_after_load, ring_after_reset, ring_in_bits, ring_out_bits,
+    split_address,
 )
 
 
@@ -245,6 +246,104 @@ def test_ring_layout():
     assert len(ring_in_bits(value)) == 98
     assert ring_after_capture(True) == 0b10
     assert decode_ring(ring_after_load(True, Counters(1, 2, 3))) == RingImage(True, True, 1, 2, 3)
+
+
+# SATURATING COUNTERS
+def test_counter_reaches_the_limit_from_two_below_with_two():
+    counters = Counters(hits=COUNTER_MASK - 2)
+    counters.add("hits", 2)
+    assert counters.hits == COUNTER_MASK
+    assert counters.saturated()
+
+
+def test_counter_counts_up_to_the_limit():
+    counters = Counters(mispredicts=COUNTER_MASK - 2)
+    counters.add("mispredicts", 1)
+    assert counters.mispredicts == COUNTER_MASK - 1
+    assert not counters.saturated()
+    counters.add("mispredicts", 0)
+    assert counters.mispredicts == COUNTER_MASK - 1
+
+
+@pytest.mark.parametrize("increment", [0, 1, 2])
+def test_saturated_counter_holds(increment):
+    counters = Counters(hits=5, mispredicts=7, misses=COUNTER_MASK)
+    counters.add("misses", increment)
+    assert counters == Counters(5, 7, COUNTER_MASK)
+
+
+def test_counter_increment_is_at_most_two():
+    with pytest.raises(ValueError):
+        Counters().add("hits", 3)
+
+
+def test_core_reset_clears_a_saturated_counter():
+    model = TtagModel(predictor_enabled=False)
+    model.counters.misses = COUNTER_MASK - 1
+    model.lookups = COUNTER_MASK - 1
+    for tag in range(1, 3):
+        assert model.lookup(address(tag, 30, 1)).outcome == "miss"
+    assert model.counters.misses == COUNTER_MASK
+    assert model.expected_counters().check(hits=0, mispredicts=0, misses=COUNTER_MASK) == []
+    model.reset()
+    assert model.counters == Counters()
+    model.lookup(address(1, 30, 1))
+    assert model.counters == Counters(0, 0, 1)
+
+
+def test_sum_check_with_a_saturated_counter():
+    expected = ExpectedCounters(lookups=COUNTER_MASK + 9, misses=4, hits=None, mispredicts=None)
+    assert expected.check(hits=COUNTER_MASK, mispredicts=5, misses=4) == []
+    assert expected.check(hits=COUNTER_MASK, mispredicts=11, misses=4) != []
+    unsaturated = ExpectedCounters(lookups=9, misses=4, hits=None, mispredicts=None)
+    assert unsaturated.check(hits=3, mispredicts=2, misses=4) == []
+    assert unsaturated.check(hits=3, mispredicts=1, misses=4) != []
+
+
+def test_saturated_snapshot_reads_all_ones():
+    counters = Counters(hits=COUNTER_MASK - 1, misses=3)
+    counters.add("hits", 2)
+    image = decode_ring(ring_after_load(True, counters))
+    assert image == RingImage(True, True, COUNTER_MASK, 0, 3)
+
+
+# RING RESET VALUE
+def test_ring_reset_value():
+    ring = Ring()
+    assert ring.value == ring_after_reset() == 0b10
+    assert decode_ring(ring.value) == RingImage(False, True, 0, 0, 0)
+    assert ring_out_bits(ring.value)[:3] == [0, 1, 0]
+    assert ring.predictor_enable
+
+
+def test_update_first_after_ring_reset_keeps_enable():
+    ring = Ring()
+    ring.shift(0)
+    ring.update()
+    assert not ring.predictor_enable
+    ring.reset()
+    ring.update()
+    assert ring.predictor_enable
+    assert ring.value == 0b10
+
+
+def test_shift_then_update_after_ring_reset_clears_enable():
+    ring = Ring()
+    assert ring.shift(1) == 0
+    assert ring.value == (1 << 97) | 1
+    ring.update()
+    assert not ring.predictor_enable
+    assert [ring.shift(0) for _ in range(2)] == [1, 0]
+
+
+def test_capture_then_update_after_ring_reset_keeps_enable():
+    ring = Ring()
+    ring.capture()
+    assert ring.value == ring_after_capture(True)
+    ring.update()
+    assert ring.predictor_enable
+    ring.load(Counters(1, 2, 3))
+    assert decode_ring(ring.value) == RingImage(True, True, 1, 2, 3)
 
 
 if __name__ == "__main__":

@@ -12,8 +12,10 @@ LINE_BITS = LINE_WORDS * WORD_BITS
 TAG_BITS = 20
 COUNTER_BITS = 32
 COUNTER_MASK = (1 << COUNTER_BITS) - 1
+COUNTER_INCREMENT_LIMIT = 2           # two lookups can be checked in one cycle
 LOAD_RETURN_CYCLES = 2
 RING_BITS = 98
+PREDICTOR_ENABLE_RESET = True         # U, and S[1] with it
 WRITE_WAIT_LIMIT = 2
 HOLD_CYCLES = 1
 
@@ -123,12 +125,19 @@ class Predictor:
 # COUNTERS
 @dataclass
 class Counters:
+    """Event counters that stop at 2^32 - 1 and hold there until a core reset."""
     hits: int = 0
     mispredicts: int = 0
     misses: int = 0
 
-    def add(self, name: str) -> None:
-        setattr(self, name, (getattr(self, name) + 1) & COUNTER_MASK)
+    def add(self, name: str, increment: int = 1) -> None:
+        """One cycle's increment of one counter."""
+        if not 0 <= increment <= COUNTER_INCREMENT_LIMIT:
+            raise ValueError("a counter gains 0, 1 or 2 in a cycle")
+        setattr(self, name, min(getattr(self, name) + increment, COUNTER_MASK))
+
+    def saturated(self) -> bool:
+        return COUNTER_MASK in (self.hits, self.mispredicts, self.misses)
 
 
 @dataclass(frozen=True)
@@ -143,9 +152,14 @@ class ExpectedCounters:
         faults = []
         if misses != self.misses:
             faults.append(f"misses {misses}, expected {self.misses}")
-        total = (hits + mispredicts + misses) & COUNTER_MASK
-        if total != self.lookups & COUNTER_MASK:
-            faults.append(f"lookups {total}, expected {self.lookups & COUNTER_MASK}")
+
+        # A saturated counter has stopped counting, so the sum can only fall short of the lookups.
+        total = hits + mispredicts + misses
+        if COUNTER_MASK in (hits, mispredicts, misses):
+            if total > self.lookups:
+                faults.append(f"lookups {total}, expected at most {self.lookups}")
+        elif total != self.lookups:
+            faults.append(f"lookups {total}, expected {self.lookups}")
         if self.hits is not None and hits != self.hits:
             faults.append(f"hits {hits}, expected {self.hits}")
         if self.mispredicts is not None and mispredicts != self.mispredicts:
@@ -416,6 +430,11 @@ def ring_in_bits(value: int) -> List[int]:
     return [(value >> bit) & 1 for bit in range(RING_BITS)]
 
 
+def ring_after_reset() -> int:
+    """S after a ring reset: S[1] holds U's reset value and every other bit is 0."""
+    return int(PREDICTOR_ENABLE_RESET) << 1
+
+
 def ring_after_capture(predictor_enable: bool) -> int:
     """S right after a capture edge, before the snapshot loads."""
     return int(predictor_enable) << 1
@@ -424,3 +443,31 @@ def ring_after_capture(predictor_enable: bool) -> int:
 def ring_after_load(predictor_enable: bool, counters: Counters) -> int:
     return encode_ring(RingImage(True, predictor_enable, counters.hits,
                                  counters.mispredicts, counters.misses))
+
+
+class Ring:
+    """S and U at ring_clk edges that act, without the timing of the snapshot handshake."""
+
+    def __init__(self) -> None:
+        self.reset()
+
+    def reset(self) -> None:
+        self.value = ring_after_reset()
+        self.predictor_enable = PREDICTOR_ENABLE_RESET
+
+    def capture(self) -> None:
+        self.value = ring_after_capture(self.predictor_enable)
+
+    def load(self, counters: Counters) -> None:
+        """The snapshot arrives. S[1] keeps the value taken at the capture."""
+        enable = bool((self.value >> 1) & 1)
+        self.value = ring_after_load(enable, counters)
+
+    def shift(self, ring_in: int) -> int:
+        """Returns ring_out before the edge, which is S[0]."""
+        ring_out = self.value & 1
+        self.value = (self.value >> 1) | ((ring_in & 1) << (RING_BITS - 1))
+        return ring_out
+
+    def update(self) -> None:
+        self.predictor_enable = bool((self.value >> 1) & 1)

@@ -32,6 +32,17 @@ module ttag_counters (
   );
 
   // COUNTERS
+  // Each counter saturates: where the count plus the cycle's increment would
+  // reach 2^32, it loads 2^32 - 1 and holds it until a core reset, so that a
+  // snapshot of all ones means the counter overflowed.
+  logic [32:0] hit_sum;
+  logic [32:0] mispredict_sum;
+  logic [32:0] miss_sum;
+
+  assign hit_sum = {1'b0, hit_count} + 33'(hit_increment);
+  assign mispredict_sum = {1'b0, mispredict_count} + 33'(mispredict_increment);
+  assign miss_sum = {1'b0, miss_count} + 33'(miss_increment);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_count <= '0;
@@ -39,9 +50,9 @@ module ttag_counters (
       miss_count <= '0;
     end
     else begin
-      hit_count <= hit_count + 32'(hit_increment);
-      mispredict_count <= mispredict_count + 32'(mispredict_increment);
-      miss_count <= miss_count + 32'(miss_increment);
+      hit_count <= hit_sum[32] ? '1 : hit_sum[31:0];
+      mispredict_count <= mispredict_sum[32] ? '1 : mispredict_sum[31:0];
+      miss_count <= miss_sum[32] ? '1 : miss_sum[31:0];
     end
   end
 

@@ -74,10 +74,12 @@ module ttag_ring (
 
   // SHIFT REGISTER
   // The snapshot is sampled only once the synchronized acknowledge is high,
-  // when the core holds it still.
+  // when the core holds it still. S[1] resets to 1, the update register's
+  // reset value, so that an update before any capture or shift keeps the
+  // predictor enabled.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      shift_register <= '0;
+      shift_register <= 98'b10;
     end
     else if (ring_capture) begin
       shift_register <= {96'b0, ring_predictor_enable, 1'b0};

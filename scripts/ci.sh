@@ -25,14 +25,9 @@ step() {
 step function make mutants
 step model make model-test
 step xcheck make xcheck
-
-# ECO 1 SOURCES
-step eco-function make eco-mutants
-step eco-model make eco-model-test
-step eco-xcheck make eco-xcheck
-step eco-formal make eco-formal
-step eco-formal-unpatched make eco-formal-unpatched
-step eco-bench-unpatched make eco-bench-unpatched
+step formal make formal
+step formal-failonce make formal-failonce
+step bench-failonce make bench-failonce
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make flow-ci

@@ -1,11 +1,9 @@
 #!/bin/sh
-# The ECO's ring reset test must fail on release 1.1's RTL and pass on the patched RTL.
-# Usage: eco/tests/bench_unpatched.sh   (after make eco-src)
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
-work=build/eco1/bench_unpatched
-source=build/eco1/src
+work=build/bench_failonce
 kit=/opt/orfs/flow/platforms/asap7/verilog
+ring_case=tests/cases/ttag_ring_release11.sv
 test_args="+test=ring_reset_update +seed=12"
 
 fail() {
@@ -13,11 +11,12 @@ fail() {
   exit 1
 }
 
-for tool in verilator make python3; do
+# TOOLS AND INPUTS
+for tool in verilator make python3 timeout; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
-[ -f build/eco1/design.json ] || fail "build/eco1/design.json is missing, run make eco-src"
 [ -f $kit/fakeram_256x128.v ] || fail "no kit model $kit/fakeram_256x128.v"
+[ -f $ring_case ] || fail "$ring_case is missing"
 rm -rf $work
 mkdir -p $work
 
@@ -25,19 +24,24 @@ mkdir -p $work
 sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $kit/fakeram_256x128.v > $work/fakeram_256x128.v
 grep -q 'mem\[addr_in\] <= wd_in;' $work/fakeram_256x128.v || fail "the kit model's write was not corrected"
 
+# FILE LISTS
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || fail "no clock period in design.json"
+bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') || fail "no bench files in design.json"
+main_rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || fail "no RTL files in design.json"
+[ -n "$main_rtl" ] || fail "design.json names no RTL files"
+case_rtl=$(echo "$main_rtl" | sed "s#rtl/ttag_ring\.sv#$ring_case#")
+echo "$case_rtl" | grep -q "$ring_case" || fail "design.json does not name rtl/ttag_ring.sv"
 
 # Verilator with the sign-off bench's options. The C++ is compiled without optimization, since the bench's largest
 # file takes over ten minutes at -O1 and the run itself lasts about a second.
 build() {
   name=$1
-  rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $2) || fail "cannot read $2"
-  [ -n "$rtl" ] || fail "$2 names no RTL files"
+  rtl=$2
   verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
     -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $work/$name --cc --main --exe --prefix Vbench --top-module ttag_tb \
     -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
     $work/fakeram_256x128.v tb/models/fakeram7_64x28.sv tests/xcheck/ICGx1_ASAP7_75t_R.v $rtl \
-    $source/tb/ttag_tb_pkg.sv $source/tb/ttag_tb.sv > $work/$name.build.log 2>&1 || fail "verilator on the $name RTL, see $work/$name.build.log"
+    $bench_files > $work/$name.build.log 2>&1 || fail "verilator on the $name RTL, see $work/$name.build.log"
   make -s -C $work/$name -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1 OBJCACHE= \
     > $work/$name.compile.log 2>&1 || fail "compiling the $name bench, see $work/$name.compile.log"
   [ -x $work/$name/bench ] || fail "no $name bench was built"
@@ -52,21 +56,21 @@ run() {
   return $status
 }
 
-# RELEASE 1.1 RTL, PATCHED BENCH
+# RELEASE 1.1 RING
 # The first case of the test makes an update the first command after a ring reset, so S[1] = 0 clears predictor
 # enable and the read-out of S shows the old reset value.
-build release design.json
-run release || fail "the run on release 1.1's RTL ended abnormally, see $work/release.log"
-grep -q '^BENCH FAIL' $work/release.log || fail "the test passed on release 1.1's RTL"
-grep -q '^BENCH PASS' $work/release.log && fail "the run on release 1.1's RTL printed BENCH PASS"
+build release11_ring "$case_rtl"
+run release11_ring || fail "the run with release 1.1's ring ended abnormally, see $work/release11_ring.log"
+grep -q '^BENCH FAIL' $work/release11_ring.log || fail "the test passed with release 1.1's ring"
+grep -q '^BENCH PASS' $work/release11_ring.log && fail "the run with release 1.1's ring printed BENCH PASS"
 expected='^ERROR ring_reset_update: .*update at edge 3): S read out as 0*, expected 0*2$'
-grep -q "$expected" $work/release.log || fail "release 1.1's RTL failed, but without the S[1] reset value message"
-grep -m 1 "$expected" $work/release.log
+grep -q "$expected" $work/release11_ring.log || fail "release 1.1's ring failed, but without the S[1] reset value message"
+grep -m 1 "$expected" $work/release11_ring.log
 
-# PATCHED RTL
-build patched build/eco1/design.json
-run patched || fail "the run on the patched RTL ended abnormally, see $work/patched.log"
-grep -q '^BENCH FAIL\|^ERROR' $work/patched.log && fail "the test failed on the patched RTL, see $work/patched.log"
-[ "$(grep '^BENCH ' $work/patched.log | tail -1)" = "BENCH PASS" ] || fail "no BENCH PASS on the patched RTL"
+# MAIN RTL
+build main "$main_rtl"
+run main || fail "the run on rtl/ ended abnormally, see $work/main.log"
+grep -q '^BENCH FAIL\|^ERROR' $work/main.log && fail "the test failed on rtl/, see $work/main.log"
+[ "$(grep '^BENCH ' $work/main.log | tail -1)" = "BENCH PASS" ] || fail "no BENCH PASS on rtl/"
 
-echo "PASS: ring_reset_update fails on release 1.1's RTL and passes on the patched RTL"
+echo "PASS: ring_reset_update fails with release 1.1's ring and passes on rtl/"

@@ -13,6 +13,7 @@ fi
 counters_rtl=$1
 work=$2
 formal_dir=$(cd "$(dirname "$0")" && pwd)
+root=$(dirname "$formal_dir")
 
 # Three counters with seven assertions and three covers each, and one shared
 # cover. A parser that drops a property would otherwise leave a smaller proof
@@ -28,7 +29,8 @@ for tool in sby yosys yosys-smtbmc yosys-witness z3 timeout; do
     fi
 done
 
-sync_rtl=$(dirname "$counters_rtl")/ttag_sync.sv
+# The synchronizer always comes from rtl/, also for a case under tests/cases.
+sync_rtl=$root/rtl/ttag_sync.sv
 for file in "$counters_rtl" "$sync_rtl"; do
     if [ ! -f "$file" ]; then
         echo "FAIL: $file not found" >&2
@@ -38,8 +40,8 @@ done
 
 # STAGING
 # The configuration names its sources without a folder, so the RTL under check
-# is copied beside it and one configuration serves both the patched and the
-# release RTL.
+# is copied beside it and one configuration serves both the main RTL and the
+# failing case.
 rm -rf "$work"
 mkdir -p "$work"
 cp "$formal_dir/ttag_counters.sby" "$formal_dir/ttag_counters_properties.sv" "$work/"
