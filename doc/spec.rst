@@ -1430,6 +1430,178 @@ the row in the macros when the miss is raised and when it is written, so no
 write can come between them. A complete line never waits more than two cycles
 for its write. A fill hit never shares its PB cycle with a flush.
 
+Spare cells
+-----------
+
+From release 1.3 the base carries spare cell groups, so that a fix found
+after masks can be made in metal alone. The function is release 1.2's. The
+groups are placed at the floorplan stage, before any standard cell, and every
+later stage works around them.
+
+Fixes to serve
+^^^^^^^^^^^^^^
+
+We size the groups for the small fixes that a control block like this one
+needs after masks. A fix as large as ECO 1 (109 cells over 32-bit counters)
+is out of their reach and would be a new base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells that serve it
+   * - inverted or gated enable (a clock gate's enable, a write enable)
+     - ``INVx2``, ``NAND2x1`` or ``AND2x2``, ``NOR2x1`` or ``OR2x2``
+   * - an added term in a counter's or a ring register's next state
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, and ``XOR2x2``
+       for one bit of an increment
+   * - an extra AND or OR term in a control path (a ready, a valid, a
+       replay condition)
+     - ``AND2x2``, ``OR2x2``, or a NAND2 or NOR2 with an inverter
+   * - a flop for a one-cycle delay
+     - ``SDFHx1`` (the chains' own flop)
+   * - a weak driver on a long net
+     - ``BUFx2``
+
+A fix on the path to a data SRAM way bit may take no hold buffer (section
+Clocks, modes and scan). The metal-only ECO that follows this release cannot
+add a cell of any kind, so such a fix takes its delay from the spare gates
+that it uses, and a fix elsewhere that needs hold delay uses the group's
+``BUFx2`` or an inverter pair.
+
+Group contents
+^^^^^^^^^^^^^^
+
+Every group is the same 21 cells in two abutting rows. Gates are RVT, which
+leaks least. The flops are the LVT ``SDFHx1`` of the chains, so that a spare
+flop has the clock-to-output and setup of the flops beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Cells
+     - Width
+   * - lower
+     - 2 ``SDFHx1_ASAP7_75t_L``, ``AOI22x1``, ``OAI22x1``, 2 ``TIELOx1``
+     - 4.104 um
+   * - upper
+     - 3 ``INVx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+       ``AND2x2``, ``OR2x2``, ``XOR2x2``, ``BUFx2``, 2 ``TIELOx1``
+     - 4.644 um
+
+A group covers 2.362 um2, and 28 groups 66.1 um2, which is 1.0% of release
+1.2's 6,440 um2 of standard cells, inside the 0.5% to 2% that the plan
+allows. The 588 cells bring the placed count from about 46,960 to about
+47,550.
+
+Placement
+^^^^^^^^^
+
+A metal-only fix must reach its spare through short wires, so every cell of
+the function must stand within 30 um of a group's centre. The groups stand in
+columns over the three regions where standard cells are placed, each column
+cut into six rows of groups, 30.4 um apart (182.25 um / 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width of rows
+     - Columns
+     - Groups
+   * - west of the data columns
+     - 38.34 um (x = 2.16 to 40.50)
+     - 2, at x = 11.7 and 30.9
+     - 10, since two targets of the east column fall on the tag macros
+   * - SRAM channel
+     - 12.00 um (x = 61.22 to 73.22)
+     - 1, at x = 67.2
+     - 6
+   * - east of the data columns
+     - 38.36 um (x = 93.94 to 132.30)
+     - 2, at x = 103.5 and 122.7
+     - 12
+
+Columns are at most 20 um apart (``SPARE_PITCH_X``) and rows 32 um
+(``SPARE_PITCH_Y``), so that no site lies farther from a group than half the
+diagonal of a 20 x 30.4 um cell, 18.2 um, away from the tag column. Beside
+the tag column and in the rows over the data columns the distance grows,
+and the floorplan stage stops if any site lies farther than 27 um
+(``SPARE_REACH``), 3 um inside the 30 um that is checked on the final
+database. The trial floorplan read 24.4 um, at (40.2, 116.2) north-east of
+the tag column. A group is placed on the free pair of rows nearest its
+target, away from taps and macro halos.
+
+The channel holds the data SRAMs' address, way-bit and write-data logic and
+is the densest region. Its six groups take 14.2 um2 of its 2,016 um2 and stand
+on its centre line, 3.7 um from either halo, so the cells that drive the
+SRAM pins keep the rows next to the pins.
+
+Inputs, outputs and clocks
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Every input is tied low by one of the group's four ``TIELOx1``, each
+  serving 8 to 13 pins within 5 um. Nothing in the group floats, and the
+  gates rest at fixed states with no switching.
+- Outputs are left unconnected. A fix connects an output to its loads and
+  frees the inputs it uses from the tie net, in metal.
+- Spare flops are not clocked. Their ``CLK``, ``D``, ``SI`` and ``SE`` are
+  tied low, so they are no sinks of the tree. Skew, the latest sink, the
+  chains and clock power are those of the function alone. A fix that uses a
+  spare flop connects ``CLK`` to the nearest flop leaf net (one of the
+  ``clkbuf_flop_*`` nets, at most 12 flops, about 0.6 fF more), ``SE`` to
+  ``scan_en`` and ``SI`` and ``QN`` into the shortest ``clk`` chain, so the
+  16 chains stay within one flop of each other.
+- The kit's rules deck has no antenna rules, and sign-off's antenna check has
+  nothing to judge. The tie nets run a few microns on M1 and M2 in any case.
+
+How the flow keeps them
+^^^^^^^^^^^^^^^^^^^^^^^
+
+- The floorplan stage places the groups ``FIRM`` (DEF ``FIXED``), so the
+  global and detailed placers, the tree's legalization and the ECO rounds'
+  legalization never move them.
+- The spare cells and their tie nets are ``dont_touch``, so ``repair_design``,
+  ``repair_timing`` (setup and hold) and buffering never resize, remove or
+  buffer them. A spare flop has no timing path, so hold repair has nothing to
+  mend there.
+- The scan swap replaces plain flops only, and the spares are scan flops
+  already. Stitching and the reorder after the tree skip every cell named
+  ``spare_*``, so no spare flop joins a chain.
+- The tree is built from the sinks on the clock nets, which no spare is on.
+- Fill goes around the groups at the final stage.
+
+What the checks see
+^^^^^^^^^^^^^^^^^^^
+
+- Equivalence and the RTL check compare the final netlist register by
+  register from the outputs and the registers of the function. A spare's
+  output reaches no port and no register, so no spare is in any compared
+  cone. Sign-off's structure check finds no undriven net, since every spare
+  input is tied.
+- The four-state reset check simulates the RTL and never sees the spares.
+  The scan flush through the hand-off netlist leaves out the spare flops by
+  name and fails if one is on a chain.
+- IR drop and power see the spares' leakage alone, since no input toggles.
+- The project's spare check (``make check-spares``) compares the final
+  database with the floorplan's. It fails where a spare is missing, moved or
+  resized, where a spare pin is on a net other than its tie net or an
+  unloaded output net (or, for a flop that a fix clocks, its clock net), where
+  a function cell stands more than 30 um from the nearest group's centre, where
+  a group lacks a flop, an inverter, a NAND2, a NOR2 or an AOI or OAI, and
+  where the spare area leaves 0.5% to 2% of the standard cell area. It is
+  shown to fail on bad copies of a database (``make check-spares-selftest``).
+
+The later metal-only ECO
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The next fix keeps ``base_layers`` in its frozen table: every cell in its
+place, fill too. The groups are already in the base with fill around them,
+so a fix rewires spare pins and adds, removes and moves no cell. The spares
+it uses leave the spare check's tie rule, and the fix's own configuration
+lists them.
+
 ECO 1
 -----
 
