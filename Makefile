@@ -54,6 +54,7 @@ ir-maps:
 
 include model/murphi/model.mk
 include scripts/targets.mk
+include scripts/spares.mk
 -include tests/scan/scan.mk
 -include flow/views.mk
 include formal/formal.mk

@@ -32,7 +32,14 @@ if {$::env(MODE) eq "shift"} {
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set messages [utl::teeStringEnd]
-verdict "check_setup" [lsearch -all -inline -not [split [string trim $messages] "\n"] ""]
+# Spare flops have their clock tied low until a fix uses them, so their clock
+# pins alone are let through as unclocked.
+set lines [lsearch -all -inline -not [split [string trim $messages] "\n"] ""]
+set spare_clocks [llength [lsearch -all -regexp $lines {^\s*spare_g[0-9]+_ff[0-9]+/CLK$}]]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*spare_g[0-9]+_ff[0-9]+/CLK$}]
+set lines [lsearch -all -inline -not -exact $lines "Warning: There are $spare_clocks unclocked register/latch pins."]
+puts "check_setup: $spare_clocks spare flop clock pins tied low"
+verdict "check_setup" $lines
 
 # MACROS
 set block [ord::get_db_block]

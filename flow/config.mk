@@ -48,6 +48,11 @@ export DATA_CHANNEL := 16.0
 export TAG_SPACING := 4.0
 export PIN_LAYER_HORIZONTAL := M4
 export PIN_LAYER_VERTICAL := M5
+# Spare groups: columns at most 20 um apart, rows 32 um, so that no site lies
+# farther than 27 um from a group's centre (3 um inside the 30 um reach).
+export SPARE_PITCH_X := 20
+export SPARE_PITCH_Y := 32
+export SPARE_REACH := 27
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER := M2
@@ -107,11 +112,14 @@ export ECO_HOLD_MARGIN := 8
 # SS setup. On the tree stage's database, a hold margin of 8 ps took 334 of
 # them at SS and then 1,152 BUFx2 at FF, where BUFx2 alone took 2,073 at FF.
 export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-# The FF session times the nets that its repair changes by placement
-# estimate. In run 9's second round that put 5.7 ps more delay on one path to
-# a data SRAM set bit than the extraction did, so the path kept 2.9 ps and
-# sign-off read +2.6 ps at FF. The FF session therefore repairs to 12 ps.
-export ECO_FAST_HOLD_MARGIN := 12
+# The FF session timed the nets that its repair changes by placement
+# estimate, which in run 9's second round put 5.7 ps more delay on one path
+# to a data SRAM set bit than the extraction did (sign-off +2.6 ps at FF), so
+# run 10 repaired to 12 ps. The last round now times those nets with no wire,
+# a lower bound, and the final stage's FF timing from the extraction is held
+# to sign-off's within 2 ps. 8 ps covers the 5 ps target, those 2 ps and 1 ps
+# of rounding.
+export ECO_FAST_HOLD_MARGIN := 8
 export ECO_SIZE_LATE := 6
 export ECO_SIZE_EARLY := 20
 export ECO_BALANCE_ROUNDS := 2

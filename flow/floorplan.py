@@ -7,6 +7,7 @@ import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from session import open_design, tcl
+import spares
 
 netlist, database, report_path = sys.argv[1:4]
 tech, design = open_design(netlist=netlist)
@@ -146,6 +147,21 @@ tcl(design,
     f"tapcell -distance 25 -tapcell_master {os.environ['TAP_CELL']} -endcap_master {os.environ['TAP_CELL']} "
     f"-halo_width_x {halo} -halo_width_y {halo}")
 
+# SPARE CELLS
+# Groups stand in columns across the west, channel and east regions, placed
+# fixed before the placer so that every later stage works around them.
+macro_boxes = [(to_um(box.xMin()) - halo, to_um(box.yMin()) - halo, to_um(box.xMax()) + halo, to_um(box.yMax()) + halo)
+               for box in (inst.getBBox() for inst in list(data_macros.values()) + list(tag_macros.values()))]
+core_top = core_y0 + core_height
+core_right = core_x0 + core_width
+spare_regions = [
+    ("west", (core_x0, core_y0, bank0_x - halo, core_top)),
+    ("channel", (bank0_x + data_width + halo, core_y0, bank1_x - halo, core_top)),
+    ("east", (bank1_x + data_width + halo, core_y0, core_right, core_top)),
+]
+report.extend(spares.place_groups(block, spare_regions, macro_boxes, float(os.environ["SPARE_PITCH_X"]),
+                                  float(os.environ["SPARE_PITCH_Y"]), float(os.environ["SPARE_REACH"])))
+
 # PINS
 ports = {bterm.getName(): bterm for bterm in block.getBTerms()}
 
@@ -177,8 +193,6 @@ def place_edge(edge, names, start, end):
             f"-pin_size {{{size}}} -force_to_die_boundary")
 
 
-core_top = core_y0 + core_height
-core_right = core_x0 + core_width
 middle_y = core_y0 + core_height / 2
 channel_left = bank0_x - 4
 channel_right = bank1_x + data_width + 4

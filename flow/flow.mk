@@ -43,11 +43,11 @@ $(BUILD)/1_synth/ttag.v: $(BUILD)/1_synth/inputs.sha
 
 # FLOORPLAN
 FLOORPLAN_SETTINGS := CORE_WIDTH CORE_HEIGHT CORE_MARGIN SITE TAP_CELL MACRO_HALO DATA_CHANNEL TAG_SPACING \
-    PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PLAIN_FLOP SCAN_FLOP
+    PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PLAIN_FLOP SCAN_FLOP SPARE_PITCH_X SPARE_PITCH_Y SPARE_REACH
 
 $(BUILD)/2_floorplan/inputs.sha: $(BUILD)/1_synth/ttag.v FORCE
 	@mkdir -p $(@D)
-	@echo '$(call settings,$(FLOORPLAN_SETTINGS))' | $(STAMP) $@ $< flow/floorplan.py flow/session.py
+	@echo '$(call settings,$(FLOORPLAN_SETTINGS))' | $(STAMP) $@ $< flow/floorplan.py flow/spares.py flow/session.py
 
 $(BUILD)/2_floorplan/ttag.odb: $(BUILD)/2_floorplan/inputs.sha
 	$(OPENROAD_PYTHON) flow/floorplan.py $(BUILD)/1_synth/ttag.v $@ $(@D)/floorplan.rpt > $(@D)/floorplan.log 2>&1 \

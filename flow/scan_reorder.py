@@ -3,6 +3,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from session import open_design, tcl
+import spares
 
 input_database, output_database, stage_dir = sys.argv[1:4]
 tech, design = open_design(database=input_database)
@@ -11,7 +12,9 @@ block = design.getBlock()
 core_chains = int(os.environ["SCAN_CHAINS_CLK"])
 scan_flop = os.environ["SCAN_FLOP"]
 clocks = ["clk"] * core_chains + ["ring_clk"]
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(scan_flop)]
+# Spare flops stay off the chains with their inputs tied.
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith(scan_flop) and not spares.is_spare(inst)]
 
 
 def fail(message):

@@ -5,6 +5,7 @@ import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from session import open_design, tcl
+import spares
 
 input_database, output_database, stage_dir = sys.argv[1:4]
 tech, design = open_design(database=input_database)
@@ -37,7 +38,9 @@ def clock_port(net):
     return None
 
 
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(scan_flop)]
+# Spare flops stay off the chains with their inputs tied.
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith(scan_flop) and not spares.is_spare(inst)]
 domains = {}
 for inst in flops:
     port = clock_port(inst.findITerm("CLK").getNet())

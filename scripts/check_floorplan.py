@@ -286,10 +286,16 @@ def behind_buffers(net):
 
 
 flops = {}
+spare_flops = 0
 for inst in block.getInsts():
     master = inst.getMaster().getName()
     if master.startswith(("DFF", "DHL", "DLL")):
         problems.append(f"{inst.getName()} ({master}) has no scan")
+    if master.startswith("SDF") and inst.getName().startswith("spare_"):
+        spare_flops += 1
+        if inst.findITerm("SE").getNet() == scan_enable:
+            problems.append(f"spare flop {inst.getName()} has SE on scan_en")
+        continue
     if master.startswith("SDF"):
         flops[inst.getName()] = inst
         if behind_buffers(inst.findITerm("SE").getNet()) != scan_enable:
@@ -352,6 +358,8 @@ else:
         last = None
         while inst is not None and inst.getName() not in seen:
             seen.add(inst.getName())
+            if inst.getName().startswith("spare_"):
+                problems.append(f"chain {index} holds the spare flop {inst.getName()}")
             clock = clock_port(inst.findITerm("CLK").getNet())
             if clock != expected_clock:
                 problems.append(f"chain {index} holds {inst.getName()} on {clock}, expected {expected_clock}")
@@ -372,7 +380,7 @@ else:
         problems.append(f"clk chains range from {min(clk_lengths)} to {max(clk_lengths)} flops")
     if sum(lengths) != len(flops):
         problems.append(f"chains hold {sum(lengths)} of {len(flops)} scan flops")
-    print(f"     chain lengths {clk_lengths} and {lengths[-1]} on ring_clk")
+    print(f"     chain lengths {clk_lengths} and {lengths[-1]} on ring_clk, {spare_flops} spare flops off the chains")
 verdict("scan", problems)
 
 if failures:

@@ -34,6 +34,7 @@ step flow make flow-ci
 step place make place
 step early make early
 step floorplan make check-floorplan
+step spares-selftest make check-spares-selftest
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${names[*]}"

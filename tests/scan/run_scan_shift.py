@@ -17,6 +17,7 @@ KIT_MODELS = ["asap7sc7p5t_AO_RVT_*.v", "asap7sc7p5t_INVBUF_RVT_*.v", "asap7sc7p
 OWN_MODELS = [HERE / "cells.v", HERE / "srams.v"]
 TESTBENCH = HERE / "scan_shift_tb.sv"
 VT_SUFFIX = re.compile(r"^(.*_ASAP7_75t_)(L|SL)$")
+SPARE_PREFIX = "spare_"
 
 
 class CheckError(Exception):
@@ -460,13 +461,19 @@ def check_structure(netlist, graph, chains, models):
     if len(scan_in) != len(chains) or len(scan_out) != len(chains):
         general.append(f"{len(chains)} chains in the chain file, ports scan_in[{len(scan_in)}] scan_out[{len(scan_out)}]")
 
-    scan_flops = {name for name, instance in netlist.instances.items()
-                  if "SI" in models[instance.master].ports and "SE" in models[instance.master].ports}
+    # Spare flops are tied off and never stitched, so they are left out of the
+    # flush, and one found on a chain fails that chain.
+    every_scan_flop = {name for name, instance in netlist.instances.items()
+                       if "SI" in models[instance.master].ports and "SE" in models[instance.master].ports}
+    spares = {name for name in every_scan_flop if name.startswith(SPARE_PREFIX)}
+    scan_flops = every_scan_flop - spares
     listed = set()
     for chain, rows in chains.items():
         for instance_name, _, _ in rows:
             listed.add(instance_name)
-            if instance_name not in netlist.instances:
+            if instance_name in spares:
+                problems[chain].append(f"spare flop {instance_name} is on the chain")
+            elif instance_name not in netlist.instances:
                 problems[chain].append(f"{instance_name} is not in the netlist")
             elif instance_name not in scan_flops:
                 problems[chain].append(f"{instance_name} is a {netlist.instances[instance_name].master}, not a scan flop")
@@ -502,14 +509,14 @@ def check_structure(netlist, graph, chains, models):
 
     for instance in netlist.instances.values():
         model = models[instance.master]
-        if "SE" not in model.ports:
+        if "SE" not in model.ports or instance.name in spares:
             continue
         end, count = trace_pin(graph, instance, "SE")
         if end != ("port", "scan_en") or count % 2:
             message = f"SE of {instance.name} comes from {describe(end)}{' inverted' if count % 2 else ''}"
             chain = next((chain for chain, rows in chains.items() if instance.name in {row[0] for row in rows}), None)
             (problems[chain] if chain is not None else general).append(message)
-    return problems, general, polarity
+    return problems, general, polarity, len(spares)
 
 
 def trace_pin(graph, instance, pin, through_clock_gates=False):
@@ -724,10 +731,11 @@ def main():
         aliases = work / "cell_aliases.v"
         complete_models(netlist, models, aliases)
         graph = Graph(netlist, models)
-        problems, general, polarity = check_structure(netlist, graph, chains, models)
+        problems, general, polarity, spare_count = check_structure(netlist, graph, chains, models)
         parsed = time.monotonic() - started
         print(f"netlist {len(netlist.instances)} instances, {sum(len(rows) for rows in chains.values())} "
               f"flops in {len(chains)} chains, read in {parsed:.1f} s")
+        print(f"{spare_count} spare scan flops ({SPARE_PREFIX}*) left out of the flush")
 
         stimulus, cycles = patterns(chains, args.margin)
         write_inputs(work, netlist, chains, stimulus, cycles)
