@@ -30,6 +30,10 @@ step build make final sram-libs
 step signoff signoff run signoff/ttag.toml -j "${SIGNOFF_CORES:-8}" --out build/signoff/ttag ${SIGNOFF_ARGS:-}
 step targets make check-targets
 step floorplan make check-floorplan
+step spares make check-spares
+step final-timing make final-timing
+step timing-agreement make timing-agreement
+step timing-agreement-selftest make timing-agreement-selftest
 
 # HAND-OFF VIEWS
 # The activity view is taken from the sign-off run, so the views follow it.
@@ -40,6 +44,8 @@ step views make views
 step ir-maps make ir-maps
 step layout-image make layout-image
 step unit-image make unit-image
+step spare-image make spare-image
+step spare-table make spare-table
 
 # PROJECT CHECKS
 step xcheck make xcheck

@@ -2,7 +2,8 @@
 CHECK_THREADS ?= 4
 TARGET_CHECK := openroad -no_splash -threads $(CHECK_THREADS) -python -exit scripts/check_targets.py
 TARGET_LOGS := $(BUILD)/targets
-SKEW_ARGS ?=
+# Release 1.3's skew and latest-sink targets
+SKEW_ARGS ?= --limit 70 --latest-limit 280
 FLOORPLAN_ODB := $(BUILD)/2_floorplan/ttag.odb
 FINAL_ODB := $(BUILD)/final/ttag.odb
 FINAL_SPEF := $(wildcard $(BUILD)/final/ttag.spef)
@@ -33,3 +34,30 @@ check-targets-selftest: $(FLOORPLAN_ODB) $(BUILD)/4_place/ttag.odb
 	status=0; $(TARGET_CHECK) selftest $(BUILD)/4_place/ttag.odb $(FLOORPLAN_ODB) \
 	    $(if $(wildcard $(BUILD)/6_cts/ttag.odb),--tree $(BUILD)/6_cts/ttag.odb) > $(TARGET_LOGS)/selftest.log 2>&1 || status=$$?; \
 	    grep -E "^(PASS|FAIL|    )" $(TARGET_LOGS)/selftest.log; exit $$status
+
+# FINAL TIMING
+# One corner and one mode to a session on the final stage's extraction, as
+# sign-off reads them. The worst paths go into the run record.
+TIMING_DIR := $(BUILD)/final/timing
+TIMING_LIBS_SS = $(SLOW_LIB_FILES)
+TIMING_LIBS_TT = $(TYPICAL_LIB_FILES)
+TIMING_LIBS_FF = $(FAST_LIB_FILES)
+TIMING_TOLERANCE ?= 2.0
+
+final_timing = STAGE_INPUT=$(BUILD)/final/ttag.odb STAGE_DIR=$(TIMING_DIR) SPEF_FILE=$(BUILD)/final/ttag.spef \
+    SDC_FILE=constraints/ttag_$(2).sdc CORNER=$(1) MODE=$(2) CORNER_LIB_FILES='$(TIMING_LIBS_$(1))' \
+    $(OPENROAD) -log $(TIMING_DIR)/$(1)_$(2).log flow/final_timing.tcl > /dev/null || status=1;
+
+.PHONY: final-timing timing-agreement timing-agreement-selftest
+
+final-timing: $(BUILD)/final/ttag.odb
+	@mkdir -p $(TIMING_DIR)
+	@status=0; $(foreach corner,SS TT FF,$(foreach mode,func shift,$(call final_timing,$(corner),$(mode)))) \
+	    cat $(TIMING_DIR)/paths_*.txt; exit $$status
+
+# The flow's own worst FF hold must agree with sign-off's within 2 ps.
+timing-agreement:
+	python3 scripts/timing_agreement.py $(TIMING_DIR) $(SIGNOFF_OUT)/report.json --tolerance $(TIMING_TOLERANCE)
+
+timing-agreement-selftest:
+	python3 scripts/timing_agreement.py $(TIMING_DIR) $(SIGNOFF_OUT)/report.json --tolerance $(TIMING_TOLERANCE) --selftest
