@@ -8,7 +8,8 @@ second review of the specification itself added S1 to S4, and a review of the
 amended miss and fill rules added R12 to R14 (second round below). The
 clock plan of release 1.1 added C1 to C9 (third round), and its changed root
 and hold cells C10 to C16 (fourth round). ECO 1 on release 1.1 added E1 to
-E19 (fifth round).
+E19 (fifth round), and the spare cells of release 1.3 SP1 to SP11 (sixth
+round).
 
 Testbench runs are named by their ``+test`` argument. An RTL assertion named
 here is evaluated in every testbench run. Every run and model named below
@@ -713,3 +714,128 @@ shape. Below, "sat" is the NOR3 output and "old D" the reset-gated sum bit.
        gain the update after a ring reset, and both documents say that all
        ones means 2^32 - 1 events or more.
      - this document's revision, the bench's ring checks
+
+Sixth round: spare cells
+------------------------
+
+Release 1.3 adds spare cell groups to the base (specification, section Spare
+cells). The review was given the requirements, the plan, the spare placement
+code, the trial floorplan with the 28 groups and release 1.2's routed
+database with its extraction and sign-off report. The cases were worked by
+reading the databases, by timing what-ifs on release 1.2's database with
+placement parasitics, and by sign-off's structure, equivalence, grid and
+early checks on a scratch copy of release 1.2's database with the trial's
+spares added. SP1 was found by the spare check's first run on the trial's
+placed database. Nothing was routed for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 28 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - SP1
+     - Global connection skips ``dont_touch`` cells (ODB-0383), so all 588
+       spares had their ``VDD`` and ``VSS`` pins on no net after the power
+       grid stage, and every later ``global_connect`` skipped them too.
+     - wrong layout
+     - The floorplan stage joins each spare's supply pins to ``VDD`` and
+       ``VSS`` when it creates the group. The spare check has a supply item.
+     - ``make check-spares``, its self-test case of a spare without ground,
+       ``make flow-ci`` (supplies)
+   * - SP2
+     - Each tie net had its tie cell's name. Sign-off's structure and
+       equivalence checks stopped with a Yosys error (a cell cannot be added
+       because a signal of the same name exists), and Icarus rejects the
+       netlist too. With the nets renamed, structure passed and equivalence
+       proved 7,641 of 7,641 registers on the scratch copy.
+     - check cannot run
+     - Tie nets are named after their tie cell with ``_low`` appended. The
+       spare check looks for that name.
+     - the release run's structure, equiv and rtl checks, the scan flush
+       through the hand-off netlist
+   * - SP3
+     - A fix on the way-bit path was to take its delay from the spare gates.
+       The worst setup path (+26.1 ps at SS) ends at ``addr_in[1]`` of a data
+       SRAM, and one ``AND2x2`` from the nearest channel group costs it 66.5
+       ps (RVT) or 50.1 ps (LVT).
+     - wrong plan
+     - The plan says that a fix which adds a logic level on that path cannot
+       be made with spares, only a rewiring without a new level.
+     - a what-if at SS on the frozen base's extraction before any such fix
+   * - SP4
+     - Group g13 stands on the channel's centre line where release 1.2 placed
+       the cells of its worst setup path (``_50091_`` inside g13's
+       footprint), in a band of 60% cell density.
+     - costs margin
+     - The groups are fixed before global placement, so the placer places
+       that logic around them. The plan says so, and the release run reads
+       the cost.
+     - the release run's SS setup at the data SRAM address pins
+   * - SP5
+     - The plan's 0.6 fF for clocking a spare flop holds only near a leaf.
+       For g05 and g09 the nearest flop leaf is 21.8 and 22.9 um away; with
+       placement parasitics the leaf's 12 flops arrive 4.3 to 5.4 ps later
+       and the spare 7.8 ps after them, at about 242 ps within release 1.2's
+       window of 194.8 to 256.2 ps.
+     - note
+     - The plan gives those figures. No limit is broken.
+     - the later fix's skew and latest-sink reading
+   * - SP6
+     - The plan clocked and stitched every spare flop on ``clk``. A ring fix
+       needs ``ring_clk`` and the ring's chain: g06's flops lie 1.0 um from a
+       ring flop and 0.4 um from a ``clk`` flop leaf, and a ring register on
+       ``clk`` would be an unsynchronized crossing.
+     - wrong plan
+     - The plan says that a ring fix clocks its spare from the nearest
+       ``ring_clk`` leaf and joins the ring's chain.
+     - the later fix's crossings check and floorplan check
+   * - SP7
+     - The flow's constraint check fails on any line of ``check_setup``, and
+       the 56 tied spare clock pins are listed as unclocked.
+     - check fails
+     - The check lets through exactly the spare flops' clock pins and the
+       one summary line that counts them, and prints the count.
+     - ``make flow-ci`` on the trial (PASS check_setup, 56 spare clock pins)
+   * - SP8
+     - Joining the shortest chain, as the plan said, means chain 15 in the
+       north-east corner, 159.5 um from g00, and two scan wires of about
+       214 um. Joining a nearer chain gives 470 and 472 flops, which the
+       floorplan check and the reorder reject.
+     - wrong plan
+     - The plan has a fix join the nearest chain and hand that chain's last
+       flop, by the scan outputs, to a neighbouring chain when the lengths
+       would differ by two.
+     - the later fix's floorplan check and scan flush
+   * - SP9
+     - Disconnecting a spare's pin from its ``dont_touch`` tie net stops with
+       ODB-0372, so a fix cannot rewire a spare as the plan described.
+     - wrong plan
+     - The plan says that the fix's script clears ``dont_touch`` on each
+       spare it uses and on its tie net, and sets it again after.
+     - a dry run of the later fix on the base
+   * - SP10
+     - The spare check and the scan checks would reject any used spare: the
+       scan flush fails a spare flop on a chain, the floorplan check a spare
+       with ``SE`` on ``scan_en``, and the spare check a clocked spare.
+     - note
+     - The plan says that the later fix gives those checks its list of used
+       spares. In this release none is used.
+     - the later fix's own configuration
+   * - SP11
+     - ``scripts/spares.mk`` defined the spare targets, but no make file
+       included it and neither CI nor the whole sign-off called them.
+     - check not run
+     - The Makefile includes it. CI runs the self-test and ``make signoff``
+       the check, the picture and the table.
+     - ``make ci``, ``make signoff``
+
+No fault was shown for the nearest group to the farthest cell of the east
+region (18.0 um from g18 for release 1.2's farthest east cell, 24.4 um at
+worst anywhere), nor for the tie cells' fanout and antenna (8, 11 and 13
+pins, no capacitance limit on ``TIELOx1``, no antenna rules in the kit's
+technology LEF, and sign-off's antenna check not applicable). All 588
+spares sat on rows of matching orientation and site, with no overlap.

@@ -1464,10 +1464,13 @@ is out of their reach and would be a new base.
      - ``BUFx2``
 
 A fix on the path to a data SRAM way bit may take no hold buffer (section
-Clocks, modes and scan). The metal-only ECO that follows this release cannot
-add a cell of any kind, so such a fix takes its delay from the spare gates
-that it uses, and a fix elsewhere that needs hold delay uses the group's
-``BUFx2`` or an inverter pair.
+Clocks, modes and scan), and it cannot take a logic level either. Release
+1.2's worst setup path (+26.1 ps at SS) ends at ``addr_in[1]`` of a data
+SRAM, and one ``AND2x2`` from the nearest channel group costs that path 50 to
+80 ps including the wire (design review, SP3). Such a fix can only rewire
+existing gates, or it needs a new base. The metal-only ECO that follows this
+release cannot add a cell of any kind, so a fix elsewhere that needs hold
+delay uses the group's ``BUFx2`` or an inverter pair.
 
 Group contents
 ^^^^^^^^^^^^^^
@@ -1535,24 +1538,44 @@ target, away from taps and macro halos.
 
 The channel holds the data SRAMs' address, way-bit and write-data logic and
 is the densest region. Its six groups take 14.2 um2 of its 2,016 um2 and stand
-on its centre line, 3.7 um from either halo, so the cells that drive the
-SRAM pins keep the rows next to the pins.
+on its centre line, 3.7 um from either halo. In release 1.2 the cells of the
+worst setup path sat on that centre line around y = 108 um, where g13 now
+stands. The groups are fixed before global placement, so the placer puts
+that logic around them; the release run's SS setup at the SRAM address pins
+shows what it cost.
 
 Inputs, outputs and clocks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 - Every input is tied low by one of the group's four ``TIELOx1``, each
-  serving 8 to 13 pins within 5 um. Nothing in the group floats, and the
+  serving 8 to 13 pins within 5 um. A tie net is named after its tie cell
+  with ``_low`` appended, since Yosys cannot read a netlist in which a net
+  and a cell share a name. Nothing in the group floats, and the
   gates rest at fixed states with no switching.
 - Outputs are left unconnected. A fix connects an output to its loads and
   frees the inputs it uses from the tie net, in metal.
 - Spare flops are not clocked. Their ``CLK``, ``D``, ``SI`` and ``SE`` are
   tied low, so they are no sinks of the tree. Skew, the latest sink, the
-  chains and clock power are those of the function alone. A fix that uses a
-  spare flop connects ``CLK`` to the nearest flop leaf net (one of the
-  ``clkbuf_flop_*`` nets, at most 12 flops, about 0.6 fF more), ``SE`` to
-  ``scan_en`` and ``SI`` and ``QN`` into the shortest ``clk`` chain, so the
-  16 chains stay within one flop of each other.
+  chains and clock power are those of the function alone. The flow's own
+  constraint check lets their 56 clock pins through as unclocked, and no
+  other.
+- A fix that uses a spare flop on ``clk`` connects ``CLK`` to the nearest
+  flop leaf net (one of the ``clkbuf_flop_*`` nets, at most 12 flops). For
+  groups g05 and g09 in the north-west that leaf lies 22 to 23 um away, and
+  the wire delays the leaf's 12 flops by 4 to 5 ps, with the spare about
+  8 ps after them. That leaf sat at 233 ps in release 1.2's window of 194.8
+  to 256.2 ps, so skew and the latest sink stay inside 70 and 280 ps.
+- A spare flop on ``clk`` joins the ``clk`` chain that passes nearest, with
+  ``SE`` on ``scan_en``. If that chain then holds two flops more than the
+  shortest, the fix hands the last flop of the longer chain, next to the
+  scan outputs on the south edge, to a neighbouring chain, so the 16 chains
+  stay within one flop of each other. The shortest chain of release 1.2 lies
+  in the north-east corner only, so joining it from the south-west would
+  cost two scan wires of about 214 um.
+- A fix in the control ring clocks its spare from the nearest ``ring_clk``
+  leaf net and joins the ring's own chain, never a ``clk`` chain, since a
+  chain stays in one clock domain. Groups g00 and g06 lie among the ring's
+  flops in the south-west corner.
 - The kit's rules deck has no antenna rules, and sign-off's antenna check has
   nothing to judge. The tie nets run a few microns on M1 and M2 in any case.
 
@@ -1562,6 +1585,8 @@ How the flow keeps them
 - The floorplan stage places the groups ``FIRM`` (DEF ``FIXED``), so the
   global and detailed placers, the tree's legalization and the ECO rounds'
   legalization never move them.
+- Global connection skips ``dont_touch`` cells, so the floorplan stage
+  joins the spares' supply pins to ``VDD`` and ``VSS`` itself.
 - The spare cells and their tie nets are ``dont_touch``, so ``repair_design``,
   ``repair_timing`` (setup and hold) and buffering never resize, remove or
   buffer them. A spare flop has no timing path, so hold repair has nothing to
@@ -1598,9 +1623,13 @@ The later metal-only ECO
 
 The next fix keeps ``base_layers`` in its frozen table: every cell in its
 place, fill too. The groups are already in the base with fill around them,
-so a fix rewires spare pins and adds, removes and moves no cell. The spares
-it uses leave the spare check's tie rule, and the fix's own configuration
-lists them.
+so a fix rewires spare pins and adds, removes and moves no cell. Spare cells
+and tie nets are ``dont_touch``, so the fix's script must clear the flag on
+each spare that it uses and on that spare's tie net before it disconnects a
+pin (odb refuses with ODB-0372 otherwise), and set it again after. The
+spares it uses leave the spare check's tie rule and the scan checks'
+exclusion of spare flops, so the fix gives those checks its list of used
+spares.
 
 ECO 1
 -----
