@@ -499,6 +499,33 @@ Each part was seen to fail on a doctored view. Release 1.2's views come from
 run 11's ECO database and its sign-off run, and passed all 45 read-back
 checks (run record "Whole sign-off", section Run 11).
 
+Spare cells
+-----------
+
+From release 1.3 the block holds 28 spare groups of 21 cells each, so that a
+fix found after masks can be made in metal alone (specification, section
+Spare cells). Every group has two ``SDFHx1`` flops, three ``INVx2``, two
+``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``,
+``AOI22x1``, ``OAI22x1``, ``AND2x2``, ``OR2x2``, ``XOR2x2`` and ``BUFx2``,
+and four ``TIELOx1`` that tie every input low. Outputs are open, and the
+flops are not clocked and on no chain. Every cell of the function lies within
+30 um of a group's centre. The groups are in the hand-off netlist like any
+other cell, they switch no net, and the chip needs to do nothing about
+them.
+
+They allow an inverted or gated enable, an added term in a counter's or a
+ring register's next state, an extra AND or OR term in a control path, a
+flop for a one-cycle delay and a stronger driver on a net. A fix that would
+add a logic level on the path to a data SRAM way bit or address bit cannot
+be made with them, since that path has about 26 ps of setup slack at SS and
+a spare gate costs 50 ps or more there. A spare flop used on ``clk`` takes
+the nearest flop leaf of the tree and the nearest ``clk`` chain; one used in
+the control ring takes ``ring_clk`` and the ring's chain.
+
+.. include:: spare_groups.rst
+
+``doc/spares.png`` shows the groups over the final layout.
+
 Figures that rest on an estimate
 --------------------------------
 

@@ -8,6 +8,10 @@ miss and fill ports. It also carries the shader core's load-return bus through
 two register stages, and it holds a small register ring, on its own clock, that
 sets predictor enable and reads three event counters.
 
+This note describes release 1.3, whose function is release 1.2's: the event
+counters saturate at 2^32 - 1 and the ring's S[1] resets to 1. Release 1.3
+changes nothing at the ports.
+
 This note gives what can be seen at the ports, so that a testbench and a
 reference model can be written from it. Inside names (stages, replay buffer,
 predictor) appear only where they explain an outcome. The pipeline itself is

@@ -9,6 +9,11 @@ a miss sends the lookup and every younger one back through an eight-entry
 replay buffer, so quads always leave in order. The block is built flat in
 ASAP7 at 850 MHz (1176 ps) with ten SRAM macros, and a GPU holds eight copies.
 
+This note describes the block as of release 1.3. Its function is release
+1.2's, which made the event counters saturate and reset the ring's S[1] to 1
+(section ECO 1), and release 1.3 carries that function in its RTL and adds
+spare cell groups to the base (section Spare cells).
+
 The ports, the outcome of every transfer and the reset behaviour seen from
 outside are given in the interface note. This note is the plan behind them:
 the pipeline and its rules, the sizes and margins of the floorplan, and the
@@ -1303,6 +1308,20 @@ shifts a flush pattern through each, and ``make check-floorplan`` holds the
 stitched placement to the floorplan and scan targets. Both fail on a broken
 input (a swapped scan input, a pin on the wrong edge).
 
+Counter proof and failing inputs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Saturation needs 2^31 increments or more, so no simulation reaches it.
+``make formal`` proves the counters module by k-induction (SymbiYosys,
+smtbmc with Z3) with its increments free: 21 assertions (no wrap, an exact
+increment below 2^32 - 1, held there, reset and snapshot rules, for each of
+the three counters) and 10 covers. ``make formal-failonce`` runs the same
+proof on release 1.1's wrapping counters, kept under ``tests/cases``, and
+requires the wrap, saturate and hold assertions to fail. ``make
+bench-failonce`` builds the bench with release 1.1's ring, also under
+``tests/cases``, requires ``ring_reset_update`` to fail with the S[1] reset
+value message, and then requires it to pass on the RTL. All three run in CI.
+
 Protocol models
 ^^^^^^^^^^^^^^^
 
@@ -1633,6 +1652,11 @@ spares.
 
 ECO 1
 -----
+
+This section is the record of release 1.2. From release 1.3 the RTL itself
+holds ECO 1's function, the flow builds it from synthesis, and the patches,
+the ECO stage and its configuration are kept at release 1.2's commit
+(eac5ae7).
 
 Release 1.2 is release 1.1 with one functional ECO made on its routed
 database. Two rules change. Each event counter saturates at 2^32 - 1 instead
