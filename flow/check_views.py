@@ -364,9 +364,16 @@ def check_chains():
                 return None
         return None
 
+    # Spare flops have SI tied low and belong to no chain.
     flops = {inst for inst, (master, _) in netlist_cells.items() if "SI" in masters.get(master, {})}
+    spares = {inst for inst in flops if inst.startswith("spare_")}
+    flops -= spares
     following = {}
     problems = []
+    for inst in sorted(spares):
+        source, _ = back(netlist_cells[inst][1].get("SI"))
+        if source is not None:
+            problems.append(f"the spare flop {inst} takes SI from {source}")
     for inst in sorted(flops):
         source, inversions = back(netlist_cells[inst][1].get("SI"))
         if source is None:
@@ -396,7 +403,8 @@ def check_chains():
     if stitched != len(flops):
         problems.append(f"the chains hold {stitched} of {len(flops)} scan flops")
     judge("scan chains in the netlist", problems,
-          f"{len(traced)} chains trace from scan_in to scan_out through {len(flops)} scan flops")
+          f"{len(traced)} chains trace from scan_in to scan_out through {len(flops)} scan flops, "
+          f"{len(spares)} spare flops on none")
 
     with open(path("scan_chains.tsv")) as file:
         reader = csv.DictReader(file, delimiter="\t")

@@ -22,6 +22,7 @@ RULES = [
     (r"^u_predictor\.", "predictor"),
     (r"^u_replay\.", "replay"),
     (r"^(u_check\.|check|tag_|hit_|mispredict_)", "tag check"),
+    (r"^spare_", "spare cells"),
     (r"^(u_data_bank|u_tag_bank|line)", "data banks and capture"),
     (r"^(u_miss\.|miss|replace)", "miss unit"),
     (r"^(u_load_return\.|load_)", "load-return stages"),

@@ -17,6 +17,7 @@ UNITS = [
     ("ring and counters", 0x7f7f7f),
     ("clock tree", 0x000000),
     ("scan ports", 0xaaaaaa),
+    ("spare cells", 0xffd700),
 ]
 INTERFACES = [
     (r"^req_", "request"), (r"^quad_", "quad output"), (r"^(miss_|fill_)", "miss and fill"),
