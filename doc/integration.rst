@@ -564,7 +564,12 @@ driver and the ring controller.
 Sign-off
 --------
 
-The block is signed off as release 1.2 (tag v1.2), release 1.1 with ECO 1.
+Release 1.3, with the spare groups above, is not made yet. Its first full
+run (run 12, commit 50a5e76) gave SIGNOFF PASS, but the core clock skew
+(79.7 ps against 70) and the VSS drop (1.569% against 1.37%) missed its
+targets (run record "Whole sign-off", section Run 12).
+
+The block is signed off as release 1.2 (commit eac5ae7, tag v1.2), release 1.1 with ECO 1.
 In run 11 the sign-off gave SIGNOFF PASS for the rebuilt base (27 checks)
 and for the ECO (28 checks, with the frozen check against release 1.1's
 database), ``signoff/pending`` holds no sign-off row, and every project check

@@ -1668,7 +1668,7 @@ register or clock is added, and the clock tree, scan chains and outline stay
 as they are.
 
 Plan
-~~~~
+^^^^
 
 The RTL, testbench, model and test changes are patches applied by make to a
 copy of the frozen sources (``eco/``). The base flow rebuilds release 1.1
@@ -1742,7 +1742,7 @@ in the saturation logic that the bench cannot kill is covered by the formal
 proof and listed in the function run record.
 
 As built
-~~~~~~~~
+^^^^^^^^
 
 Run 11 built the plan as written. The patch added 12 ``NOR3x1`` and 97
 ``OR2x2`` cells and removed, resized and moved none, 667 nets were routed

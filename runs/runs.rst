@@ -296,6 +296,20 @@ beside this table give the tools' lines and the diagnosis of each run.
      - 6,451
      - Whole sign-off, ECO 1
 
+   * - final-12
+     - 50a5e76
+     - Release 1.3's first full run: ECO 1's function in the RTL and 28
+       spare groups; SIGNOFF PASS for ``ttag`` (27 checks) in one
+       ``make signoff`` of 153 min; skew 79.7 ps and VSS drop 1.569% miss
+       the release's targets; three project checks fixed after it (09c6a3d)
+     - +30.6
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 6,514
+     - Whole sign-off
+
 Verification runs (bench, mutants, models) are recorded in
 the run record "Bench, mutants and the Yosys view of the RTL".
 

@@ -1,6 +1,170 @@
 Whole sign-off
 ==============
 
+Run 12: release 1.3's first full run
+------------------------------------
+
+``SIGNOFF_ARGS=--record SIGNOFF_CORES=14 NUM_THREADS=14 make signoff`` ran
+on a fresh clone of commit 50a5e76 with an empty ``build/``, from 23:17:25
+to 01:50:53 (153 min 28 s). CI on four threads shared the machine for the
+first 22 minutes, and a placement trial without spares on two threads at
+low priority from 23:37 to 23:55. The stages took 1 minute to synthesis, 1
+to the floorplan, 8 to placement, 4 to the tree, 3 to global route, 38 in
+detailed route, 25 and 21 in the two ECO rounds and 2 to GDS (build step
+6,253 s). The sign-off run took 1,115 s. Its verdict::
+
+    SIGNOFF PASS ttag: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures and notes
+   * - slack
+     - pass
+     - setup +30.6 ps (SS, functional), +549.5 ps (SS, shift); hold +24.2
+       ps (SS), +14.1 ps (TT), +5.7 ps (FF), both modes
+   * - clocks
+     - pass
+     - clock-pin slew 32.7 ps at TT, register skew 51.9 ps, port skew
+       22.3 ps, mean latency 224.6 ps
+   * - power
+     - pass
+     - 43.14 mW in the virus window: clock 4.11, sequential 8.83,
+       combinational 13.04, macro 17.17 mW
+   * - ir
+     - pass
+     - VDD 1.471% (10.3 mV at ``clkbuf_tree_2_7``), VSS 1.569% (11.0 mV at
+       ``wire11021``, 38.178, 116.1)
+   * - equiv, rtl, structure
+     - pass
+     - 6, 6 and 6 items, with the 588 spare cells in the netlist
+   * - routing, drc, lvs
+     - pass
+     - 391,547 um, 0 opens, shorts or rule violations
+   * - mutants, coverage, bench
+     - pass
+     - 28 of 30 and 18 of 20, 100% of lines and 97.9% of branches, 16 of
+       16 bench items
+   * - goals, size, placement
+     - pass
+     - 47,366 placed cells, 6,514.3 um2 of cells, die 25,086 um2
+
+Of the 20 steps of the make signoff 16 passed. The targets step failed on
+the core clock skew (below). The views, unit picture and scan flush steps
+failed on the spares and the tree's gate sizes, which the project's own
+checks did not yet know: the view check took the tied spare flops for
+chain flops whose SI came from nothing, the unit picture had no colour for
+cells outside every unit, and the scan flush had no model for
+``ICGx3_ASAP7_75t_L``, which the balance rounds chose for the first time.
+Commit 09c6a3d fixed the three checks. On the same database they then
+passed: the views all 45 read-back checks (the chains 17 traced through
+7,641 scan flops, 56 spare flops on none), the unit picture, and the scan
+flush of the 17 chains through the hand-off netlist. No flow stage was run
+again. The spare check passed every item: 588 of 588 spares kept in place
+and size, 1,120 inputs on 112 tie nets, 1.02% of the cell area, and the
+farthest of 46,778 function cells (``wire10804``) 24.28 um from its group.
+
+Worst paths, from the final stage's extraction, one corner and one mode to a
+session (``make final-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+     - Start to end
+     - Cells
+     - Unit
+   * - setup, SS, functional
+     - +30.5 ps
+     - ``u_replay.read[3]`` to the port ``req_ready``
+     - 12
+     - replay buffer
+   * - setup, SS, shift
+     - +549.5 ps
+     - the port ``rst_n`` to ``u_reset_sync.first_stage``
+     - 1
+     - core reset synchronizer
+   * - hold, FF, both modes
+     - +5.7 ps
+     - ``u_data_bank0.u_half1.wdata[104]`` to ``wd_in[104]`` of
+       ``u_data_bank1.u_half1.u_sram``
+     - 2
+     - data bank 1
+
+FF hold session
+^^^^^^^^^^^^^^^
+
+The last round's FF session now times the nets that its repair changes with
+no wire, and both rounds repair to 8 ps instead of run 10's 12 ps. The
+flow's own timing of the final extraction agreed with sign-off's to 0.0 ps
+at every corner in both modes (``make timing-agreement``, within 2 ps), as
+it did on release 1.2's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10 (12 ps)
+     - Run 12 (8 ps)
+   * - FF endpoints below margin before round 1, worst
+     - 876, -26.9 ps
+     - 554, -17.5 ps
+   * - ``BUFx2`` added at FF, round 1 and round 2
+     - 1,071 and 28
+     - 633 and 35
+   * - round 2's FF hold before its repair (round 1 extracted)
+     - +8.3 ps
+     - -0.5 ps
+   * - hold buffers in the final database
+     - 1,438
+     - 1,012 (344 kit hold cells at SS, 668 ``BUFx2``)
+   * - sign-off hold at FF
+     - +12.0 ps
+     - +5.7 ps
+
+Of run 10's 1,099 ``BUFx2`` 431 came back. Round 1's estimate was 8.5 ps
+optimistic on its worst endpoint, which round 2 saw in the extraction and
+repaired. Round 2's session read +8.7 ps on the final worst path, where the
+routed database has +5.7 ps. The 3.0 ps come from the launching flop's QN
+net ``_06161_``, whose wire capacitance fell from 8.45 fF in round 1's
+extraction to 7.23 fF in the final one (11.1 to 9.9 fF with its pins), so
+the flop's clock-to-output fell by 2.5 ps. The repair did not change that
+net, and its wire is the same in both databases as read back, so the
+difference lies in the coupling to the wires around it, which round 2's
+route may have laid again (not read). The lower bound covers only the nets
+that the repair changes, so the 8 ps margin left 0.7 ps over the 5 ps
+target.
+
+Misses
+^^^^^^
+
+- Core clock skew 79.7 ps over 8,165 sinks against 70 ps. The latest sink,
+  265.9 ps, meets 280 ps. Clock gate pins spread from 186.2 to 228.3 ps
+  (release 1.2: 194.8 to 217.0 ps) and register pins from 209.8 to
+  265.9 ps (213.4 to 256.2 ps). The gates split into 620 clones, against
+  542 in release 1.2. The trial at the same commit without spares gave 636
+  clones and -8.0 ps at placement, against -3.7 ps with them, so the
+  change comes with the RTL's new placement, not with the spares. The unit
+  picture shows the predictor's registers split between the south-west
+  corner and the SRAM channel, and most of the new clones belong to
+  predictor set gates (2 to 5 clones each, 1 in release 1.2).
+- The VSS row above the tag column is the short row segment where run 8's
+  VSS peak stood (run record "Static IR drop"), which release 1.1 cleared
+  by moving a clock buffer off it. Run 12's peak there is a repair buffer.
+- VSS drop 1.569% against 1.37%. The map shows one hot row along the north
+  edge of the tag SRAM column's halo (y = 116.1 um, x = 21.8 to 40.5 um).
+  Its M1 and M2 ``VSS`` rail runs from x = 2.16 to 40.45 um with no strap
+  via east of the tag column's west edge, so the cells there draw their
+  current along up to 18 um of rail.
+- Power 43.14 mW meets the 43.2 mW target and misses the 43.0 mW aim.
+
+These are the first attempt at each. Release 1.3 is not made, and release
+1.2 stays the signed-off release. ``runs/signoff.csv`` holds run 12's rows
+from ``--record``.
+
 Release 1.2
 -----------
 

@@ -12,116 +12,103 @@ data, six 64x28 tag).
 
 ![ttag by unit](doc/units.png)
 
-Standard cells of release 1.2's final database (ECO 1 on release 1.1) shaded by the unit that owns them (`make eco-unit-image`), with
-the four data SRAMs (D0 and D1, low and high halves) in two columns around the channel and the six
-tag SRAMs (T0 and T1) in a column in the west region. Pins stand on the edges named around the
-outline, and north is up. The routed metal is drawn in `doc/layout.png`.
+Standard cells of run 12's final database (release 1.3's first full run) shaded by the unit that owns them
+(`make unit-image`), with the four data SRAMs (D0 and D1, low and high halves) in two columns around the channel
+and the six tag SRAMs (T0 and T1) in a column in the west region. The 28 spare cell groups are the
+yellow marks. Pins stand on the edges named around the outline, and north is up. The routed metal is
+drawn in `doc/layout.png` and the spare groups in `doc/spares.png`.
 
-## Targets and results
+## Releases
 
-Release 1.2 (tag v1.2, commit eac5ae7) is release 1.1 with ECO 1: the three event counters saturate at 2^32 - 1
-instead of wrapping, and the ring's S[1] resets to 1 like U, so an update right after a ring reset
-keeps predictor enable at 1. The ECO is a scripted stage on release 1.1's routed database, which
-the unchanged base flow rebuilds exactly, and it has its own sign-off configuration
-(`signoff/ttag_eco1.toml`) with the frozen check against that database. This table holds the ECO
-database's figures. They come from run 11 (run record "Whole sign-off", section Run 11): a fresh
-clone with an empty `build/` built the base at commit 612bcb4, equal to run 10's database, and then
-ran `SIGNOFF_ARGS=--record make signoff` at commit b4b2aa8, which changes no base input; the ECO's
-own record is the run record "ECO 1".
-
-| Target | Specification | Measured | Run, commit |
+| Release | Commit | Verdict | What it is |
 |---|---|---|---|
-| Sign-off of the rebuilt base and of the ECO | SIGNOFF PASS for both, no sign-off row pending | both SIGNOFF PASS | run 11, b4b2aa8 |
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1176 ps (850 MHz); release 1.2: at least +20 ps | +26.1 ps setup (functional mode; shift +549.9 ps) | run 11 ECO sign-off |
-| Hold at every corner, 8 ps uncertainty | no negative slack; release 1.2: at least +5 ps | +28.9 ps (SS), +19.3 ps (TT), +12.0 ps (FF), both modes | run 11 ECO sign-off |
-| Clock-pin slew at TT | 60 ps | 32.8 ps | run 11 ECO sign-off |
-| Clock-path slew, every tree pin | 60 ps | 47.8 ps (SS), 43.8 ps (TT), 43.2 ps (FF), both modes | `make eco-targets`, run 11 |
-| Core clock skew and latest sink over all clk sinks | 70 ps and 280 ps (release 1.2) | 61.4 ps over 8,087 sinks, latest 256.2 ps (extracted, SS); sign-off's register skew 39.2 ps | `make eco-targets`, run 11 |
-| SLVT share | at most 25% of cells | 0% | `make eco-targets`, run 11 |
-| Outline, pins, chains | unchanged from release 1.1 | die 134.46 x 186.57 um (25,086 um2), 0 changes in ports, pins, pin order, outline, placement and clock tree | ECO sign-off frozen check, run 11 |
-| ECO size | cells added at most 250, removed 20, resized 50, moved 0; rerouted nets at most 800 | 109 added (12 `NOR3x1`, 97 `OR2x2`), 0 removed, 0 resized, 0 moved; 667 nets rerouted | ECO sign-off frozen check, run 11 |
-| ECO stage run time | at most 60 min on 14 threads | 25 min 55 s (patched synthesis, patch, route, fill, extraction, GDS and timing check) | run 11 |
-| Placed cells | about 48,000 | 46,961 (release 1.1's 46,852 and the ECO's 109) | run 11 ECO sign-off |
-| Routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; routing, DRC and LVS pass | run 11 ECO sign-off |
-| Static IR drop per rail at virus power | 2.4%; release 1.2: at most 1.52% VDD and 1.37% VSS | 1.45% VDD (10.1 mV), 1.30% VSS (9.13 mV) | run 11 ECO sign-off |
-| Power in the virus window | release 1.2: at most 43.2 mW | 43.02 mW (43.017) | run 11 ECO sign-off |
-| SRAM power | 16.79 to 17.6 mW (set power plus driven nets) | 17.19 mW | run 11 ECO sign-off |
-| Throughput on predicted hits to both banks | 1000 quads per 1000 cycles | 1000 | run 11 ECO sign-off bench |
-| Predicted hit latency | at most 9 cycles | 7 | run 11 ECO sign-off bench |
-| Data SRAMs enabled in the virus window | every cycle | all four in all 2,551 cycles | `make eco-virus-enables`, run 11 |
-| Scan chains | 16 on `clk` within one flop of each other, the `ring_clk` chain apart | 16 of 470 or 471 flops and the ring chain of 106, each flushed through the ECO's hand-off netlist | `make eco-scan-check`, run 11 |
-| Counters saturate | no wrap, exact increment below 2^32 - 1, held there | proved by induction (21 assertions, 10 covers); the proof fails on release 1.1's counters | `make eco-formal`, `make eco-formal-unpatched` |
-| Mutants caught (patched RTL) | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | run 11 ECO sign-off |
-| Coverage (patched RTL) | 90% of lines and branches | 100% of lines, 97.9% of branches | run 11 ECO sign-off |
+| 1.3 | not made | run 12 at 50a5e76: SIGNOFF PASS, two release targets missed | release 1.2's function in the RTL, spare cell groups in the base |
+| 1.2 | eac5ae7 (tag v1.2) | SIGNOFF PASS (run 11) | release 1.1 with ECO 1 (saturating counters, ring S[1] resets to 1) as a scripted ECO |
+| 1.1 | eee83d2 (tag v1.1) | SIGNOFF PASS (run 10) | the flow's own clock tree, lower power |
+| 1.0 | 9e8d692 (tag v1.0) | SIGNOFF PASS (run 7) | first release |
+
+Release 1.2 is the signed-off release. Each release is built by `make signoff` at its commit; the
+ECO 1 flow (`eco/`, `signoff/ttag_eco1.toml`) is at eac5ae7 and no longer on the main line.
+
+## Release 1.3: targets and results
+
+Release 1.3 is the respin that makes later fixes metal-only. ECO 1's function is now the RTL
+(`rtl/` and `tb/` are release 1.2's patched sources), and 28 spare cell groups designed from the
+floorplan are placed in the base (specification, section Spare cells). Run 12 was one uninterrupted
+`SIGNOFF_ARGS=--record make signoff` from a fresh clone of commit 50a5e76 with an empty `build/`
+(run record "Whole sign-off", section Run 12). Sign-off passed; the core clock skew and the VSS drop
+missed release 1.3's targets at this first attempt, so release 1.3 is not made.
+
+| Target | Release 1.3 target | Run 12 (50a5e76) | Release 1.2 (run 11) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS in one clean `make signoff`, no sign-off row pending | SIGNOFF PASS (27 checks), no sign-off row pending | PASS, base and ECO at two commits |
+| Setup at SS, functional and shift | at least +20 ps | +30.6 ps, +549.5 ps | +26.1 ps, +549.9 ps |
+| Hold at SS, TT, FF | at least +5 ps | +24.2, +14.1, +5.7 ps | +28.9, +19.3, +12.0 ps |
+| Core clock skew and latest sink (project check, SS, extracted) | 70 ps, 280 ps | **79.7 ps (missed)**, 265.9 ps | 61.4 ps, 256.2 ps |
+| Clock-path slew, every tree pin, every corner | 60 ps | 47.9, 43.4, 42.7 ps (SS, TT, FF) | 47.8, 43.8, 43.2 ps |
+| Static IR drop, VDD and VSS | at most 1.52% and 1.37% | 1.471% and **1.569% (missed)** | 1.448% and 1.304% |
+| Power in the virus window | at most 43.2 mW; aim 43.0 mW | 43.14 mW (aim missed, listed) | 43.02 mW |
+| Hold buffers; clock cells after routing; ECO rounds | 1,650; 50; 2 with no full reroute | 1,012; 0; 2, none | 1,438; 0; 2 |
+| Die, pins, pin order, macro places | as release 1.2 | 25,086 um2, unchanged | 25,086 um2 |
+| Scan | 16 `clk` chains within one flop, and the ring chain | 15 of 471, 1 of 470, ring 106, flushed through the hand-off netlist | 16 of 470 or 471, 106 |
+| Placed cells | about 48,000 | 47,366 (588 spares) | 46,961 |
+| `make signoff` | at most 3 h 30 min on 14 threads | 2 h 33 min | not one run |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 28 of 30, 18 of 20; 100% lines, 97.9% branches | same |
+| Throughput, hit latency | 1000; at most 9 cycles | 1000; 7 | 1000; 7 |
+| Spare cells | 0.5% to 2% of cell area, every cell within 30 um of a group | 1.02%, worst 24.3 um | none |
+| Flow's FF hold against sign-off's | within 2 ps on the worst path | 0.0 ps at every corner and mode | 0.0 ps (read on its database) |
+
+Every other project check passed on run 12's database: SLVT (0%), outline, clock-path slew, virus
+enables (every data SRAM in every cycle of the window), the scan flush of all 17 chains, the
+four-state reset check, the floorplan, the spare check and the counter proof. Three of them (view
+read-back, unit picture, scan flush) failed in the run itself on the spares and on a gate size
+that their models lacked; they were fixed in 09c6a3d and passed on the same database, with no flow
+stage run again.
 
 Slacks and power through the SRAMs rest on the kit's typical-only SRAM views and are estimates.
 
-## Status
+## Spare cells
 
-Release 1.2 is signed off. Run 11 gave SIGNOFF PASS for the rebuilt base (27 checks) and for the
-ECO (28 checks), and the release runs of both configurations at the tagged commit are
-recorded in the run record "Whole sign-off", section Release 1.2. Of the 19 steps of run 11's `make signoff` 18
-passed; the views step stopped on a check that wanted one database among the sign-off run's
-inputs, and after its fix (6152d4f) the views from the same database passed all 45 read-back
-checks. `signoff/pending` holds no sign-off row. It still lists release 1.1's power aim of 43.0 mW, which three attempts missed; the
-ECO adds no measurable power (43.017 mW against 43.015 mW).
+![spare groups](doc/spares.png)
 
-## Release 1.2
+Each group holds two `SDFHx1` flops, three inverters, two NAND2, two NOR2, an AOI21, OAI21, AOI22
+and OAI22, an AND2, OR2, XOR2 and BUFx2, and four tie cells that hold every input low. Groups are
+placed fixed and `dont_touch` at the floorplan stage; no stage moves, sizes, buffers or stitches
+them. `make check-spares` compares the final database with the floorplan's, and the group table is
+`doc/spare_groups.rst` (generated). What a later fix may do with them is in `doc/integration.rst`,
+section Spare cells.
 
-ECO 1 adds 109 cells on release 1.1's final database and removes, resizes and moves none. Each
-count flop's D net carries the reset-gated sum bit, so one `NOR3x1` per eight flops computes the
-saturation term from bit 31's QN, the core reset and bit 31's D net, and one `OR2x2` per flop ORs
-it into D. The ring's S[1] takes an `OR2x2` of its D net and the ring reset. The base's adders and
-ring logic stay. The new cells stand beside their flops in the south-west corner (picture below),
-the nets of the new cells and of their neighbours are routed again incrementally, and fill is
-placed again. The RTL, bench, model and test changes are patches in `eco/` that make applies to a
-copy under `build/eco1/src`; the frozen RTL, constraints, bench and base flow are unchanged, so
-`make final` still builds release 1.1, and run 11's rebuild of it equals run 10's database (DEF,
-netlist and the ECO round's database bit for bit, the GDS but for its time stamps).
+## Status and weaknesses
 
-![ECO 1 cells](doc/eco1_cells.png)
+Release 1.2 is signed off. Release 1.3 is open: run 12 is the first attempt at its targets, and the
+skew and VSS drop misses are not yet listed in `signoff/pending`, which needs three attempts.
+`signoff/pending` holds no sign-off row; it lists the 43.0 mW power aim, missed again at 43.14 mW.
 
-| Figure | Release 1.1 (run 10) | Release 1.2 (run 11, ECO database) |
-|---|---|---|
-| Placed cells | 46,852 | 46,961 |
-| Cell area | 6,440.4 um2 | 6,450.8 um2 |
-| Setup at SS, functional mode | +26.1 ps | +26.1 ps |
-| Hold, SS / TT / FF | +28.6 / +19.3 / +12.0 ps | +28.9 / +19.3 / +12.0 ps |
-| Worst changed endpoint (counters, S[1]) | not applicable | setup +173.2 ps at SS, hold +33.1 ps at FF |
-| Power in the virus window | 43.015 mW | 43.017 mW |
-| Static IR drop, VDD / VSS | 1.448% / 1.304% | 1.448% / 1.304% |
-| Core clock skew, latest sink | 61.4 ps, 256.2 ps | 61.4 ps, 256.2 ps |
-| Mutants, coverage | 28 of 30, 18 of 20; 100% lines, 99.5% branches | 28 of 30, 18 of 20; 100% lines, 97.9% branches |
-
-What changes for chip integration and the driver is set out in `doc/integration.rst`, section
-Changes in release 1.2: nothing at the pins, a counter field of 2^32 - 1 means an overflow, and an
-update right after a ring reset keeps predictor enable at 1.
-
-Weaknesses that stay listed:
-
+- Core clock skew 79.7 ps against 70 ps. The clock gates split into 620 clones against release
+  1.2's 542, because the RTL's new placement spreads the predictor's gated registers (a trial
+  without spares gave 636), and gate pins now arrive from 186.2 ps.
+- VSS drop 1.569% against 1.37%, in the row along the north edge of the tag column's halo, whose
+  rail has no strap via for 18 um.
+- The last ECO round's FF session times the nets its repair changes with no wire, a lower bound,
+  but not the coupling of the nets beside them. Run 12's worst FF path lost 3.0 ps that way and
+  kept +5.7 ps against its session's +8.7 ps.
 - Saturation cannot be reached in simulation (2^31 cycles or more), so it rests on the formal
-  proof of the counters module alone. The proof takes the increments as free inputs and does not
-  cover the link from the check logic to the counters, which the bench covers below saturation.
-- The ECO's NOR3 and OR2 gates are written by hand from two derivations; only sign-off's
-  equivalence check, which proved every register with no open point, shows that they implement the
-  patched RTL.
-- The new ring test shares a bench run with `ring_reset` (`+next_test`), because sign-off takes at
-  most 12 runs. The check that a shift at release edges 1 and 2 is ignored has not been seen to
+  proof of the counters module alone, which takes the increments as free inputs.
+- `ring_reset_update` shares a bench run with `ring_reset` (`+next_test`), because sign-off takes at
+  most 12 runs; its check that a shift at release edges 1 and 2 is ignored has not been seen to
   fail on a ring reset synchronizer one stage short.
 - Four mutant survivors, each argued unreachable from the ports in the run record "Bench, mutants
-  and the Yosys view of the RTL", have no test that kills them (release 1.1's four; the ECO's draw
-  had none in the counters).
-- Release 1.1's power aim, 0.015 mW over, listed in `signoff/pending`.
-- The FF hold session times the nets that its repair changes by placement estimate, which was
-  5.7 ps off on one path in run 9; the 12 ps margin covers that, not the cause.
-- The ECO route's retry after a DRT-1231 stop has not been exercised; every ECO route so far
-  needed no retry.
+  and the Yosys view of the RTL", have no test that kills them.
+- The ECO route's retry after a DRT-1231 stop has not been exercised.
 - The DRC deck runs on 54 of the die's 266 windows, as sign-off draws them.
+- A later fix that uses spares must give the spare check and the scan checks its list of used
+  spares, and clear `dont_touch` on what it rewires (design review, SP9 and SP10); none of that
+  exists yet.
 
 ## Release 1.1
 
-Release 1.1 (tag v1.1, commit eee83d2, run 10) and release 1.0 (tag v1.0, commit 9e8d692) stay
-buildable from their tags. Release 1.1 recovers power at the clock tree and hold repair without easing any target of 1.0.
+Release 1.1 (commit eee83d2, tag v1.1, run 10) and release 1.0 (commit 9e8d692, tag v1.0) stay
+buildable from their commits. Release 1.1 recovers power at the clock tree and hold repair without easing any target of 1.0.
 The flow builds its own clock tree (gate clones, flop leaves, SRAM leaves, 104 taps, a trunk of
 two levels, four arm drivers and a root west of the tag SRAM column), balances it by resizing,
 repairs hold once on the routed and extracted clock, and needs two ECO rounds with incremental
@@ -162,16 +149,15 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/as
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with mutants and coverage, the reference model tests and the four-state check, each for release 1.1 and for ECO 1's patched sources, the ECO's formal proof and the two checks that fail on release 1.1's sources, the flow through placement, early sign-off on the placed database and the floorplan check. It ends with a count line `N passed, N failed`. |
+| `make ci` | The test command: the bench with mutants and coverage, the reference model tests, the four-state check, the counters' formal proof and its failing input, the `ring_reset_update` run failing on release 1.1's ring, the flow through placement, early sign-off on the placed database, the floorplan check and the spare check's self-test. It ends with a count line `N passed, N failed`. |
 | `make bench` | `signoff run signoff/ttag.toml --only lock,design,bench` |
-| `make place` | Synthesis, floorplan, power grid, placement and the scan swap, each stage saved under `build/ttag/` |
+| `make place` | Synthesis, floorplan with the spare groups, power grid, placement and the scan swap, each stage saved under `build/ttag/` |
 | `make model` | The Rumur protocol models (outside CI, about five minutes) |
-| `make signoff` | Rebuilds release 1.1 to GDS with its two ECO rounds and signs it off (`signoff/ttag.toml`), runs ECO 1 on its final database and signs that off (`signoff/ttag_eco1.toml`), writes and checks the hand-off views from the ECO's database, draws the IR maps and the pictures, and runs the project's own checks. Each step prints its time. |
-| `make final` | Release 1.1's database and GDS, as the base flow builds them, under `build/ttag/` |
-| `make eco-final` | ECO 1 on that database: patched sources and their synthesis, the patch, the incremental route, fill, extraction, GDS and a timing check at SS, TT and FF, under `build/eco1/` |
-| `make eco-views` | The hand-off views from the ECO's final database and its sign-off run, read back against the database |
-| `make eco-formal`, `make eco-formal-unpatched` | The formal proof of the saturating counters, and the same proof failing on release 1.1's counters |
-| `make eco-bench`, `make eco-bench-unpatched` | The patched bench on the patched RTL, and its new ring test failing on release 1.1's RTL |
+| `make signoff` | Builds every stage to GDS with its two ECO rounds, signs it off (`signoff/ttag.toml`), runs the project's checks (targets, floorplan, spares, per-corner timing and its agreement with sign-off), writes and checks the hand-off views, draws the IR maps and pictures, and runs the four-state check, the scan flush, the virus enables and the counter proofs. Each step prints its time. |
+| `make final` | The final database and GDS under `build/ttag/` |
+| `make check-spares`, `make check-spares-selftest` | The spare check on the final database against the floorplan's, and its self-test on bad copies of the placed database |
+| `make final-timing`, `make timing-agreement` | The worst setup and hold paths from the final extraction, one corner and one mode to a session, and the check that the flow's FF hold agrees with sign-off's within 2 ps |
+| `make formal`, `make formal-failonce`, `make bench-failonce` | The counters' proof, the same proof failing on release 1.1's counters, and the ring test failing on release 1.1's ring |
 
 `build/` may be a link to a cache folder. A stage reruns when the content of its inputs changes.
 
@@ -182,3 +168,4 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/as
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `runs/runs.rst`: the table of flow runs, with a record of each run that decided something (clock_tree.rst, routing.rst, constraints.rst, signoff.rst, function.rst, synthesis.rst, placement.rst, eco1.rst)
+- `doc/spare_groups.rst`: the spare group table, generated by `scripts/spare_table.py`
