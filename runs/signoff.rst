@@ -150,11 +150,18 @@ Misses
   change comes with the RTL's new placement, not with the spares. The unit
   picture shows the predictor's registers split between the south-west
   corner and the SRAM channel, and most of the new clones belong to
-  predictor set gates (2 to 5 clones each, 1 in release 1.2).
+  predictor set gates (2 to 5 clones each, 1 in release 1.2). The 26
+  earliest sinks are replay buffer gate clones on taps 33, 35, 36 and 37 and
+  their splits (186.2 to 193.5 ps). The size balance of the tree stage and
+  of the first ECO round (``flow/clock_sizing.tcl``) measures a tap by the
+  registers behind its gate clones and never by the gate pins themselves,
+  which the project's skew check counts as sinks, so nothing held those
+  pins within 70 ps of the latest register. That is the fix for the next
+  attempt.
 - The VSS row above the tag column is the short row segment where run 8's
   VSS peak stood (run record "Static IR drop"), which release 1.1 cleared
   by moving a clock buffer off it. Run 12's peak there is a repair buffer.
-- VSS drop 1.569% against 1.37%. The map shows one hot row along the north
+- VSS drop 1.569% against 1.37%. The map (``doc/ir_VSS.png``) shows one hot row along the north
   edge of the tag SRAM column's halo (y = 116.1 um, x = 21.8 to 40.5 um).
   Its M1 and M2 ``VSS`` rail runs from x = 2.16 to 40.45 um with no strap
   via east of the tag column's west edge, so the cells there draw their

@@ -86,7 +86,9 @@ skew and VSS drop misses are not yet listed in `signoff/pending`, which needs th
 
 - Core clock skew 79.7 ps against 70 ps. The clock gates split into 620 clones against release
   1.2's 542, because the RTL's new placement spreads the predictor's gated registers (a trial
-  without spares gave 636), and gate pins now arrive from 186.2 ps.
+  without spares gave 636), and gate pins now arrive from 186.2 ps. The tree's size balance
+  measures a tap by the registers behind its gates and not by the gate pins, which the skew
+  check counts.
 - VSS drop 1.569% against 1.37%, in the row along the north edge of the tag column's halo, whose
   rail has no strap via for 18 um.
 - The last ECO round's FF session times the nets its repair changes with no wire, a lower bound,
