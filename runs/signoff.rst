@@ -163,9 +163,14 @@ Misses
   by moving a clock buffer off it. Run 12's peak there is a repair buffer.
 - VSS drop 1.569% against 1.37%. The map (``doc/ir_VSS.png``) shows one hot row along the north
   edge of the tag SRAM column's halo (y = 116.1 um, x = 21.8 to 40.5 um).
-  Its M1 and M2 ``VSS`` rail runs from x = 2.16 to 40.45 um with no strap
-  via east of the tag column's west edge, so the cells there draw their
-  current along up to 18 um of rail.
+  Its M1 and M2 ``VSS`` rail (y = 116.1 um) runs from x = 2.16 to 40.45 um,
+  and its last via to the M5 straps stands at x = 18.85 um, west of the
+  column. The rail lies on the halo's north edge (116.096 um), where the
+  grid puts no via, while the rails from y = 116.64 um up have vias every
+  5.4 um. The cells of that row draw their current along up to 22 um of
+  rail. A placement blockage on the row, or a grid rule that reaches the
+  rail, is the fix for the next attempt; a blockage must leave the row
+  filled, since sign-off's LVS wants every row filled.
 - Power 43.14 mW meets the 43.2 mW target and misses the 43.0 mW aim.
 
 These are the first attempt at each. Release 1.3 is not made, and release
