@@ -66,6 +66,12 @@ again. The spare check passed every item: 588 of 588 spares kept in place
 and size, 1,120 inputs on 112 tie nets, 1.02% of the cell area, and the
 farthest of 46,778 function cells (``wire10804``) 24.28 um from its group.
 
+The data SRAM address pins, where release 1.2's worst path ended (+26.1 ps)
+and where the channel's spare groups could have cost most (design review,
+SP4), have +44.6 ps at SS on their worst path (``u_replay.read[4]`` to
+``addr_in[0]`` of ``u_data_bank1.u_half0.u_sram``), read with the final
+extraction in a session of its own.
+
 Worst paths, from the final stage's extraction, one corner and one mode to a
 session (``make final-timing``):
 
