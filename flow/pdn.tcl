@@ -44,8 +44,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRIDS
 # The SRAM supply pins are M4 bars. The core M5 straps cross them and connect
 # to them here.
+#
+# The core grid places no via within this halo. The first rail above the tag
+# column lies 1.995 um over its macros, so a 2.0 um top halo left that rail
+# with no via from x = 21.8 to 40.5 um, and run 12's VSS peak (1.57%) stood
+# in the row on it. 1.9 um reaches the rail and leaves every other rail as
+# it was.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x28} -voltage_domains CORE \
-    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+    -halo {2.0 2.0 2.0 1.9} -grid_over_boundary
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
