@@ -174,9 +174,13 @@ Misses
   column. The rail lies on the halo's north edge (116.096 um), where the
   grid puts no via, while the rails from y = 116.64 um up have vias every
   5.4 um. The cells of that row draw their current along up to 22 um of
-  rail. A placement blockage on the row, or a grid rule that reaches the
-  rail, is the fix for the next attempt; a blockage must leave the row
-  filled, since sign-off's LVS wants every row filled.
+  rail. The macro grid's halo of 2.0 um keeps the core grid's vias out, and
+  the rail's lower edge lies 1.995 um above the tag macros. Commit 3b29915
+  sets the halo's top side to 1.9 um. The power grid stage run again on run
+  12's floorplan then adds four via stacks (M2 to M5) on that rail at
+  x = 24.25, 29.65, 35.05 and 40.42 um and removes or adds nothing else
+  (44,977 vias before, 44,989 after). Its effect on the drop waits for the
+  next full run.
 - Power 43.14 mW meets the 43.2 mW target and misses the 43.0 mW aim.
 
 These are the first attempt at each. Release 1.3 is not made, and release

@@ -90,7 +90,8 @@ skew and VSS drop misses are not yet listed in `signoff/pending`, which needs th
   measures a tap by the registers behind its gates and not by the gate pins, which the skew
   check counts.
 - VSS drop 1.569% against 1.37%, in the row along the north edge of the tag column's halo, whose
-  rail lies on the halo's edge and has no via to the straps for 22 um.
+  rail lies on the halo's edge and has no via to the straps for 22 um. The grid's macro halo now
+  reaches that rail (four via stacks more at the power grid stage), not yet run to sign-off.
 - The last ECO round's FF session times the nets its repair changes with no wire, a lower bound,
   but not the coupling of the nets beside them. Run 12's worst FF path lost 3.0 ps that way and
   kept +5.7 ps against its session's +8.7 ps.
