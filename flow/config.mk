@@ -117,12 +117,38 @@ export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP
 # to a data SRAM set bit than the extraction did (sign-off +2.6 ps at FF), so
 # run 10 repaired to 12 ps. The last round now times those nets with no wire,
 # a lower bound, and the final stage's FF timing from the extraction is held
-# to sign-off's within 2 ps. 8 ps covers the 5 ps target, those 2 ps and 1 ps
-# of rounding.
-export ECO_FAST_HOLD_MARGIN := 8
+# to sign-off's within 2 ps. Run 12 repaired to 8 ps (the 5 ps target, those
+# 2 ps and 1 ps of rounding): the flow's FF hold then equalled sign-off's, but
+# its worst path kept +5.7 ps against its session's +8.7 ps, since the route
+# after the repair changed the coupling of a net beside the repaired ones,
+# which the lower bound does not cover. 9 ps covers the 5 ps target, those
+# 3 ps and 1 ps of rounding; the agreement of 0.0 ps in run 12 needs none.
+export ECO_FAST_HOLD_MARGIN := 9
 export ECO_SIZE_LATE := 6
 export ECO_SIZE_EARLY := 20
-export ECO_BALANCE_ROUNDS := 2
+export ECO_BALANCE_ROUNDS := 3
+# Trunk balance on the extracted parasitics (flow/clock_sizing.tcl). Run 12's
+# project skew check read 79.7 ps, from gate pins at 186.2 ps in the
+# north-west arm to registers at 265.9 ps in the east arm, whose level-2
+# outputs arrived 21 ps after the north-west arm's. The window of 60 ps keeps
+# 10 ps of the 70 ps skew target for the second round's route; a step adds at
+# most about 6 ps, so a buffer is made weaker only while its latest sink has
+# 10 ps of room. The slew limit keeps 10 ps of the 60 ps clock-path limit;
+# BUFx5 on a level-1 buffer of run 12 read 61.7 ps, BUFx8 44.2 ps. On run
+# 12's routed database and its first extraction, before any ECO route, the
+# two passes took the sinks from 186.6-261.0 ps (74.4 ps) to 203.6-261.5 ps
+# (57.9 ps) with a window of 60 ps; windows of 55 and 50 ps stopped at 62.6
+# and 62.9 ps, since the greedy steps then used up the early branches' room.
+# The size balance's third round follows the trunk's changes; run 12's
+# second round still resized 28 cells.
+export ECO_TRUNK_SIZES := BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export ECO_TRUNK_WINDOW := 60
+export ECO_TRUNK_ROOM := 10
+export ECO_TRUNK_SLEW := 50
+export ECO_TRUNK_ROUNDS := 6
+# A tap whose sinks are all early may take BUFx4f after routing. In run 12
+# the earliest gate pins stood behind taps that were already BUFx6f.
+export ECO_TAP_WEAKEST := BUFx4f_ASAP7_75t_L
 
 # FINISHING
 # Fill goes in after routing, where decap cells could break spacing to the
