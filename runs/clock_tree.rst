@@ -788,3 +788,126 @@ register skew and 24.6 ps of port skew.
      - 47.0 ps
      - 32.8 ps
      - at most 60 ps
+
+Release 1.3: the trunk balance
+------------------------------
+
+Run 12's miss
+~~~~~~~~~~~~~
+
+Run 12 (release 1.3's first full run) read 79.7 ps over 8,165 sinks, against
+the target of 70 ps: gate pins from 186.2 ps, register pins up to 265.9 ps.
+``make clock-report`` (``flow/clock_report.tcl``) gives every trunk buffer
+and tap of the final database with its input and output arrival and the
+earliest (gate pins counted) and latest sink below it, at SS on the final
+extraction; on run 12 it reproduces the skew check's 186.2 to 265.9 ps. The
+level-2 outputs of the four arms arrived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arm (level-1 buffer)
+     - Level-2 outputs, final extraction
+     - Level-2 outputs, tree stage estimate
+   * - 0, west (``clkbuf_tree_1_0``)
+     - 164.7 to 178.8 ps
+     - 177.0 to 192.8 ps
+   * - 1, south-east (``clkbuf_tree_1_1``)
+     - 169.2 to 172.5 ps
+     - 178.1 to 181.7 ps
+   * - 2, north-west (``clkbuf_tree_1_2``)
+     - 155.9 to 159.6 ps
+     - 167.6 to 174.0 ps
+   * - 3, east (``clkbuf_tree_1_3``)
+     - 176.9 to 181.4 ps
+     - 179.7 to 181.6 ps
+
+The tree stage balances on placement parasitics with clock wires as M5.
+After routing, arms 0 to 2 came out 6 to 14 ps faster than that estimate at
+their level-2 outputs and arm 3 only 0.2 to 3.1 ps faster; the routed net
+of ``clkbuf_tree_1_3`` holds 23.1 fF against 12.5 to 17.5 fF for the other
+level-1 nets (final SPEF). So the north-west arm's taps, already at their
+weakest size (``BUFx6f``), drove at 185.4 to 201.3 ps and the east arm's
+level-2 buffer ``clkbuf_tree_2_12`` fed taps at up to 226.6 ps. The size
+balance of the first ECO round resizes leaves and taps only, and no size of
+a leaf or tap could take back a whole arm's 20 ps.
+
+The fix
+~~~~~~~
+
+The first ECO round now balances the trunk too (``trunk_balance`` in
+``flow/clock_sizing.tcl``, called from ``flow/skew_eco.tcl``), on the
+extracted parasitics. A level-1 or level-2 buffer or a tap whose earliest
+sink, gate pins counted, lies more than 60 ps (``ECO_TRUNK_WINDOW``) before
+the latest sink of the tree, and whose own latest sink lies more than 10 ps
+(``ECO_TRUNK_ROOM``) before it, is made one size weaker; a step whose output
+slew at SS passes 50 ps (``ECO_TRUNK_SLEW``) at the cell or any of its
+loads is taken back. Trunk and size balance run twice in turn, and the taps
+may take ``BUFx4f`` after routing, a step below the tree stage's weakest.
+The trunk sizes were measured on run 12's final database, resizing the
+north-west arm's buffers in one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clkbuf_tree_1_2`` as
+     - Its level-2 loads' outputs
+     - Its output slew
+   * - ``BUFx16f`` (built)
+     - 155.9 to 159.6 ps
+     - 27.3 ps
+   * - ``BUFx12f``
+     - 155.8 to 159.5 ps
+     - 31.2 ps
+   * - ``BUFx10``
+     - 162.8 to 166.4 ps
+     - 36.9 ps
+   * - ``BUFx8``
+     - 169.2 to 172.6 ps
+     - 44.2 ps
+   * - ``BUFx6f``
+     - 166.7 to 170.1 ps
+     - 51.0 ps
+   * - ``BUFx5``
+     - 178.3 to 181.7 ps
+     - 61.7 ps
+
+``BUFx12f`` gains nothing and ``BUFx6f`` is faster than ``BUFx8``, so the
+list is ``BUFx5``, ``BUFx8``, ``BUFx10``, ``BUFx16f``, and the slew limit
+keeps ``BUFx5`` off a level-1 buffer.
+
+``make balance-trial`` runs the first ECO round's clock balance on the
+routed database and the extraction that the round reads, and reports the
+tree before and after; it saves nothing and routes nothing. On run 12's
+``8_route`` database and ``9_eco`` extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balance
+     - ``clk`` sinks
+     - Skew
+   * - as routed, before the ECO
+     - 186.6 to 261.0 ps
+     - 74.4 ps
+   * - trunk, one pass, level 1 and 2 only (first version)
+     - 197.5 to 261.5 ps
+     - 64.1 ps
+   * - trunk and taps, two passes, window 60 ps (committed)
+     - 203.6 to 261.5 ps
+     - 57.9 ps
+   * - the same with a window of 55 ps
+     - 198.9 to 261.5 ps
+     - 62.6 ps
+   * - the same with a window of 50 ps
+     - 198.6 to 261.5 ps
+     - 62.9 ps
+
+The committed balance made ``clkbuf_tree_1_2`` a ``BUFx8``, four level-2
+buffers ``BUFx10`` and three taps ``BUFx4f``; the worst slew at a resized
+cell or its loads was 44.8 ps (``clkbuf_tap_35``). The narrower windows spend the early branches'
+room on their first steps and stop sooner, so 60 ps was kept. The trial
+leaves out what the ECO's repair and route do afterwards: on run 12, the
+measure went from 74.4 ps before the first ECO round to 79.7 ps on the final
+database, with the latest sink from 261.0 to 265.9 ps. Run 13 is the first
+full run with the fix (section Run 13 of run record "Whole sign-off").

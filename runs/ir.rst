@@ -135,3 +135,43 @@ Run 10, release 1.1, passed on both rails at 43.02 mW::
 
 Both are under release 1.0's 1.52% and 1.37%. Its maps replace release
 1.0's in ``doc/``.
+
+Run 12 and the grid fix
+-----------------------
+
+Run 12, release 1.3's first full run, passed sign-off's limit of 2.4% on
+both rails but missed release 1.3's targets on VSS::
+
+    drop/VDD   pass  1.4707 % (at most 2.4), 10.3 mV at clkbuf_tree_2_7 (127.71, 81.27)
+    drop/VSS   pass  1.5689 % (at most 2.4), 11 mV at wire11021 (38.178, 116.1)
+
+The VSS peak lay in the row on the tag SRAM column's north halo edge, whose
+rail had no via to the straps for 22 um (run record "Whole sign-off",
+section Run 12). Commit 3b29915 sets the SRAM macro grid's top halo to
+1.9 um, so that the core grid reaches that rail; its power grid stage adds
+four M2 to M5 via stacks there and changes no other via.
+
+Before run 13, the fix was tried on run 12's own layout: the grid of a copy
+of sign-off's ``final.odb`` from run 12 was taken off and built again by
+the power grid stage's commands, once with the old halo and once with the
+new, and the VSS solve that sign-off had written for run 12 (its script,
+with run 12's instance powers and bump sources) was run again by hand on
+each copy, with only the database path changed. This is a diagnosis, not a
+sign-off figure, and no project file runs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of run 12's layout
+     - Worst VSS drop
+     - At
+   * - grid built again, 2.0 um halo (as run 12)
+     - 10.982 mV (1.569%)
+     - ``wire11021`` (38.178, 116.1), as sign-off's run 12
+   * - grid built again, 1.9 um top halo (commit 3b29915)
+     - 8.810 mV (1.259%)
+     - ``clkbuf_tree_2_13`` (125.118, 124.74)
+
+The old halo gives sign-off's figure to the microvolt, so the rebuilt grid
+matches run 12's, and the new one takes the peak off the halo row and
+under the 1.37% target. Run 13 gives the sign-off figure.

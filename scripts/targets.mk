@@ -61,3 +61,24 @@ timing-agreement:
 
 timing-agreement-selftest:
 	python3 scripts/timing_agreement.py $(TIMING_DIR) $(SIGNOFF_OUT)/report.json --tolerance $(TIMING_TOLERANCE) --selftest
+
+# CLOCK TREE REPORT AND BALANCE TRIAL
+# Arrivals at every trunk buffer and tap of the final database, on its
+# extraction (flow/clock_report.tcl). The trial runs the first ECO round's
+# clock balance on the routed database and the extraction that round reads,
+# and reports the tree before and after it; it saves nothing.
+CLOCK_REPORT_DB ?= $(FINAL_ODB)
+CLOCK_REPORT_SPEF ?= $(BUILD)/final/ttag.spef
+BALANCE_TRIAL_DB ?= $(BUILD)/8_route/ttag.odb
+BALANCE_TRIAL_SPEF ?= $(BUILD)/9_eco/routed.spef
+CLOCK_REPORT_RUN = mkdir -p $(TARGET_LOGS); STAGE_INPUT=$(1) SPEF_FILE=$(2) REPORT_FILE=$(TARGET_LOGS)/$(3).txt BALANCE_TRIAL=$(4) \
+    SDC_FILE=$(FUNC_SDC) CORNER_LIB_FILES='$(SLOW_LIB_FILES)' $(OPENROAD) -log $(TARGET_LOGS)/$(3).log flow/clock_report.tcl \
+    > /dev/null || (tail -20 $(TARGET_LOGS)/$(3).log; exit 1); grep -E "clk sinks" $(TARGET_LOGS)/$(3).log
+
+.PHONY: clock-report balance-trial
+
+clock-report:
+	@$(call CLOCK_REPORT_RUN,$(CLOCK_REPORT_DB),$(CLOCK_REPORT_SPEF),clock_report,0)
+
+balance-trial:
+	@$(call CLOCK_REPORT_RUN,$(BALANCE_TRIAL_DB),$(BALANCE_TRIAL_SPEF),balance_trial,1)
