@@ -34,6 +34,7 @@ step spares make check-spares
 step final-timing make final-timing
 step timing-agreement make timing-agreement
 step timing-agreement-selftest make timing-agreement-selftest
+step clock-report make clock-report
 
 # HAND-OFF VIEWS
 # The activity view is taken from the sign-off run, so the views follow it.
