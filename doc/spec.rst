@@ -723,10 +723,13 @@ never by delay buffers.
      - 4 ``BUFx16f``, each driving one level-1 buffer
      - 0.15 of the way from the middle of the level-1 buffers toward its own
    * - level 1, level 2
-     - 4 and 16 ``BUFx16f``, each driving four of the level below
+     - 4 and 16 ``BUFx16f``, each driving four of the level below; after
+       routing, a buffer of an early branch may be made ``BUFx10``,
+       ``BUFx8`` or ``BUFx5`` (trunk balance, below)
      - the middle of the four it drives
    * - taps
-     - about 100 buffers, ``BUFx6f`` to ``BUFx16f`` by load
+     - about 100 buffers, ``BUFx6f`` to ``BUFx16f`` by load, and after
+       routing ``BUFx4f`` where all their sinks are early
      - the centroid of their leaf cells
    * - leaf cells
      - gate clones (``ICGx3`` to ``ICGx5``), flop leaves (``BUFx3`` or
@@ -803,15 +806,32 @@ Every cell is LVT. The steps of the stage are as follows.
        is left to the ECO.
      - ``PORT_BUFFER_CELLS``, ``PORT_BUFFER_CAP`` 5, ``SETUP_MARGIN``
    * - routed balance, ECO round 1
-     - Two rounds of the same balance on extracted parasitics, with 6 ps late
-       and 20 ps early, ahead of the round's setup and hold repair. The
-       resized cells are legalized and their nets routed again.
-     - ``ECO_BALANCE_ROUNDS`` 2, ``ECO_SIZE_LATE`` 6, ``ECO_SIZE_EARLY`` 20
+     - On extracted parasitics, ahead of the round's setup and hold repair,
+       two passes of a trunk balance and then the size balance. The trunk
+       balance makes a level-1 or level-2 buffer or a tap one size weaker
+       while its earliest sink, gate pins counted, lies more than 60 ps
+       before the tree's latest sink and its own latest sink more than 10 ps
+       before it, and takes back any step whose slew at SS passes 50 ps; a
+       buffer that was made weaker and holds the latest sink is made
+       stronger again. The size balance is the tree stage's, with 14 ps late
+       and 20 ps early, three rounds, under the same slew limit. The resized
+       cells are legalized and their nets routed again.
+     - ``ECO_TRUNK_SIZES``, ``ECO_TRUNK_WINDOW`` 60, ``ECO_TRUNK_ROOM`` 10,
+       ``ECO_TRUNK_SLEW`` 50, ``ECO_TAP_WEAKEST``, ``ECO_BALANCE_ROUNDS``
+       3, ``ECO_SIZE_LATE`` 14, ``ECO_SIZE_EARLY`` 20
    * - ECO round 2
      - Leaves the clock alone, so that its hold repair at SS and FF sees the
        clock as routed and extracted. Cells beside its new cells keep their
        clock wires.
      -
+
+The tree stage balances on placement parasitics with clock wires as M5. In
+run 12, release 1.3's first full run, routing made three arms 6 to 14 ps
+faster than that estimate at their level-2 outputs and the east arm only 0.2
+to 3.1 ps faster, so the north-west arm's taps drove about 20 ps before the
+east arm's, at their weakest size, and the skew read 79.7 ps. No leaf or tap
+size takes back a whole arm, hence the trunk balance after routing (run
+record "Clock tree skew", section Release 1.3: the trunk balance).
 
 Each size list holds only sizes that get faster step by step at their load,
 and none that breaks the 60 ps clock-pin slew limit at SS. An ``ICGx2`` clone
@@ -831,7 +851,7 @@ Skew budget
 
 The requirements' 80 ps is taken as the spread of the late rising arrival over
 every ``clk`` sink at SS, with extracted parasitics: the flops, the SRAM clock
-pins and the gate clone pins. Release 1.1 aims at 70 ps, so that 10 ps stay
+pins and the gate clone pins. Releases 1.1 to 1.3 aim at 70 ps, so that 10 ps stay
 in hand. A gate pin arrives one clone delay ahead of its flops, so the
 earliest sinks are gate pins and the latest are flops, and we share out the
 70 ps as follows.
@@ -844,7 +864,8 @@ earliest sinks are gate pins and the latest are flops, and we share out the
      - Source
    * - latest leaf past the median leaf
      - 8
-     - ``CTS_SIZE_LATE`` (6 in the ECO, ``ECO_SIZE_LATE``)
+     - ``CTS_SIZE_LATE`` (14 in the ECO, ``ECO_SIZE_LATE``, where the
+       trunk balance sets the window)
    * - a clone of 12 flops, its pin to its flops
      - 39
      - ``ICGx5`` at 12 fF, SS

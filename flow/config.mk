@@ -124,7 +124,14 @@ export HOLD_BUFFER_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP
 # which the lower bound does not cover. 9 ps covers the 5 ps target, those
 # 3 ps and 1 ps of rounding; the agreement of 0.0 ps in run 12 needs none.
 export ECO_FAST_HOLD_MARGIN := 9
-export ECO_SIZE_LATE := 6
+# The size balance after routing makes a leaf stronger only when its latest
+# sink is 14 ps past the median leaf. On run 12's routed database, with the
+# trunk balance below, 6 ps gave 57.9 ps of skew and 14 ps 60.9 ps, but 6 ps
+# made about 60 leaves stronger and put 0.10 mW more on the clock network
+# (4.12 against 4.02 mW, OpenSTA at SS with the clock's own activity), where
+# run 12 left 0.06 mW under the 43.2 mW power target; and each resized leaf's
+# clock net is routed again after the balance has timed it.
+export ECO_SIZE_LATE := 14
 export ECO_SIZE_EARLY := 20
 export ECO_BALANCE_ROUNDS := 3
 # Trunk balance on the extracted parasitics (flow/clock_sizing.tcl). Run 12's

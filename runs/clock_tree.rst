@@ -893,7 +893,7 @@ tree before and after; it saves nothing and routes nothing. On run 12's
    * - trunk, one pass, level 1 and 2 only (first version)
      - 197.5 to 261.5 ps
      - 64.1 ps
-   * - trunk and taps, two passes, window 60 ps (committed)
+   * - trunk and taps, two passes, window 60 ps, leaves 6 ps late
      - 203.6 to 261.5 ps
      - 57.9 ps
    * - the same with a window of 55 ps
@@ -902,11 +902,32 @@ tree before and after; it saves nothing and routes nothing. On run 12's
    * - the same with a window of 50 ps
      - 198.6 to 261.5 ps
      - 62.9 ps
+   * - window 60 ps, leaves 10 ps late
+     - 200.2 to 261.5 ps
+     - 61.4 ps
+   * - window 60 ps, leaves 14 ps late (committed)
+     - 200.2 to 261.0 ps
+     - 60.9 ps
+   * - window 55 ps, leaves 14 ps late
+     - 198.9 to 261.0 ps
+     - 62.1 ps
+   * - window 50 ps, leaves 14 ps late
+     - 198.6 to 261.0 ps
+     - 62.4 ps
 
-The committed balance made ``clkbuf_tree_1_2`` a ``BUFx8``, four level-2
-buffers ``BUFx10`` and three taps ``BUFx4f``; the worst slew at a resized
-cell or its loads was 44.8 ps (``clkbuf_tap_35``). The narrower windows spend the early branches'
-room on their first steps and stop sooner, so 60 ps was kept. The trial
+With leaves at 6 ps late, the balance made ``clkbuf_tree_1_2`` a ``BUFx8``,
+four level-2 buffers ``BUFx10`` and three taps ``BUFx4f``; the worst slew at
+a resized cell or its loads was 44.8 ps (``clkbuf_tap_35``). The narrower
+windows spend the early branches' room on their first steps and stop
+sooner, so 60 ps was kept. The leaves' late limit was first the tree
+stage's 6 ps. The clock network's power, read by OpenSTA at SS with the
+clock's own activity in the same trial sessions, was 4.03 mW before the
+balance, 4.09 mW after release 1.2's balance, 4.12 mW after the new one at
+6 ps, 4.04 mW at 10 ps and 4.02 mW at 14 ps: at 6 ps about 60 leaves were
+made stronger for 3 ps of skew, where run 12 left 0.06 mW under the 43.2 mW
+power target, and each resized leaf's clock net is routed again after the
+balance has timed it. So the committed limit is 14 ps (``ECO_SIZE_LATE``),
+which resized 8 trunk buffers and taps and 2 leaves in the trial. The trial
 leaves out what the ECO's repair and route do afterwards: on run 12, the
 measure went from 74.4 ps before the first ECO round to 79.7 ps on the final
 database, with the latest sink from 261.0 to 265.9 ps. Run 13 is the first
