@@ -5,19 +5,19 @@ ttag,bench_throughput_end_ns,3117.6
 ttag,bench_throughput_start_ns,1948.6
 ttag,bench_virus_end_ns,6211
 ttag,bench_virus_start_ns,3209.9
-ttag,cell_area_um2,6514.33
+ttag,cell_area_um2,6513.57
 ttag,core_area_um2,23718
 ttag,die_area_um2,25086.2
 ttag,excepted_endpoints,722
 ttag,exceptions,10
-ttag,hold_slack_ns,0.005697
+ttag,hold_slack_ns,0.008957
 ttag,max_delays_ns,15.776
 ttag,period_ns,1.176
-ttag,power_mw,43.1428
-ttag,setup_slack_ns,0.03055
+ttag,power_mw,43.0405
+ttag,setup_slack_ns,0.028303
 ttag,synth_cells,42057
 ttag,timed_endpoints,43279
-ttag,wire_length_um,391547
+ttag,wire_length_um,391373
 ttag_eco1,bench_hit_latency_cycles,7
 ttag_eco1,bench_hit_quads_per_kcycle,1000
 ttag_eco1,bench_throughput_end_ns,3117.6

@@ -156,10 +156,11 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/as
 | `make bench` | `signoff run signoff/ttag.toml --only lock,design,bench` |
 | `make place` | Synthesis, floorplan with the spare groups, power grid, placement and the scan swap, each stage saved under `build/ttag/` |
 | `make model` | The Rumur protocol models (outside CI, about five minutes) |
-| `make signoff` | Builds every stage to GDS with its two ECO rounds, signs it off (`signoff/ttag.toml`), runs the project's checks (targets, floorplan, spares, per-corner timing and its agreement with sign-off), writes and checks the hand-off views, draws the IR maps and pictures, and runs the four-state check, the scan flush, the virus enables and the counter proofs. Each step prints its time. |
+| `make signoff` | Builds every stage to GDS with its two ECO rounds, signs it off (`signoff/ttag.toml`), runs the project's checks (targets, floorplan, spares, per-corner timing and its agreement with sign-off) and the clock report, writes and checks the hand-off views, draws the IR maps and pictures, and runs the four-state check, the scan flush, the virus enables and the counter proofs. Each step prints its time. |
 | `make final` | The final database and GDS under `build/ttag/` |
 | `make check-spares`, `make check-spares-selftest` | The spare check on the final database against the floorplan's, and its self-test on bad copies of the placed database |
 | `make final-timing`, `make timing-agreement` | The worst setup and hold paths from the final extraction, one corner and one mode to a session, and the check that the flow's FF hold agrees with sign-off's within 2 ps |
+| `make clock-report`, `make balance-trial` | Arrivals at every trunk buffer and tap of the final database on its extraction, and the first ECO round's clock balance tried on the routed database (nothing saved) |
 | `make formal`, `make formal-failonce`, `make bench-failonce` | The counters' proof, the same proof failing on release 1.1's counters, and the ring test failing on release 1.1's ring |
 
 `build/` may be a link to a cache folder. A stage reruns when the content of its inputs changes.
