@@ -75,10 +75,11 @@ the bump holds each landing at its nominal voltage.
 The block's share of the static IR drop is 2.4% of supply at power-virus
 power, which is the requirements' 3% at 1.25 times that power. The chip grid
 and bumps above the landings must keep their own drop out of that share,
-since the drops of the two levels add. Run 11's ECO database (release 1.2)
-read 1.45% on VDD and 1.30% on VSS at 43.0 mW in the virus window, as run 10
-(release 1.1) did, and run 7 (release 1.0) 1.52% and 1.37% at 45.5 mW (run
-records "Static IR drop" and "Whole sign-off", section Run 11).
+since the drops of the two levels add. Run 13's database (release 1.3) read
+1.45% on VDD and 1.22% on VSS at 43.0 mW in the virus window, run 11's ECO
+database (release 1.2) 1.45% and 1.30%, as run 10 (release 1.1) did, and
+run 7 (release 1.0) 1.52% and 1.37% at 45.5 mW (run records "Static IR
+drop" and "Whole sign-off", sections Run 13 and Run 11).
 
 Clocks
 ------
@@ -111,10 +112,11 @@ them.
 The block's tree on ``clk`` has an 80 ps skew target at SS. The port budgets
 count from the clock's mean arrival at the block's registers, not at the
 ``clk`` pin. ``at_mean_arrival`` in the constraints takes as reference the
-register whose latency is nearest the mean. The ECO's sign-off in run 11
-(release 1.2) read a mean latency of 222.6 ps and a skew of 24.6 ps among the
-port registers at SS, as run 10 (release 1.1) did, against release 1.0's
-303.0 and 35.8 ps (run record "Whole sign-off", sections Run 11, Run 10 and
+register whose latency is nearest the mean. The sign-off of run 13 (release
+1.3) read a mean latency of 227.4 ps and a skew of 24.7 ps among the port
+registers at SS; the ECO's sign-off in run 11 (release 1.2) read 222.6 and
+24.6 ps, as run 10 (release 1.1) did, against release 1.0's 303.0 and
+35.8 ps (run record "Whole sign-off", sections Run 13, Run 11, Run 10 and
 Run 7). The Liberty models carry the latency in their arcs from the ``clk``
 pin, so chip timing should read the block through them.
 
@@ -303,9 +305,10 @@ No combinational path runs through the block between two ports. The load-return
 bus belongs to the shader core. The block owns only its two register stages,
 and the chip must count them in the core's load pipeline.
 
-The ECO's sign-off in run 11 (release 1.2) read +26.1 ps of setup and
-+12.0 ps of hold (at FF) in both modes, with every port on its budget, as
-run 10 (release 1.1) did (run record "Whole sign-off", sections Run 11 and
+The sign-off of run 13 (release 1.3) read +28.3 ps of setup (at SS) and
++9.0 ps of hold (at FF) in both modes, with every port on its budget. The
+ECO's sign-off in run 11 (release 1.2) read +26.1 and +12.0 ps, as run 10
+(release 1.1) did (run record "Whole sign-off", sections Run 13, Run 11 and
 Run 10). Release 1.0 read +20.3 and +6.7 ps. Run 5
 had left -3.1 ps of hold at FF at five request inputs; the third ECO round
 closed them.
@@ -427,8 +430,8 @@ After a full load of L shifts, the flop at position p holds the bit applied
 at shift L - p, complemented where ``inverted`` is 1, and ``scan_out`` carries
 the complement of the flop at position L - 1. ``make scan-check`` traces every
 chain in the scan-inserted netlist and shifts a flush pattern through all 17,
-and it passed on the hand-off netlist and chain view of run 11's ECO
-database (run record "Whole sign-off", section Run 11).
+and it passed on the hand-off netlist and chain view of run 13's database
+(release 1.3; run record "Whole sign-off", section Run 13).
 
 Hand-off views
 --------------
@@ -495,9 +498,9 @@ The read-back check compares ports and directions in the LEF, each model and
 both netlists with the database, each pin's edge, the chain lengths and clocks
 traced through the netlist, the SPEF's nets, the GDS layer set (nothing but
 the supply straps above M7) and the SDC and activity against the sign-off run.
-Each part was seen to fail on a doctored view. Release 1.2's views come from
-run 11's ECO database and its sign-off run, and passed all 45 read-back
-checks (run record "Whole sign-off", section Run 11).
+Each part was seen to fail on a doctored view. Release 1.3's views come from
+run 13's database and its sign-off run, and passed all 45 read-back checks
+(run record "Whole sign-off", section Run 13).
 
 Spare cells
 -----------
@@ -545,6 +548,19 @@ Figures that rest on an estimate
   not from timing analysis.
 - The cell counts per unit in the specification, which are the plan's.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 has release 1.2's function, now in its RTL, and is built from it
+in one flow with no ECO stage. The die, pins and their order, the macro
+places and the port budgets are release 1.2's. The base is placed and routed
+anew around the 28 spare groups, so every view changes and must be taken
+from release 1.3 as a whole: the timing models (mean clock latency 227.4 ps
+at SS against 222.6 ps), the SPEF, the netlists, and the scan chain view,
+since the chains are stitched again on the new placement (15 of 471 flops,
+one of 470 and the ring chain of 106). The spare groups and what a later
+metal-only fix may do with them are in section Spare cells.
+
 Changes in release 1.2
 ----------------------
 
@@ -564,17 +580,13 @@ driver and the ring controller.
 Sign-off
 --------
 
-Release 1.3, with the spare groups above, is not made yet. Its first full
-run (run 12, commit 50a5e76) gave SIGNOFF PASS, but the core clock skew
-(79.7 ps against 70) and the VSS drop (1.569% against 1.37%) missed its
-targets (run record "Whole sign-off", section Run 12).
-
-The block is signed off as release 1.2 (commit eac5ae7, tag v1.2), release 1.1 with ECO 1.
-In run 11 the sign-off gave SIGNOFF PASS for the rebuilt base (27 checks)
-and for the ECO (28 checks, with the frozen check against release 1.1's
-database), ``signoff/pending`` holds no sign-off row, and every project check
-passes on the ECO's database, the core clock skew at 61.4 ps over all
-``clk`` sinks against 70 ps. The release runs are recorded in the run record
-"Whole sign-off", section Release 1.2. Releases 1.1 (tag v1.1, commit
+The block is signed off as release 1.3 (commit 8f509be, tag v1.3). In run
+13, one ``make signoff`` from a clean checkout of that commit, the sign-off
+gave SIGNOFF PASS (27 checks), ``signoff/pending`` holds no sign-off row, and
+every project check passes on its database, the core clock skew at 60.0 ps
+over all ``clk`` sinks against 70 ps. Its first full run (run 12, commit
+50a5e76) had passed sign-off but missed the skew and VSS drop targets. The
+runs are recorded in the run record "Whole sign-off", sections Run 13 and
+Release 1.3. Releases 1.2 (tag v1.2, commit eac5ae7), 1.1 (tag v1.1, commit
 eee83d2) and 1.0 (tag v1.0, commit 9e8d692) stay buildable. The weaknesses
 that stay listed are in the README.

@@ -885,7 +885,11 @@ SRAM pins from 238.9 to 249.6 ps (run record "Clock tree skew", section
 Routed result of run 10). Run 9's tree stage had read 61.8 ps on placement
 parasitics and its routed database 67.1 ps, so routing can take most of the
 8 ps share. The balance never adds a cell, so the latest sink sets the top
-of the window only through the sizes of its leaf and tap.
+of the window only through the sizes of its leaf and tap. Run 13, release
+1.3, read 60.0 ps with the trunk balance after routing: gate pins from 201.3
+to 224.2 ps, register pins from 218.4 to 261.3 ps and SRAM pins from 246.7 to
+254.7 ps (run record "Whole sign-off", section Run 13), where the same
+balance had left 60.2 ps before the ECO's repair and route.
 
 Insertion delay
 ^^^^^^^^^^^^^^^

@@ -309,6 +309,19 @@ beside this table give the tools' lines and the diagnosis of each run.
      - 0 (router); DRC and LVS pass
      - 6,514
      - Whole sign-off
+   * - final-13
+     - 8f509be
+     - Release 1.3: trunk balance after routing, SRAM macro grid top halo
+       1.9 um, FF hold margin 9 ps; SIGNOFF PASS for ``ttag`` (27 checks)
+       in one clean ``make signoff``, every step passed; skew 60.0 ps, VSS
+       drop 1.223%, power 43.04 mW; ``--release`` PASS at 798e566
+     - +28.3
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 6,514
+     - Whole sign-off, Clock tree skew
 
 Verification runs (bench, mutants, models) are recorded in
 the run record "Bench, mutants and the Yosys view of the RTL".

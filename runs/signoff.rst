@@ -1,6 +1,191 @@
 Whole sign-off
 ==============
 
+Run 13: release 1.3
+-------------------
+
+``SIGNOFF_ARGS=--record SIGNOFF_CORES=14 NUM_THREADS=14 make signoff`` ran
+on a fresh clone of commit 8f509be with an empty ``build/``, from 04:06:33
+to 07:04:13 (2 h 57 min 40 s, 10,660 s), in one uninterrupted run. CI on four
+threads shared the machine for its first 6 minutes, and release 1.3's
+``--release`` run its last 13 minutes. The stages took 1.6 minutes to the
+floorplan, 0.4 to the power grid, 7.4 to placement, 4.5 to the tree, 3.1 to
+global route, 42.7 in detailed route, 28.6 and 26.8 in the two ECO rounds
+and 0.5 to the final database (build step 7,085 s with the SRAM views). The
+sign-off run took 1,220 s. Its verdict::
+
+    SIGNOFF PASS ttag: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Run 13 differs from run 12 in the first ECO round's clock balance (commits
+a41132c and 8f509be: trunk balance, taps down to ``BUFx4f``, leaves made
+stronger only 14 ps past the median), the FF hold margin (9 ps for 8), the
+SRAM macro grid's top halo (3b29915) and the three project checks fixed
+after run 12 (09c6a3d). Every stage up to detailed routing took the same
+inputs apart from the power grid's four via stacks, and the tree stage's
+balance log equals run 12's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures and notes
+   * - slack
+     - pass
+     - setup +28.3 ps (SS, functional), +549.5 ps (SS, shift); hold +23.6
+       ps (SS), +14.9 ps (TT), +9.0 ps (FF), both modes
+   * - clocks
+     - pass
+     - clock-pin slew 32.7 ps at TT, register skew 38.3 ps, port skew
+       24.7 ps, mean latency 227.4 ps
+   * - power
+     - pass
+     - 43.04 mW in the virus window: clock 4.01, sequential 8.83,
+       combinational 13.04, macro 17.17 mW
+   * - ir
+     - pass
+     - VDD 1.449% (10.1 mV at ``clkbuf_tree_2_7``, 127.71, 81.27), VSS
+       1.223% (8.56 mV at ``clkbuf_tree_2_13``, 125.118, 124.74)
+   * - equiv, rtl, structure
+     - pass
+     - 6, 6 and 6 items, with the 588 spare cells in the netlist
+   * - routing, drc, lvs
+     - pass
+     - 391,373 um and 509,895 vias, 0 opens, shorts or rule violations
+   * - mutants, coverage, bench
+     - pass
+     - 28 of 30 and 18 of 20, 100% of lines and 97.9% of branches, 16 of
+       16 bench items, throughput 1000, hit latency 7
+   * - goals, size, placement
+     - pass
+     - 47,400 placed cells, 6,513.6 um2 of cells, die 25,086 um2
+
+All 21 steps of the make signoff passed (``21 passed, 0 failed``): build
+7,085 s, sign-off 1,220, targets 257, floorplan 9, spares 27, final timing
+343, timing agreement 1 and its self-test 0, clock report 74, views 446, IR
+maps 9, layout, unit and spare pictures 25, 24 and 21, spare table 2,
+four-state check 1, scan flush 47, virus enables 908, counter proof 3 and
+its failing input 2, and the ring test's failing input 156 s.
+The project's checks on the final database:
+
+- Core clock skew 60.0 ps over 8,165 sinks (limit 70 ps), latest sink
+  261.3 ps (limit 280 ps): gate pins 201.3 to 224.2 ps, register pins 218.4
+  to 261.3 ps, SRAM pins 246.7 to 254.7 ps. The earliest sink is
+  ``u_replay.g_entry[7].u_gate.u_icg_clone5/CLK``, behind the tap that
+  held run 12's earliest (186.2 ps), and the latest a predictor register
+  of ``g_bank[1].g_set[41]``.
+- Clock-path slew 47.6, 43.3 and 42.5 ps at SS, TT and FF in both modes, at
+  ``clkbuf_tree_0_3/A``; SLVT 0%; outline, floorplan and scan targets.
+- Spares: 588 of 588 kept in place and size, 1,120 inputs on 112 tie nets,
+  1.02% of the cell area, the farthest of 46,812 function cells
+  (``wire10804``) 24.28 um from ``spare_g08``.
+- Views: 45 read-back checks; scan flush of the 17 chains through the
+  hand-off netlist (15 of 471, one of 470, the ring chain of 106; the 56
+  spare flops on none); four-state reset check (600 cycles, no unknown
+  control output); virus enables; the counters' proof and both failing
+  inputs.
+- ``make timing-agreement``: the flow's timing of the final extraction equals
+  sign-off's (0.0 ps) on the worst setup and hold path of every corner in
+  both modes.
+- Hold buffers 1,046: 361 ``HB4xp67`` at SS in round 1, 657 and 28
+  ``BUFx2`` at FF in rounds 1 and 2 (``scripts/hold_buffers.py``; none at
+  an output port, 83 strings of two). No clock cell was added after routing:
+  the two ``BUFx3_ASAP7_75t_L`` of round 1 drive data nets.
+
+Worst paths, from the final stage's extraction, one corner and one mode to a
+session (``make final-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+     - Start to end
+     - Cells
+     - Unit
+   * - setup, SS, functional
+     - +28.3 ps
+     - ``u_replay.read[6]`` to the port ``req_ready``
+     - 13
+     - replay buffer
+   * - setup, SS, shift
+     - +549.5 ps
+     - the port ``rst_n`` to ``u_reset_sync.first_stage``
+     - 1
+     - core reset synchronizer
+   * - hold, FF, both modes
+     - +9.0 ps
+     - ``u_data_bank0.u_half1.wdata[21]`` to ``wd_in[21]`` of
+       ``u_data_bank0.u_half1.u_sram``
+     - 4
+     - data bank 0
+
+Clock balance after routing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On round 1's extraction the trunk balance took the ``clk`` sinks from
+186.2-260.4 ps to 199.8-260.0 ps in 8 steps, and the size balance made 2
+more; no step was taken back for slew. The final database holds
+``clkbuf_tree_1_2`` and the level-2 buffers ``clkbuf_tree_2_1``, ``_2_8``,
+``_2_9`` and ``_2_10`` as ``BUFx10``, and the taps ``clkbuf_tap_33``,
+``_35``, ``_35_1`` and ``_44`` as ``BUFx4f``; the worst slew at one of them
+or its loads is 44.9 ps at SS (``make clock-report``). The final extraction
+read 60.0 ps, against 60.2 ps after the balance and before the round's
+repair and route. Run 12, whose balance resized 67 leaves and taps, read
+74.4 ps before its balance on the same extraction and 79.7 ps on its final
+database. The clock network drew 4.01 mW in the virus window against run
+12's 4.11 mW.
+
+FF hold session
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12 (8 ps)
+     - Run 13 (9 ps)
+   * - FF hold before round 1's repair, worst
+     - -17.5 ps
+     - -17.9 ps
+   * - ``BUFx2`` added at FF, round 1 and round 2
+     - 633 and 35
+     - 657 and 28
+   * - round 2's FF hold before and after its repair
+     - -0.5 and +8.7 ps
+     - -0.4 and +9.1 ps
+   * - sign-off hold at FF
+     - +5.7 ps
+     - +9.0 ps
+
+Round 2's session read +9.1 ps after its repair, where the routed database
+has +9.0 ps, so this time the route after the repair took 0.1 ps.
+
+Misses
+^^^^^^
+
+None of release 1.3's targets. The power aim of 43.0 mW, which the release
+lists in ``signoff/pending`` and does not require, was missed by 0.04 mW.
+
+
+Release 1.3
+-----------
+
+Commit 798e566 holds run 13's ``runs/signoff.csv`` from ``--record`` and
+differs from 8f509be, where run 13 ran, only in that file and the README's
+table of commands. There, in the project's checkout with ``build/`` linked
+to run 13's build, from 06:51:31 (sharing the machine with the last 13
+minutes of run 13's make signoff)::
+
+    signoff run signoff/ttag.toml --release -j 14 --out build/signoff/release
+    SIGNOFF PASS ttag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 1,244 s. ``lock`` found none of the 22 locked files missing or
+changed and no pending row off the locked list, and ``record`` compared the
+19 recorded figures with run 13's rows in ``runs/signoff.csv``, all within
+their tolerances. Release 1.3 is commit 8f509be, tag v1.3; the commits after
+it change only records and documents.
+
 Run 12: release 1.3's first full run
 ------------------------------------
 

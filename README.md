@@ -12,7 +12,7 @@ data, six 64x28 tag).
 
 ![ttag by unit](doc/units.png)
 
-Standard cells of run 12's final database (release 1.3's first full run) shaded by the unit that owns them
+Standard cells of run 13's final database (release 1.3) shaded by the unit that owns them
 (`make unit-image`), with the four data SRAMs (D0 and D1, low and high halves) in two columns around the channel
 and the six tag SRAMs (T0 and T1) in a column in the west region. The 28 spare cell groups are the
 yellow marks. Pins stand on the edges named around the outline, and north is up. The routed metal is
@@ -22,48 +22,62 @@ drawn in `doc/layout.png` and the spare groups in `doc/spares.png`.
 
 | Release | Commit | Verdict | What it is |
 |---|---|---|---|
-| 1.3 | not made | run 12 at 50a5e76: SIGNOFF PASS, two release targets missed | release 1.2's function in the RTL, spare cell groups in the base |
+| 1.3 | 8f509be (tag v1.3) | SIGNOFF PASS (run 13), release run at 798e566 | release 1.2's function in the RTL, spare cell groups in the base |
 | 1.2 | eac5ae7 (tag v1.2) | SIGNOFF PASS (run 11) | release 1.1 with ECO 1 (saturating counters, ring S[1] resets to 1) as a scripted ECO |
 | 1.1 | eee83d2 (tag v1.1) | SIGNOFF PASS (run 10) | the flow's own clock tree, lower power |
 | 1.0 | 9e8d692 (tag v1.0) | SIGNOFF PASS (run 7) | first release |
 
-Release 1.2 is the signed-off release. Each release is built by `make signoff` at its commit; the
-ECO 1 flow (`eco/`, `signoff/ttag_eco1.toml`) is at eac5ae7 and no longer on the main line.
+Release 1.3 is the signed-off release. Each release is built by `make signoff` at its commit; the
+ECO 1 flow (`eco/`, `signoff/ttag_eco1.toml`) is at eac5ae7 and no longer on the main line. Commit
+798e566, where `signoff run signoff/ttag.toml --release` passed on run 13's database, differs from
+8f509be only in `runs/signoff.csv` (run 13's rows) and this README's table of commands.
 
 ## Release 1.3: targets and results
 
 Release 1.3 is the respin that makes later fixes metal-only. ECO 1's function is now the RTL
 (`rtl/` and `tb/` are release 1.2's patched sources), and 28 spare cell groups designed from the
-floorplan are placed in the base (specification, section Spare cells). Run 12 was one uninterrupted
-`SIGNOFF_ARGS=--record make signoff` from a fresh clone of commit 50a5e76 with an empty `build/`
-(run record "Whole sign-off", section Run 12). Sign-off passed; the core clock skew and the VSS drop
-missed release 1.3's targets at this first attempt, so release 1.3 is not made.
+floorplan are placed in the base (specification, section Spare cells). Run 13 was one uninterrupted
+`SIGNOFF_ARGS=--record SIGNOFF_CORES=14 NUM_THREADS=14 make signoff` from a fresh clone of commit
+8f509be with an empty `build/` (run record "Whole sign-off", section Run 13). Run 12, at 50a5e76,
+was the first attempt: it passed sign-off but missed the skew (79.7 ps) and VSS drop (1.569%)
+targets, which the trunk balance after routing and the SRAM macro grid's top halo then fixed (run
+records "Clock tree skew", section Release 1.3: the trunk balance, and "Static IR drop", section
+Run 12 and the grid fix).
 
-| Target | Release 1.3 target | Run 12 (50a5e76) | Release 1.2 (run 11) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS in one clean `make signoff`, no sign-off row pending | SIGNOFF PASS (27 checks), no sign-off row pending | PASS, base and ECO at two commits |
-| Setup at SS, functional and shift | at least +20 ps | +30.6 ps, +549.5 ps | +26.1 ps, +549.9 ps |
-| Hold at SS, TT, FF | at least +5 ps | +24.2, +14.1, +5.7 ps | +28.9, +19.3, +12.0 ps |
-| Core clock skew and latest sink (project check, SS, extracted) | 70 ps, 280 ps | **79.7 ps (missed)**, 265.9 ps | 61.4 ps, 256.2 ps |
-| Clock-path slew, every tree pin, every corner | 60 ps | 47.9, 43.4, 42.7 ps (SS, TT, FF) | 47.8, 43.8, 43.2 ps |
-| Static IR drop, VDD and VSS | at most 1.52% and 1.37% | 1.471% and **1.569% (missed)** | 1.448% and 1.304% |
-| Power in the virus window | at most 43.2 mW; aim 43.0 mW | 43.14 mW (aim missed, listed) | 43.02 mW |
-| Hold buffers; clock cells after routing; ECO rounds | 1,650; 50; 2 with no full reroute | 1,012; 0; 2, none | 1,438; 0; 2 |
-| Die, pins, pin order, macro places | as release 1.2 | 25,086 um2, unchanged | 25,086 um2 |
-| Scan | 16 `clk` chains within one flop, and the ring chain | 15 of 471, 1 of 470, ring 106, flushed through the hand-off netlist | 16 of 470 or 471, 106 |
-| Placed cells | about 48,000 | 47,366 (588 spares) | 46,961 |
-| `make signoff` | at most 3 h 30 min on 14 threads | 2 h 33 min | not one run |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 28 of 30, 18 of 20; 100% lines, 97.9% branches | same |
-| Throughput, hit latency | 1000; at most 9 cycles | 1000; 7 | 1000; 7 |
-| Spare cells | 0.5% to 2% of cell area, every cell within 30 um of a group | 1.02%, worst 24.3 um | none |
-| Flow's FF hold against sign-off's | within 2 ps on the worst path | 0.0 ps at every corner and mode | 0.0 ps (read on its database) |
+| Target | Release 1.3 target | Release 1.3 (run 13, 8f509be) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS in one clean `make signoff`, no sign-off row pending | SIGNOFF PASS (27 checks), no sign-off row pending; `--release` PASS |
+| Setup at SS, functional and shift | at least +20 ps | +28.3 ps, +549.5 ps |
+| Hold at SS, TT, FF | at least +5 ps | +23.6, +14.9, +9.0 ps |
+| Core clock skew and latest sink (project check, SS, extracted) | 70 ps, 280 ps | 60.0 ps, 261.3 ps |
+| Clock-path slew, every tree pin, every corner | 60 ps | 47.6, 43.3, 42.5 ps (SS, TT, FF) |
+| Static IR drop, VDD and VSS | at most 1.52% and 1.37% | 1.449% and 1.223% |
+| Power in the virus window | at most 43.2 mW; the 43.0 mW aim stays listed unless met | 43.04 mW (aim missed by 0.04 mW, listed) |
+| Hold buffers; clock cells after routing; ECO rounds | 1,650; 50; 2 with no full reroute | 1,046; 0; 2, none |
+| Die, pins, pin order, macro places | as release 1.2 | 25,086 um2, unchanged |
+| Scan | 16 `clk` chains within one flop, and the ring chain | 15 of 471, 1 of 470, ring 106, flushed through the hand-off netlist |
+| Placed cells | about 48,000 | 47,400 (588 spares) |
+| `make signoff` | at most 3 h 30 min on 14 threads | 2 h 57 min 40 s, 21 of 21 steps passed |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 28 of 30, 18 of 20; 100% lines, 97.9% branches |
+| Throughput, hit latency | 1000; at most 9 cycles | 1000; 7 |
+| Spare cells | 0.5% to 2% of cell area, every cell within 30 um of a group | 1.02%, worst 24.3 um |
+| Flow's FF hold against sign-off's | within 2 ps on the worst path | 0.0 ps at every corner and mode |
 
-Every other project check passed on run 12's database: SLVT (0%), outline, clock-path slew, virus
-enables (every data SRAM in every cycle of the window), the scan flush of all 17 chains, the
-four-state reset check, the floorplan, the spare check and the counter proof. Three of them (view
-read-back, unit picture, scan flush) failed in the run itself on the spares and on a gate size
-that their models lacked; they were fixed in 09c6a3d and passed on the same database, with no flow
-stage run again.
+Every project check passed on run 13's database in the make signoff itself: skew, SLVT (0%),
+outline, clock-path slew, virus enables (every data SRAM in every cycle of the window), the scan
+flush of all 17 chains through the hand-off netlist, the four-state reset check, the floorplan, the
+view read-back (45 checks), the spare check and the counter proof with both failing inputs.
+
+| Figure | Release 1.2 (run 11) | Release 1.3 (run 13) |
+|---|---|---|
+| Setup at SS; hold at FF | +26.1 ps; +12.0 ps | +28.3 ps; +9.0 ps |
+| Core clock skew; latest sink | 61.4 ps; 256.2 ps | 60.0 ps; 261.3 ps |
+| IR drop VDD / VSS | 1.448% / 1.304% | 1.449% / 1.223% |
+| Power (clock network) | 43.017 mW (3.92 mW) | 43.04 mW (4.01 mW) |
+| Hold buffers | 1,438 | 1,046 |
+| Placed cells; cell area | 46,961; 6,450.8 um2 | 47,400 (588 spares); 6,513.6 um2 |
+| Spare cell groups | none | 28 of 21 cells, 1.02% of the cell area |
+| How it was built | base at 612bcb4, ECO 1 at b4b2aa8 | one `make signoff` at 8f509be |
 
 Slacks and power through the SRAMs rest on the kit's typical-only SRAM views and are estimates.
 
@@ -80,21 +94,18 @@ section Spare cells.
 
 ## Status and weaknesses
 
-Release 1.2 is signed off. Release 1.3 is open: run 12 is the first attempt at its targets, and the
-skew and VSS drop misses are not yet listed in `signoff/pending`, which needs three attempts.
-`signoff/pending` holds no sign-off row; it lists the 43.0 mW power aim, missed again at 43.14 mW.
+Release 1.3 is signed off. `signoff/pending` holds no sign-off row; it lists the 43.0 mW power aim,
+missed by three attempts in release 1.1 and again at 43.04 mW in run 13.
 
-- Core clock skew 79.7 ps against 70 ps. The clock gates split into 620 clones against release
-  1.2's 542, because the RTL's new placement spreads the predictor's gated registers (a trial
-  without spares gave 636), and gate pins now arrive from 186.2 ps. The tree's size balance
-  measures a tap by the registers behind its gates and not by the gate pins, which the skew
-  check counts.
-- VSS drop 1.569% against 1.37%, in the row along the north edge of the tag column's halo, whose
-  rail lies on the halo's edge and has no via to the straps for 22 um. The grid's macro halo now
-  reaches that rail (four via stacks more at the power grid stage), not yet run to sign-off.
+- The trunk balance after routing is greedy, one size a round: on run 12's routed database windows
+  of 55 and 50 ps ended at 62.1 to 62.9 ps of skew, worse than the 60 ps window's 60.9 ps, and
+  leaves made stronger at 6 ps past the median gave 57.9 ps for 0.10 mW more clock power. Run 13's
+  60.0 ps leaves 10 ps to the target; the balance has not been tried on any other placement.
+- The balance trial (`make balance-trial`) leaves out the ECO's repair and route after the balance:
+  run 13 moved 0.2 ps over them, run 12 5.3 ps.
 - The last ECO round's FF session times the nets its repair changes with no wire, a lower bound,
-  but not the coupling of the nets beside them. Run 12's worst FF path lost 3.0 ps that way and
-  kept +5.7 ps against its session's +8.7 ps.
+  but not the coupling of the nets beside them. Run 12's worst FF path lost 3.0 ps that way, run
+  13's 0.1 ps; the 9 ps margin covers 3 ps of it.
 - Saturation cannot be reached in simulation (2^31 cycles or more), so it rests on the formal
   proof of the counters module alone, which takes the increments as free inputs.
 - `ring_reset_update` shares a bench run with `ring_reset` (`+next_test`), because sign-off takes at
