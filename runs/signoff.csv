@@ -37,3 +37,22 @@ ttag_eco1,setup_slack_ns,0.026052
 ttag_eco1,synth_cells,42057
 ttag_eco1,timed_endpoints,43045
 ttag_eco1,wire_length_um,393900
+ttag_eco2,bench_hit_latency_cycles,7
+ttag_eco2,bench_hit_quads_per_kcycle,1000
+ttag_eco2,bench_throughput_end_ns,3117.6
+ttag_eco2,bench_throughput_start_ns,1948.6
+ttag_eco2,bench_virus_end_ns,6211
+ttag_eco2,bench_virus_start_ns,3209.9
+ttag_eco2,cell_area_um2,6513.57
+ttag_eco2,core_area_um2,23718
+ttag_eco2,die_area_um2,25086.2
+ttag_eco2,excepted_endpoints,722
+ttag_eco2,exceptions,10
+ttag_eco2,hold_slack_ns,0.008955
+ttag_eco2,max_delays_ns,15.776
+ttag_eco2,period_ns,1.176
+ttag_eco2,power_mw,43.0407
+ttag_eco2,setup_slack_ns,0.027654
+ttag_eco2,synth_cells,42270
+ttag_eco2,timed_endpoints,43279
+ttag_eco2,wire_length_um,391434
