@@ -75,11 +75,12 @@ the bump holds each landing at its nominal voltage.
 The block's share of the static IR drop is 2.4% of supply at power-virus
 power, which is the requirements' 3% at 1.25 times that power. The chip grid
 and bumps above the landings must keep their own drop out of that share,
-since the drops of the two levels add. Run 13's database (release 1.3) read
-1.45% on VDD and 1.22% on VSS at 43.0 mW in the virus window, run 11's ECO
+since the drops of the two levels add. Run 14's ECO 2 database (release
+1.4) read 1.45% on VDD and 1.22% on VSS at 43.0 mW in the virus window, as
+run 13's database (release 1.3) did, run 11's ECO
 database (release 1.2) 1.45% and 1.30%, as run 10 (release 1.1) did, and
 run 7 (release 1.0) 1.52% and 1.37% at 45.5 mW (run records "Static IR
-drop" and "Whole sign-off", sections Run 13 and Run 11).
+drop" and "Whole sign-off", sections Run 14, Run 13 and Run 11).
 
 Clocks
 ------
@@ -112,12 +113,12 @@ them.
 The block's tree on ``clk`` has an 80 ps skew target at SS. The port budgets
 count from the clock's mean arrival at the block's registers, not at the
 ``clk`` pin. ``at_mean_arrival`` in the constraints takes as reference the
-register whose latency is nearest the mean. The sign-off of run 13 (release
-1.3) read a mean latency of 227.4 ps and a skew of 24.7 ps among the port
-registers at SS; the ECO's sign-off in run 11 (release 1.2) read 222.6 and
+register whose latency is nearest the mean. The ECO 2 sign-off of run 14
+(release 1.4) read a mean latency of 227.4 ps and a skew of 24.7 ps among the
+port registers at SS, as run 13 (release 1.3) did; the ECO's sign-off in run 11 (release 1.2) read 222.6 and
 24.6 ps, as run 10 (release 1.1) did, against release 1.0's 303.0 and
-35.8 ps (run record "Whole sign-off", sections Run 13, Run 11, Run 10 and
-Run 7). The Liberty models carry the latency in their arcs from the ``clk``
+35.8 ps (run record "Whole sign-off", sections Run 14, Run 13, Run 11, Run
+10 and Run 7). The Liberty models carry the latency in their arcs from the ``clk``
 pin, so chip timing should read the block through them.
 
 Resets
@@ -305,11 +306,12 @@ No combinational path runs through the block between two ports. The load-return
 bus belongs to the shader core. The block owns only its two register stages,
 and the chip must count them in the core's load pipeline.
 
-The sign-off of run 13 (release 1.3) read +28.3 ps of setup (at SS) and
-+9.0 ps of hold (at FF) in both modes, with every port on its budget. The
+The ECO 2 sign-off of run 14 (release 1.4) read +27.7 ps of setup (at SS)
+and +9.0 ps of hold (at FF) in both modes, with every port on its budget;
+release 1.3 (run 13) read +28.3 and +9.0 ps. The
 ECO's sign-off in run 11 (release 1.2) read +26.1 and +12.0 ps, as run 10
-(release 1.1) did (run record "Whole sign-off", sections Run 13, Run 11 and
-Run 10). Release 1.0 read +20.3 and +6.7 ps. Run 5
+(release 1.1) did (run record "Whole sign-off", sections Run 14, Run 13, Run
+11 and Run 10). Release 1.0 read +20.3 and +6.7 ps. Run 5
 had left -3.1 ps of hold at FF at five request inputs; the third ECO round
 closed them.
 The tightest setup port path after global routing of run 2 was ``req_ready``
@@ -430,15 +432,20 @@ After a full load of L shifts, the flop at position p holds the bit applied
 at shift L - p, complemented where ``inverted`` is 1, and ``scan_out`` carries
 the complement of the flop at position L - 1. ``make scan-check`` traces every
 chain in the scan-inserted netlist and shifts a flush pattern through all 17,
-and it passed on the hand-off netlist and chain view of run 13's database
-(release 1.3; run record "Whole sign-off", section Run 13).
+and it passed on the hand-off netlist and chain view of run 14's ECO 2
+database (release 1.4; run record "Whole sign-off", section Run 14), as on
+run 13's database for release 1.3.
 
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/ttag/views`` from the final
-database and then reads each one back against that database (``make
-views-check`` repeats the check alone). Each file is also a target of its own,
+``make views`` writes every view into ``build/ttag/views`` from the base's
+final database and then reads each one back against that database (``make
+views-check`` repeats the check alone). From release 1.4 the hand-off views
+are ECO 2's: ``make eco2-views`` writes the same files into
+``build/eco2/views`` from the ECO's final database, with the activity of the
+ECO's sign-off run, and reads them back in the same way. The table names the
+base's folder; the ECO's files are the same set. Each file is also a target of its own,
 for example ``make build/ttag/views/ttag.lef``. A view is written again only
 when the content of its source or script changes. The activity view comes
 from sign-off's own workload run, so ``make signoff`` runs the views after the
@@ -498,9 +505,12 @@ The read-back check compares ports and directions in the LEF, each model and
 both netlists with the database, each pin's edge, the chain lengths and clocks
 traced through the netlist, the SPEF's nets, the GDS layer set (nothing but
 the supply straps above M7) and the SDC and activity against the sign-off run.
-Each part was seen to fail on a doctored view. Release 1.3's views come from
-run 13's database and its sign-off run, and passed all 45 read-back checks
-(run record "Whole sign-off", section Run 13).
+Each part was seen to fail on a doctored view. Release 1.4's views come from
+run 14's ECO 2 database and the ECO's sign-off run, and passed all 45
+read-back checks (run record "Whole sign-off", section Run 14). The check
+compares no delays between the corners' models; a one-off reading of release
+1.4's three models found each of the 1,690 delay arcs fastest at FF and
+slowest at SS.
 
 Spare cells
 -----------
@@ -615,17 +625,14 @@ driver and the ring controller.
 Sign-off
 --------
 
-Release 1.4 is not signed off yet. Its ECO stage and sign-off configuration
-have run on release 1.3's rebuilt database (run record "ECO 2"), but its own
-clean ``make signoff`` has not, so its views are not handed off.
-
-The block is signed off as release 1.3 (commit 8f509be, tag v1.3). In run
-13, one ``make signoff`` from a clean checkout of that commit, the sign-off
-gave SIGNOFF PASS (27 checks), ``signoff/pending`` holds no sign-off row, and
-every project check passes on its database, the core clock skew at 60.0 ps
-over all ``clk`` sinks against 70 ps. Its first full run (run 12, commit
-50a5e76) had passed sign-off but missed the skew and VSS drop targets. The
-runs are recorded in the run record "Whole sign-off", sections Run 13 and
-Release 1.3. Releases 1.2 (tag v1.2, commit eac5ae7), 1.1 (tag v1.1, commit
+The block is signed off as release 1.4 (commit f47b4f9, tag v1.4). In run
+14, one ``make signoff`` from a clean checkout of that commit, sign-off gave
+SIGNOFF PASS for the rebuilt base (``ttag``, 27 checks) and for ECO 2
+(``ttag_eco2``, 28 checks), the ``--release`` runs passed for both,
+``signoff/pending`` holds no sign-off row, and every project check passes on
+the ECO's database, the core clock skew at 60.0 ps over all ``clk`` sinks
+against 70 ps (run record "Whole sign-off", sections Run 14 and Release
+1.4). Release 1.3 (commit 8f509be, tag v1.3) was signed off in run 13, whose
+databases run 14 rebuilt byte for byte. Releases 1.3, 1.2 (tag v1.2, commit eac5ae7), 1.1 (tag v1.1, commit
 eee83d2) and 1.0 (tag v1.0, commit 9e8d692) stay buildable. The weaknesses
 that stay listed are in the README.

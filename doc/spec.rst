@@ -576,7 +576,7 @@ vertical M3 tracks (0.036 um pitch), 333 on M5 (0.048 um) and 250 on M7
 (0.064 um) before straps, against the 256 line write nets and the address and
 control nets that run along it. Placement is not fenced, so no region below
 is enforced. The placer puts each unit near its pins and macros, as
-``doc/units.png`` shows for run 7's final database.
+``doc/units.png`` shows for release 1.4's database (run 14, ECO 2).
 
 Regions
 ^^^^^^^
@@ -1915,7 +1915,9 @@ As built
 ^^^^^^^^
 
 The trial run eco2-1 built the plan on release 1.3's rebuilt final database
-(run record "ECO 2"). The 12 nets routed with no violation in 4.5 minutes,
+(run record "ECO 2"), and release 1.4's make signoff (run 14) built it again
+on its own rebuild of the base, with databases equal to the trial's byte for
+byte. The 12 nets routed with no violation in 4.5 minutes,
 every held layer and the M1 mask stayed as they were, and the eight masks V1
 to V4 and M2 to M5 changed. The bank 0 gate enables read +38.3 ps of setup at
 SS on the extraction against the what-if's +37.7 ps, and bank 1's +71.1 ps

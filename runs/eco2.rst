@@ -7,9 +7,14 @@ section ECO 2). It is made in metal alone from the spare cells on release
 was, so ``make final`` still builds release 1.3.
 
 This record is of the trial run eco2-1 at commit b4fdbb6 with the frozen
-table of 7d8cf0a. It ran the stage on run 13's build (release 1.3's final
+table of 7f07653. It ran the stage on run 13's build (release 1.3's final
 database, which ``make`` rebuilds exactly) and sign-off's ``ttag_eco2`` on
-the result. Release 1.4's own clean ``make signoff`` has not run yet.
+the result. Release 1.4's clean ``make signoff`` (run 14, at f47b4f9) then
+built the stage again on its own rebuild of the base: its connected, routed
+and final databases and its final netlist are equal, byte for byte, to the
+trial's, its SPEF differs only in the date line, and every figure below is
+also run 14's (section Run 14 at the end, and the run record "Whole
+sign-off", section Run 14).
 
 The stage and its files:
 
@@ -190,13 +195,23 @@ timing agreement with sign-off. The stage's time on this machine: connection
 and what-if 2 min (2 threads), route 4 min 32 s (4 threads), final stage with
 GDS and the six timing sessions 9 min 38 s (8 threads).
 
+Run 14
+------
+
+Release 1.4's make signoff ran the stage at 14 threads after rebuilding the
+base: ``make eco2-synth eco2-final`` took 820 s, of which the patched RTL's
+synthesis 1.3 min, the connection and what-if 2.3 min, the route 3.4 min and
+the final stage 7.3 min. Its databases equal the trial's, so the connection
+and route have now given the same result at 2, 4 and 14 threads and the final
+stage at 8 and 14. ``ttag_eco2`` then gave SIGNOFF PASS (28 checks, frozen
+among them with 0 changes on every item, and every ``except`` entry matching
+a change), and ``--release`` at ca3ab16 gave SIGNOFF PASS (30 checks). The ``ECO
+check`` lines and the lists ``runs/eco2_wires.txt``, ``eco2_masks.txt`` and
+``eco2_route.txt`` that run 14 wrote are the trial's, line for line.
+
 What was not run
 ----------------
 
-- Release 1.4's clean ``make signoff``, ``--release`` and ``--record``. The
-  trial's base is run 13's build of release 1.3.
-- The final stage at 14 threads. The connection and route were run again at
-  14 threads into another folder and gave databases equal byte for byte to
-  those at 2 and 4 threads (route 3 min at 14 threads).
+- The stage at thread counts other than 2, 4, 8 and 14.
 - DRC runs on 54 of the die's 266 windows, as sign-off draws them, and the
   windows may miss the new wires.

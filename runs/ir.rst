@@ -68,19 +68,22 @@ at ``place9696`` (102.7, 108.0) um.
 
 Both rails hold the limit with 36% margin, so no hot spot needed straps, vias
 or a clock buffer moved. The IR maps of both rails (doc/ir_VDD.png and
-doc/ir_VSS.png, ``make ir-maps SIGNOFF_OUT=build/signoff/release``) come from
-the release run of release 1.0 on run 7's database (run record "Whole sign-off").
+doc/ir_VSS.png) were first drawn by ``make ir-maps
+SIGNOFF_OUT=build/signoff/release`` from the release run of release 1.0 on
+run 7's database. Each release's make signoff draws them again; the maps in
+``doc/`` now are release 1.4's, from run 14's ECO 2 sign-off run (``make
+eco2-ir-maps``; run record "Whole sign-off", section Run 14).
 
 
 .. figure:: ../doc/ir_VDD.png
 
-   Drop at every VDD pin in the virus window of the release run on run 7's
-   database, worst 10.66 mV (1.52% of 0.7 V). The scale ends at the
-   specification's 2.4%.
+   Drop at every VDD pin in the virus window of run 14's ECO 2 sign-off
+   run (release 1.4), worst 10.1 mV (1.449% of 0.7 V). The scale ends at
+   the specification's 2.4%.
 
 .. figure:: ../doc/ir_VSS.png
 
-   The same for VSS, worst 9.59 mV (1.37%).
+   The same for VSS, worst 8.56 mV (1.223%).
 
 Not checked: where run 3's worst pins lay, which its record does not give,
 and IR at other power than the virus window's.
@@ -122,8 +125,7 @@ The level-2 buffer that drew run 8's VSS peak (``clkbuf_tree_2_9``) now
 stands at (37.5, 119.1) um, on the corner of the tag SRAM column's keep-out
 instead of the short row segment beside it. Run 9's IR maps were drawn by
 ``make ir-maps`` from its sign-off run and are kept as
-``runs/run9_ir_VDD.png`` and ``runs/run9_ir_VSS.png``. The maps in ``doc/``
-stay release 1.0's until release 1.1 is signed off.
+``runs/run9_ir_VDD.png`` and ``runs/run9_ir_VSS.png``.
 
 Run 10
 ------

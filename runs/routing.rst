@@ -420,7 +420,9 @@ pass walks the whole die.
 
 .. figure:: ../doc/layout.png
 
-   Run 3's routed GDS, M2 to M7 (``make layout-image``). M2 blue, M3 red, M4
+   The routed GDS, M2 to M7 (``make layout-image``), first drawn from run
+   3 and drawn again by each release's make signoff: now run 14's ECO 2
+   database (release 1.4, ``make eco2-layout-image``). M2 blue, M3 red, M4
    green, M5 orange, M6 purple, M7 cyan.
 
 Fill uses only the plain FILLER cells of both flavors, since the LVT cells

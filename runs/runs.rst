@@ -337,6 +337,20 @@ beside this table give the tools' lines and the diagnosis of each run.
      - 0 (router); DRC and LVS pass
      - 6,514
      - ECO 2
+   * - final-14
+     - f47b4f9
+     - Release 1.4: release 1.3's base rebuilt equal to run 13's byte for
+       byte, and ECO 2 built on it equal to eco2-1's; SIGNOFF PASS for
+       ``ttag`` (27 checks) and ``ttag_eco2`` (28 checks) in one clean
+       ``make signoff`` of 3 h 23 min, 39 of 39 steps passed; ECO stage
+       13 min 40 s; ``--release`` PASS for both
+     - +27.7
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 6,514
+     - Whole sign-off, ECO 2
 
 Verification runs (bench, mutants, models) are recorded in
 the run record "Bench, mutants and the Yosys view of the RTL".

@@ -12,7 +12,7 @@ data, six 64x28 tag).
 
 ![ttag by unit](doc/units.png)
 
-Standard cells of run 13's final database (release 1.3) shaded by the unit that owns them
+Standard cells of run 14's final ECO 2 database (release 1.4) shaded by the unit that owns them
 (`make unit-image`), with the four data SRAMs (D0 and D1, low and high halves) in two columns around the channel
 and the six tag SRAMs (T0 and T1) in a column in the west region. The 28 spare cell groups are the
 yellow marks. Pins stand on the edges named around the outline, and north is up. The routed metal is
@@ -22,16 +22,69 @@ drawn in `doc/layout.png` and the spare groups in `doc/spares.png`.
 
 | Release | Commit | Verdict | What it is |
 |---|---|---|---|
-| 1.4 | not released | not signed off: its clean `make signoff` has not run | release 1.3 with ECO 2 (no predictor write while predictor enable is 0), metal-only from the spare cells |
+| 1.4 | f47b4f9 (tag v1.4) | SIGNOFF PASS for `ttag` and `ttag_eco2` (run 14), release runs at f47b4f9 and ca3ab16 | release 1.3 with ECO 2 (no predictor write while predictor enable is 0), metal-only from the spare cells |
 | 1.3 | 8f509be (tag v1.3) | SIGNOFF PASS (run 13), release run at 798e566 | release 1.2's function in the RTL, spare cell groups in the base |
 | 1.2 | eac5ae7 (tag v1.2) | SIGNOFF PASS (run 11) | release 1.1 with ECO 1 (saturating counters, ring S[1] resets to 1) as a scripted ECO |
 | 1.1 | eee83d2 (tag v1.1) | SIGNOFF PASS (run 10) | the flow's own clock tree, lower power |
 | 1.0 | 9e8d692 (tag v1.0) | SIGNOFF PASS (run 7) | first release |
 
-Release 1.3 is the signed-off release. Each release is built by `make signoff` at its commit; the
-ECO 1 flow (`eco/`, `signoff/ttag_eco1.toml`) is at eac5ae7 and no longer on the main line. Commit
-798e566, where `signoff run signoff/ttag.toml --release` passed on run 13's database, differs from
-8f509be only in `runs/signoff.csv` (run 13's rows) and this README's table of commands.
+Release 1.4 is the signed-off release. Releases 1.3, 1.2, 1.1 and 1.0 stay buildable from their
+commits, and each is built by `make signoff` at its commit; the
+ECO 1 flow (`eco/`, `signoff/ttag_eco1.toml`) is at eac5ae7 and no longer on the main line, and
+`runs/signoff.csv` still holds its release 1.2 rows. Commit 798e566, where `signoff run
+signoff/ttag.toml --release` passed on run 13's database, differs from 8f509be only in
+`runs/signoff.csv` (run 13's rows) and this README's table of commands.
+
+## Release 1.4: targets and results
+
+Release 1.4 is release 1.3 with ECO 2. ECO 2 stops predictor writes while predictor enable is 0,
+so that a pass with the predictor disabled leaves the trained entries alone (specification,
+section ECO 2). It is a metal-only change on release 1.3's final database: four spares of groups
+g02 and g03 are wired in, and only the 12 nets whose pins change are routed again, on M2 to M5
+with every other wire held. The RTL, bench, model and design description changes are patches
+under `eco/`, applied by make to a copy, and `signoff/ttag_eco2.toml` is the ECO's sign-off
+configuration. `make final` still builds release 1.3.
+
+Run 14 was one uninterrupted `SIGNOFF_ARGS=--record SIGNOFF_CORES=14 NUM_THREADS=14 make signoff`
+from a fresh clone of commit f47b4f9 with an empty `build/` (run record "Whole sign-off", section
+Run 14). It rebuilt release 1.3's databases equal to run 13's byte for byte, built ECO 2 on them
+and signed off both; all 39 steps passed. The `--release` runs passed for `ttag` at f47b4f9 and
+for `ttag_eco2` at ca3ab16, which adds only run 14's `ttag_eco2` rows to `runs/signoff.csv`.
+
+![ECO 2 wiring](doc/eco2_wires.png)
+
+| Item | Release 1.4 target | Release 1.4 (run 14, ECO 2 database) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS for `ttag` and `ttag_eco2` in one clean `make signoff`, no sign-off row pending | SIGNOFF PASS `ttag` (27 checks) and `ttag_eco2` (28 checks), no sign-off row pending; `--release` PASS for both (29 and 30 checks) |
+| Setup at SS, both modes | at least +20 ps | +27.7 ps, +549.5 ps |
+| Hold at SS, TT, FF | at least +5 ps | +23.6, +14.9, +9.0 ps |
+| Core clock skew, latest sink, clock-path slew (project checks on the ECO database) | 70 ps, 280 ps, 60 ps at every corner | 60.0 ps, 261.3 ps, 47.6 / 43.3 / 42.5 ps (SS / TT / FF) |
+| Static IR drop, VDD and VSS | at most 1.52% and 1.37% | 1.449% and 1.223% |
+| Power in the virus window | at most 43.2 mW; the 43.0 mW aim stays listed unless met | 43.041 mW (aim missed by 0.04 mW, listed) |
+| Frozen | 0 cells added, removed, moved or resized; at most 16 nets rerouted; held layers unchanged | 0, 0, 0, 0; 12 nets, the list of nets whose pins change; 0 changes on M1, V5 to V9, M6 to M9, ports, pins, outline, placement and clock tree (the four spare output vias excepted on M1) |
+| Masks changed | within V1 to V4 and M2 to M5, listed by layer | V1, M2, V2, M3, V3, M4, V4, M5 (`runs/eco2_masks.txt`) |
+| Spare check on the ECO database | passes with the used spares named; every other spare unchanged | 588 of 588 kept; 11 pins of 4 used spares as `eco/netlist.tsv` gives, every other spare pin on its tie net |
+| Scan | the 17 chains unchanged, flushed through the ECO's hand-off netlist | 16 x 471/470, ring 106, flushed |
+| The ECO stage; the whole `make signoff` | at most 30 min; at most 4 h 30 min, on 14 threads | 13 min 40 s; 3 h 22 min 44 s |
+| Mutants, coverage, throughput, hit latency | 26 of 30 and 14 of 20; 90%; 1000; at most 9 | 28 of 30, 19 of 20; 100% lines, 97.9% branches; 1000; 7 |
+
+Every project check passed on the ECO database in the make signoff itself: skew, SLVT (0%),
+outline, clock-path slew, virus enables, the scan flush of all 17 chains through the ECO's hand-off
+netlist, the four-state reset check, the floorplan, the view read-back (45 checks), the spare check
+with the used spares named, the mask compare and the ECO's timing check at every corner and mode.
+
+| Figure | Release 1.3 (run 13) | Release 1.4 (run 14) |
+|---|---|---|
+| Predictor with predictor enable at 0 | written by every lookup | not written; entries kept |
+| Setup at SS; hold at FF | +28.3 ps; +9.0 ps | +27.7 ps; +9.0 ps |
+| Bank 0 and bank 1 predictor gate enables, setup at SS | +59.0 ps, +110.2 ps | +38.3 ps, +71.1 ps |
+| Core clock skew; latest sink | 60.0 ps; 261.3 ps | 60.0 ps; 261.3 ps |
+| IR drop VDD / VSS; power | 1.449% / 1.223%; 43.04 mW | 1.449% / 1.223%; 43.041 mW |
+| Spares left | 588 of 588 | 584 of 588 (g02 without its OR2, g03 without an INV, its AND2 and a NOR2) |
+| Masks against release 1.3 | | V1 to V4 and M2 to M5 changed |
+| How it was built | one `make signoff` at 8f509be | one `make signoff` at f47b4f9, the base equal to run 13's |
+
+Slacks and power through the SRAMs rest on the kit's typical-only SRAM views and are estimates.
 
 ## Release 1.3: targets and results
 
@@ -80,37 +133,6 @@ view read-back (45 checks), the spare check and the counter proof with both fail
 | Spare cell groups | none | 28 of 21 cells, 1.02% of the cell area |
 | How it was built | base at 612bcb4, ECO 1 at b4b2aa8 | one `make signoff` at 8f509be |
 
-Slacks and power through the SRAMs rest on the kit's typical-only SRAM views and are estimates.
-
-## Release 1.4 in progress: ECO 2
-
-ECO 2 stops predictor writes while predictor enable is 0, so that a pass with the predictor
-disabled leaves the trained entries alone (specification, section ECO 2). It is a metal-only
-change on release 1.3's final database: four spares of groups g02 and g03 are wired in, and only
-the 12 nets whose pins change are routed again, on M2 to M5 with every other wire held. The RTL,
-bench, model and design description changes are patches under `eco/`, applied by make to a copy,
-and `signoff/ttag_eco2.toml` is the ECO's sign-off configuration. Release 1.3 stays the signed-off
-release until one clean `make signoff` gives SIGNOFF PASS for both `ttag` and `ttag_eco2`.
-
-![ECO 2 wiring](doc/eco2_wires.png)
-
-The trial run eco2-1 ran the stage on run 13's build (release 1.3 as `make` rebuilds it) at
-b4fdbb6 (run record "ECO 2"). Its figures against release 1.4's targets:
-
-| Target | Release 1.4 target | Trial eco2-1 | Release 1.3 (run 13) |
-|---|---|---|---|
-| Sign-off of `ttag_eco2` | SIGNOFF PASS, no row pending | 28 checks passed; frozen failed on the four spare output vias (then excepted, frozen alone passed), record needs `--record` | |
-| Setup at SS, functional and shift | at least +20 ps | +27.7 ps, +549.5 ps | +28.3 ps, +549.5 ps |
-| Hold at SS, TT, FF | at least +5 ps | +23.6, +14.9, +9.0 ps | +23.6, +14.9, +9.0 ps |
-| Skew, latest sink, clock-path slew | 70, 280, 60 ps | 60.0, 261.3, 47.6 ps | 60.0, 261.3, 47.6 ps |
-| Static IR drop, VDD and VSS | at most 1.52% and 1.37% | 1.449%, 1.223% | 1.449%, 1.223% |
-| Power in the virus window | at most 43.2 mW (aim 43.0) | 43.041 mW | 43.04 mW |
-| Cells added, removed, moved, resized; nets rerouted | 0; at most 16 | 0; 12 | |
-| Masks changed | within V1 to V4 and M2 to M5 | V1, M2, V2, M3, V3, M4, V4, M5 | |
-| Spare check with the used spares named | passes | 588 of 588 kept, 11 pins of 4 used spares as listed | |
-| Mutants, coverage, throughput, hit latency | 26/30, 14/20; 90%; 1000; at most 9 | 28/30, 19/20; 100% / 97.9%; 1000; 7 | 28/30, 18/20; 100% / 97.9%; 1000; 7 |
-| ECO stage | at most 30 min | 16 min (2, 4 and 8 threads) | |
-
 ## Spare cells
 
 ![spare groups](doc/spares.png)
@@ -124,10 +146,9 @@ section Spare cells.
 
 ## Status and weaknesses
 
-Release 1.3 is signed off. Release 1.4 (ECO 2) is built and checked on release 1.3's rebuilt
-database, but its clean `make signoff`, `--release` and `--record` have not run. `signoff/pending`
-holds no sign-off row; it lists the 43.0 mW power aim, missed by three attempts in release 1.1 and
-again at 43.04 mW in run 13 and 43.041 mW in the ECO 2 trial.
+Release 1.4 is signed off (run 14). `signoff/pending` holds no sign-off row; it lists the 43.0 mW
+power aim, missed by three attempts in release 1.1 and again at 43.04 mW in run 13 and 43.041 mW in
+run 14.
 
 - The trunk balance after routing is greedy, one size a round: on run 12's routed database windows
   of 55 and 50 ps ended at 62.1 to 62.9 ps of skew, worse than the 60 ps window's 60.9 ps, and
@@ -156,8 +177,11 @@ again at 43.04 mW in run 13 and 43.041 mW in the ECO 2 trial.
 - The ECO bench changes predictor enable only while the block is idle for its exact checks. A
   lookup that reads its entry with one enable value and is checked with the other is met only
   under traffic, where the split is free.
-- The ECO stage's connection and route gave the same databases, byte for byte, at 4 and at 14
-  threads; the final stage has run at 8 threads only.
+- The ECO stage gave the same databases, byte for byte, at 4 and 14 threads (connection and route)
+  and at 8 and 14 threads (final stage). Other thread counts have not been run.
+- No project check compares the Liberty views' delays between corners. The views are written one
+  corner a session, and a one-off reading of run 14's ECO views found each of the 1,690 delay arcs
+  fastest at FF and slowest at SS (run record "Whole sign-off", section Run 14).
 - The ECO route's retry after a DRT-1231 stop in the base has not been exercised.
 - The DRC deck runs on 54 of the die's 266 windows, as sign-off draws them.
 
