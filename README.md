@@ -64,7 +64,7 @@ for `ttag_eco2` at ca3ab16, which adds only run 14's `ttag_eco2` rows to `runs/s
 | Frozen | 0 cells added, removed, moved or resized; at most 16 nets rerouted; held layers unchanged | 0, 0, 0, 0; 12 nets, the list of nets whose pins change; 0 changes on M1, V5 to V9, M6 to M9, ports, pins, outline, placement and clock tree (the four spare output vias excepted on M1) |
 | Masks changed | within V1 to V4 and M2 to M5, listed by layer | V1, M2, V2, M3, V3, M4, V4, M5 (`runs/eco2_masks.txt`) |
 | Spare check on the ECO database | passes with the used spares named; every other spare unchanged | 588 of 588 kept; 11 pins of 4 used spares as `eco/netlist.tsv` gives, every other spare pin on its tie net |
-| Scan | the 17 chains unchanged, flushed through the ECO's hand-off netlist | 16 x 471/470, ring 106, flushed |
+| Scan | the 17 chains unchanged, flushed through the ECO's hand-off netlist | 15 chains of 471, one of 470, the ring chain of 106, flushed |
 | The ECO stage; the whole `make signoff` | at most 30 min; at most 4 h 30 min, on 14 threads | 13 min 40 s; 3 h 22 min 44 s |
 | Mutants, coverage, throughput, hit latency | 26 of 30 and 14 of 20; 90%; 1000; at most 9 | 28 of 30, 19 of 20; 100% lines, 97.9% branches; 1000; 7 |
 
@@ -75,7 +75,7 @@ with the used spares named, the mask compare and the ECO's timing check at every
 
 | Figure | Release 1.3 (run 13) | Release 1.4 (run 14) |
 |---|---|---|
-| Predictor with predictor enable at 0 | written by every lookup | not written; entries kept |
+| Predictor with predictor enable at 0 | written as with the enable at 1 | not written; entries kept |
 | Setup at SS; hold at FF | +28.3 ps; +9.0 ps | +27.7 ps; +9.0 ps |
 | Bank 0 and bank 1 predictor gate enables, setup at SS | +59.0 ps, +110.2 ps | +38.3 ps, +71.1 ps |
 | Core clock skew; latest sink | 60.0 ps; 261.3 ps | 60.0 ps; 261.3 ps |
