@@ -38,8 +38,8 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # CROSSINGS BETWEEN CLK AND RING_CLK
 # The clocks are asynchronous. Each crossing enters a two-flop synchronizer or
 # is the counter snapshot, held while its acknowledge is synchronized, so the
-# wire gets one core period and the hold check is dropped.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_clocks clk]
+# wire gets one core period of the grade and the hold check is dropped.
+set_max_delay -ignore_clock_latency [dict get $grade period] -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency [dict get $grade period] -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

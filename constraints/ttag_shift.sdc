@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] ttag_grades.tcl]
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]

@@ -1,12 +1,22 @@
+# SPEED GRADE
+# The layout is built for the 1000 MHz grade (constraints/ttag_grades.tcl), and
+# the 850 MHz grade's sign-off times the same database with its own budgets.
+export GRADE := 1000
+
 # PLATFORM
 export DESIGN_NAME := ttag
 export PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-# Cells come in RVT and LVT. SLVT stays out of synthesis, so its share starts at zero against the 25% limit.
-VT_TAGS := R L
+# Synthesis and placement use RVT and LVT cells. SLVT cells join from the
+# clock tree stage on, where timing repair may swap a cell on a path below the
+# setup margin to its SLVT twin. The project's SLVT check measures the share
+# against the specification's 25% on every database.
+SYNTH_VT_TAGS := R L
+VT_TAGS := R L SL
 vt_libs = $(foreach vt,$(VT_TAGS),$(subst VT,$(vt)VT,$(1)))
+synth_vt_libs = $(foreach vt,$(SYNTH_VT_TAGS),$(subst VT,$(vt)VT,$(1)))
 
 CORNER_LIBS = $(LIB_DIR)/asap7sc7p5t_AO_VT_$(1)_nldm_211120.lib.gz \
               $(LIB_DIR)/asap7sc7p5t_INVBUF_VT_$(1)_nldm_220122.lib.gz \
@@ -19,6 +29,7 @@ export MACRO_LIB_FILES := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 export MACRO_LEF_FILES := $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)
 
 export SLOW_LIB_FILES := $(call vt_libs,$(call CORNER_LIBS,SS)) $(MACRO_LIB_FILES)
+export SYNTH_LIB_FILES := $(call synth_vt_libs,$(call CORNER_LIBS,SS)) $(MACRO_LIB_FILES)
 # These are the files that sign-off reads at FF. The kit's SIMPLE RVT FF file
 # of the 211120 name links to its 250407 release, whose XOR, XNOR and half
 # adder arcs differ from the SS view's, so final hold at FF is timed with this
@@ -32,7 +43,6 @@ export SC_LEF_FILES := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1
 # DFFHQx4 has no scan twin, so flops map to DFFHQNx1 and the scan swap to SDFHx1 is like for like.
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DFFASRHQN* DHL* DLL*
 export SYNTH_DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-export CLOCK_PERIOD_PS := 1176
 export TIEHI_CELL := TIEHIx1_ASAP7_75t_R
 export TIELO_CELL := TIELOx1_ASAP7_75t_R
 
@@ -63,7 +73,9 @@ export MIN_CLOCK_LAYER := M4
 export PLACE_DENSITY := 0.62
 export MAX_FANOUT := 24
 # Flops keep the size synthesis gave them until the scan swap has replaced them.
-export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*
+# SLVT cells stay out of the placement stage's electrical repair.
+export REPAIR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*
+export DONT_USE_CELLS := $(REPAIR_DONT_USE) *_SL
 export SCAN_FLOP := SDFHx1
 export PLAIN_FLOP := DFFHQNx1
 

@@ -11,7 +11,7 @@ foreach lib $::env(CORNER_LIB_FILES) {
 }
 read_db $::env(STAGE_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(REPAIR_DONT_USE)
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -8,7 +8,7 @@ export FLOW_DIR := $(CURDIR)/flow
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC := constraints/ttag_func.sdc
 SHIFT_SDC := constraints/ttag_shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/ttag_common.tcl
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/ttag_common.tcl constraints/ttag_grades.tcl
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 OPENROAD_PYTHON := openroad -no_splash -threads $(NUM_THREADS) -python -exit
@@ -31,11 +31,11 @@ eco: $(BUILD)/10_eco/ttag.odb
 final: $(BUILD)/final/ttag.gds
 
 # SYNTHESIS
-SYNTH_SETTINGS := DESIGN_NAME SLOW_LIB_FILES SYNTH_DONT_USE SYNTH_DFF_LIB CLOCK_PERIOD_PS TIEHI_CELL TIELO_CELL
+SYNTH_SETTINGS := DESIGN_NAME SYNTH_LIB_FILES SYNTH_DONT_USE SYNTH_DFF_LIB GRADE TIEHI_CELL TIELO_CELL
 
 $(BUILD)/1_synth/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@echo '$(call settings,$(SYNTH_SETTINGS))' | $(STAMP) $@ $(RTL_FILES) flow/synth.tcl flow/abc_delay.script
+	@echo '$(call settings,$(SYNTH_SETTINGS))' | $(STAMP) $@ $(RTL_FILES) flow/synth.tcl flow/abc_delay.script constraints/ttag_grades.tcl
 
 $(BUILD)/1_synth/ttag.v: $(BUILD)/1_synth/inputs.sha
 	STAGE_DIR=$(@D) RTL_FILES='$(RTL_FILES)' yosys -q -l $(@D)/synth.log -c flow/synth.tcl
@@ -67,7 +67,7 @@ $(BUILD)/3_pdn/ttag.odb: $(BUILD)/3_pdn/inputs.sha
 	@tail -1 $(@D)/bumps.log
 
 # PLACEMENT
-PLACE_SETTINGS := SLOW_LIB_FILES DONT_USE_CELLS PLACE_DENSITY MAX_FANOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+PLACE_SETTINGS := GRADE SLOW_LIB_FILES DONT_USE_CELLS PLACE_DENSITY MAX_FANOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
 $(BUILD)/4_place/inputs.sha: $(BUILD)/3_pdn/ttag.odb FORCE
 	@mkdir -p $(@D)
@@ -98,7 +98,7 @@ $(BUILD)/5_scan/ttag.odb: $(BUILD)/5_scan/inputs.sha
 	@grep "^scan_stitch" $(@D)/scan_stitch.log
 
 # CLOCK TREE
-CTS_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MAX_FANOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+CTS_SETTINGS := GRADE SLOW_LIB_FILES FAST_LIB_FILES REPAIR_DONT_USE MAX_FANOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
     CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CELL CTS_GATE_FANOUT CTS_GATE_SIZES \
     CTS_FLOP_FANOUT CTS_LEAF_SPAN CTS_FLOP_LEAF_CELLS CTS_SRAM_LEAF_CELLS CTS_TREE_FANOUTS CTS_TAP_PASSES CTS_TAP_MAX_CELLS CTS_MACRO_KEEPOUT CTS_TAP_CELLS CTS_TAP_MAX_CAP CTS_TRUNK_CELL CTS_ROOT_CELL CTS_ARM_OFFSET \
     CTS_SIZE_LATE CTS_SIZE_EARLY CTS_BALANCE_ROUNDS PORT_BUFFER_CELLS PORT_BUFFER_CAP SETUP_MARGIN TNS_END_PERCENT
@@ -165,14 +165,14 @@ $(BUILD)/8_route/ttag.odb: $(BUILD)/8_route/inputs.sha
 # route takes the wires off the nets known to cause it before it starts, and
 # after a stop it is tried once more with the nets of the pins named in the
 # log routed again as well. A third attempt adds the pins of a second stop.
-ECO_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MAX_FANOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+ECO_SETTINGS := GRADE SLOW_LIB_FILES FAST_LIB_FILES REPAIR_DONT_USE MAX_FANOUT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
     ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FAST_HOLD_MARGIN HOLD_BUFFER_CELLS CTS_GATE_SIZES CTS_FLOP_LEAF_CELLS CTS_SRAM_LEAF_CELLS CTS_TAP_CELLS ECO_SIZE_LATE ECO_SIZE_EARLY ECO_BALANCE_ROUNDS \
     ECO_TRUNK_SIZES ECO_TRUNK_WINDOW ECO_TRUNK_ROOM ECO_TRUNK_SLEW ECO_TRUNK_ROUNDS ECO_TAP_WEAKEST
 
 define eco_round
 $(BUILD)/$(1)/extract.sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@echo '$$(call settings,SLOW_LIB_FILES FAST_LIB_FILES)' | $$(STAMP) $$@ $$< flow/extract.tcl flow/load_corners.tcl $$(SDC_FILES)
+	@echo '$$(call settings,GRADE SLOW_LIB_FILES FAST_LIB_FILES)' | $$(STAMP) $$@ $$< flow/extract.tcl flow/load_corners.tcl $$(SDC_FILES)
 
 $(BUILD)/$(1)/routed.spef: $(BUILD)/$(1)/extract.sha
 	STAGE_INPUT=$(2) SPEF_OUTPUT=$$@ SDC_FILE=$$(FUNC_SDC) \
@@ -226,7 +226,7 @@ $(eval $(call eco_round,10_eco,$(BUILD)/9_eco/ttag.odb,0,1))
 # FILL, HAND-OFF VIEWS AND GDS
 $(BUILD)/final/inputs.sha: $(BUILD)/10_eco/ttag.odb FORCE
 	@mkdir -p $(@D)
-	@echo '$(call settings,SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY)' \
+	@echo '$(call settings,GRADE SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY)' \
 	    | $(STAMP) $@ $< flow/finish.tcl flow/load_corners.tcl flow/stage_report.tcl flow/clock_skew.tcl $(SDC_FILES)
 
 $(BUILD)/final/ttag.odb: $(BUILD)/final/inputs.sha

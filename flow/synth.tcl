@@ -1,7 +1,7 @@
 yosys -import
 
 set out_dir $::env(STAGE_DIR)
-set libs [concat $::env(SLOW_LIB_FILES)]
+set libs [concat $::env(SYNTH_LIB_FILES)]
 set dont_use {}
 foreach pattern $::env(SYNTH_DONT_USE) {
     lappend dont_use -dont_use $pattern
@@ -40,7 +40,8 @@ set liberty_args {}
 foreach lib $libs {
     lappend liberty_args -liberty $lib
 }
-abc -script $::env(FLOW_DIR)/abc_delay.script -D $::env(CLOCK_PERIOD_PS) {*}$liberty_args {*}$dont_use
+source [file join $::env(FLOW_DIR) .. constraints ttag_grades.tcl]
+abc -script $::env(FLOW_DIR)/abc_delay.script -D [dict get $grade period] {*}$liberty_args {*}$dont_use
 splitnets
 opt_clean -purge
 

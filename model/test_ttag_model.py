@@ -135,9 +135,60 @@ def test_fill_hit_with_predictor_disabled_counts_only_the_miss():
     for line in lines:
         assert model.lookup(line).outcome == "miss"
     assert model.results[2].way == 2
-    assert model.predictor.read(lines[2]) == (2, False)
+
+    # The miss writes no entry with predictor enable at 0 (ECO 2).
+    assert model.predictor.read(lines[2]) == (0, False)
     assert model.expected_counters().check(hits=0, mispredicts=0, misses=3) == []
     assert model.lookup(lines[2]).outcome == "mispredict"
+
+
+# PREDICTOR ENABLE AT 0
+def entry_lines(set_index, bank):
+    """Four lines of one set on one predictor entry, filled into ways 0 to 3 in order."""
+    return [address(tag, set_index, bank) for tag in (1, 5, 9, 13)]
+
+
+@pytest.mark.parametrize("confident", [False, True])
+def test_predictor_disabled_keeps_trained_entry(confident):
+    model = TtagModel()
+    lines = entry_lines(20, 1)
+    assert len({model.predictor.index(line) for line in lines}) == 1
+    for line in lines[:3]:
+        model.lookup(line)
+    assert model.lookup(lines[1]).outcome == "mispredict"
+    if confident:
+        assert model.lookup(lines[1]).outcome == "hit"
+    trained = list(model.predictor.table)
+    assert model.predictor.read(lines[1]) == (1, confident)
+
+    # A hit in way 2, a hit in way 0 and a miss into way 3 with the enable at 0
+    model.set_predictor_enable(False)
+    outcomes = [model.lookup(line).outcome for line in (lines[2], lines[0], lines[3])]
+    assert outcomes == ["mispredict", "hit", "miss"]
+    assert model.results[-1].way == 3
+    assert model.predictor.table == trained
+
+    model.set_predictor_enable(True)
+    assert model.lookup(lines[1]).outcome == "hit"
+
+
+def test_core_reset_with_predictor_disabled_clears_every_entry():
+    model = TtagModel()
+    lines = entry_lines(33, 0)[:2]
+    for line in lines + lines[1:]:
+        model.lookup(line)
+    assert model.predictor.read(lines[1]) == (1, True)
+    model.set_predictor_enable(False)
+    model.reset()
+    assert not model.predictor_enabled
+    assert model.predictor.table == [(0, False)] * model.predictor_entries
+
+    # Fetched again with the enable at 0, the lines leave the entry at its reset value.
+    assert [model.lookup(line).outcome for line in lines] == ["miss", "miss"]
+    assert model.predictor.read(lines[1]) == (0, False)
+    model.set_predictor_enable(True)
+    assert model.lookup(lines[1]).outcome == "mispredict"
+    assert model.lookup(lines[1]).outcome == "hit"
 
 
 # MISS UNIT TIMING

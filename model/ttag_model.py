@@ -196,7 +196,8 @@ class TtagModel:
         self.reset()
 
     def reset(self) -> None:
-        """Core reset. Predictor enable belongs to the ring and is kept."""
+        """Core reset. Predictor enable belongs to the ring and is kept, and the
+        predictor is cleared whatever the enable is."""
         self.ways = [[[Way() for _ in range(WAYS)] for _ in range(SETS_PER_BANK)]
                      for _ in range(BANKS)]
         self.round_robin = [0] * BANKS
@@ -238,8 +239,13 @@ class TtagModel:
         if entry.valid:
             evicted = (entry.tag << 7) | (set_index << 1) | bank
         self.ways[bank][set_index][way] = Way(True, tag, self.memory(line_address))
-        self.predictor.write(line_address, way, False)
+        self.train(line_address, way, False)
         return way, evicted
+
+    def train(self, line_address: int, way: int, confident: bool) -> None:
+        """Predictor write of a checked lookup. With predictor enable at 0 no entry is written (ECO 2)."""
+        if self.predictor_enabled:
+            self.predictor.write(line_address, way, confident)
 
     # Hit and mispredict writes follow the in-order view. With the predictor on,
     # the pipeline's hit and mispredict split depends on timing, so only the sum is exact.
@@ -256,11 +262,11 @@ class TtagModel:
             result = LookupResult("miss", way, predicted_way, evicted)
         elif way == predicted_way:
             self.counters.add("hits")
-            self.predictor.write(line_address, way, True)
+            self.train(line_address, way, True)
             result = LookupResult("hit", way, predicted_way)
         else:
             self.counters.add("mispredicts")
-            self.predictor.write(line_address, way, False)
+            self.train(line_address, way, False)
             result = LookupResult("mispredict", way, predicted_way)
         self.results.append(result)
         return result

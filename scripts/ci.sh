@@ -30,10 +30,6 @@ step formal-failonce make formal-failonce
 step bench-failonce make bench-failonce
 step formal-survivors make formal-survivors
 
-# ECO 2: the patched bench and model
-step eco2-bench make eco2-bench
-step eco2-model make eco2-model-test
-
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make flow-ci
 step place make place

@@ -36,21 +36,20 @@ rtl_checks() {
     step formal-failonce make formal-failonce
     step bench-failonce make bench-failonce
     step formal-survivors make formal-survivors
-    step eco2-xcheck make eco2-xcheck
-    step eco2-virus-enables make eco2-virus-enables
-    step eco2-model-test make eco2-model-test
-    step eco2-bench-unpatched make eco2-bench-unpatched
 }
-make eco2-src > /dev/null
 nice -n 10 bash -c "$(declare -f step rtl_checks); passed=0; failed=0; names=(); rtl_checks" > $rtl_log 2>&1 &
 rtl_pid=$!
 
 # BUILD
-step build make final sram-libs
+# One layout, built for the 1000 MHz grade
+step build make final sram-libs grade-designs
 
-# SIGN-OFF
+# SIGN-OFF OF BOTH GRADES
 # SIGNOFF_ARGS passes --record for a run that renews runs/signoff.csv.
+step signoff-1ghz signoff run signoff/ttag_1ghz.toml -j "${SIGNOFF_CORES:-8}" --out build/signoff/ttag_1ghz ${SIGNOFF_ARGS:-}
 step signoff signoff run signoff/ttag.toml -j "${SIGNOFF_CORES:-8}" --out build/signoff/ttag ${SIGNOFF_ARGS:-}
+
+# PROJECT CHECKS OF THE LAYOUT
 step targets make check-targets
 step floorplan make check-floorplan
 step spares make check-spares
@@ -59,38 +58,19 @@ step timing-agreement make timing-agreement
 step timing-agreement-selftest make timing-agreement-selftest
 step clock-report make clock-report
 
-# The base's own hand-off views, which its scan flush reads
+# HAND-OFF VIEWS
+# The activity view is taken from the 1000 MHz sign-off run, so the views follow it.
 step views make views
+step views-selftest make views-selftest
 step scan make scan-check SCAN_ARGS="--chains build/ttag/views/scan_chains.tsv --netlist build/ttag/views/ttag.v"
 
-# ECO 2 ON THE BASE'S FINAL DATABASE
-step eco2 make eco2-synth eco2-final
-step eco2-signoff signoff run signoff/ttag_eco2.toml -j "${SIGNOFF_CORES:-8}" --out build/signoff/ttag_eco2 ${SIGNOFF_ARGS:-}
-step eco2-targets make eco2-targets
-step eco2-floorplan make eco2-floorplan
-step eco2-spares make eco2-spares
-step eco2-masks make eco2-masks
-step eco2-masks-selftest make eco2-masks-selftest
-step eco2-timing-agreement make eco2-timing-agreement
-step eco2-clock-report make eco2-clock-report
-
-# HAND-OFF VIEWS FROM THE ECO DATABASE
-# The activity view is taken from the ECO's sign-off run, so the views follow it.
-step eco2-views make eco2-views
-
 # PICTURES
-# The IR maps come from the ECO's sign-off run's per-pin voltages.
-step ir-maps make eco2-ir-maps
-step layout-image make eco2-layout-image
-step unit-image make eco2-unit-image
-step spare-image make eco2-spare-image
+# The IR maps come from each grade's sign-off run's per-pin voltages.
+step ir-maps make ir-maps
+step layout-image make layout-image
+step unit-image make unit-image
+step spare-image make spare-image
 step spare-table make spare-table
-step eco2-image make eco2-image
-step eco2-record make eco2-record
-
-# PROJECT CHECKS
-# The chains and the netlist are the ECO's hand-off views.
-step eco2-scan make eco2-scan-check
 
 # The layout-free checks' verdicts
 wait $rtl_pid
@@ -102,7 +82,7 @@ for name in $(sed -n 's/^=== \([^:]*\): FAIL in [0-9]* s$/\1/p' $rtl_log); do
     failed=$((failed + 1))
     names+=("$name")
 done
-if [ "$(grep -cE '^=== [^:]*: (PASS|FAIL) in' $rtl_log)" -ne 10 ]; then
+if [ "$(grep -cE '^=== [^:]*: (PASS|FAIL) in' $rtl_log)" -ne 6 ]; then
     failed=$((failed + 1))
     names+=("layout-free checks ended early")
 fi

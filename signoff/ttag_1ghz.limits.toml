@@ -2,6 +2,11 @@ kind = "block"
 kit = "asap7"
 cells = 96000                  # twice the planned 48,000 placed cells
 
+# The 1 GHz speed grade of the block: release 1.4's function, memories and
+# outline with the core clock at 1000 MHz. Port budgets keep the share of the
+# cycle that the 850 MHz grade's budgets take (530, 470, 640 and 590 ps of
+# 1176 ps), rounded up; uncertainty and derates do not scale.
+
 [[corner]]
 name = "SS"
 role = "slow"
@@ -18,7 +23,7 @@ role = "fast"
 ir_drop_pct = 2.4              # 3% of supply at 1.25 times power-virus power
 
 [power]                        # SRAM power for IR analysis
-macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x28 = 0.8 }
+macro_mw = { fakeram_256x128 = 3.53, fakeram7_64x28 = 0.95 }   # the 850 MHz grade's 3.0 and 0.8 mW times 1000/850, rounded up
 
 [routing]
 top_layer = "M7"
@@ -27,7 +32,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 1.176
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
@@ -48,30 +53,30 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.port]]
 name = ["req_*"]
 modes = ["func"]
-input_ns = [0.0, 0.530]
-output_ns = [0.0, 0.530]
+input_ns = [0.0, 0.451]
+output_ns = [0.0, 0.451]
 
 [[timing.port]]
 name = ["quad_*"]
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["miss_*", "fill_*"]
 modes = ["func"]
-input_ns = [0.0, 0.640]
-output_ns = [0.0, 0.590]
+input_ns = [0.0, 0.545]
+output_ns = [0.0, 0.502]
 
 [[timing.port]]
 name = ["load_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.590]
+input_ns = [0.0, 0.502]
 
 [[timing.port]]
 name = ["load_out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.590]
+output_ns = [0.0, 0.502]
 
 # scan ports, where functional mode times them
 [[timing.port]]
@@ -114,13 +119,13 @@ min = 1000
 figure = "bench_hit_latency_cycles"
 max = 9
 
-# 4 x 3.0 mW and 6 x 0.8 mW set on the macros, plus the switching of the nets they drive
+# 4 x 3.53 mW and 6 x 0.95 mW set on the macros, plus the switching of the nets they drive
 [[goal]]
 figure = "macro_power_mw"
-min = 16.79
-max = 17.6
+min = 19.81
+max = 20.8
 
-# outline at RTL freeze: 134.46 x 186.57 um, 1.4 tall to wide at 50% starting utilization
+# the 850 MHz grade's outline, 134.46 x 186.57 um, so that the faster grade drops into the same slot
 [[goal]]
 figure = "die_area_um2"
 min = 24800

@@ -1,85 +1,7 @@
-# ECO 2 on release 1.3: predictor entries are not written while predictor
-# enable is 0, made in metal alone from the spare cells on the base's final
-# database (eco/eco.mk). The design description is the patched copy that make
-# writes. The folder of the ECO's build is a variable, so that a trial build
-# elsewhere can be judged with -D eco=FOLDER.
-include = "signoff/ttag_eco2.limits.toml"
-design = "$eco/design.json"
-
-[vars]
-eco = "build/eco2"
-
 [files]
-synth = "$eco/1_synth/ttag.v"
-odb = "$eco/final/ttag.odb"
-gds = "$eco/final/ttag.gds"
-
-# FROZEN LAYOUT
-# The start is release 1.3's final database as make rebuilds it. The ECO wires
-# spare cells already in the base and routes only the nets whose pins change,
-# on M2 to M5, so that only the masks V1 to V4 and M2 to M5 change.
-[frozen]
-start = "build/ttag/final/ttag.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-# The output nets of the four used spares, each listed by the M1 item for the
-# one VIA12 on its spare's output pin
-except = ["eco2_predictor_enable", "eco2_write_raise1", "eco2_write_hit1", "eco2_write_n0"]
-reason = "A spare's output pin had no via, so the new net that a used spare drives (spare_g03_inv0 eco2_predictor_enable, spare_g03_and2 eco2_write_raise1, spare_g03_nor0 eco2_write_hit1, spare_g02_or2 eco2_write_n0) reaches it through one VIA12, which the M1 item counts by its bottom enclosure. The route stage places each of these vias so that its M1 enclosure lies inside the spare's own M1 output pin, and make eco2-masks finds the merged M1 mask of the GDS unchanged (0 polygons added or removed)."
-
-# THE ECO'S OWN TARGETS
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The 12 nets whose pins the table eco/netlist.tsv changes, and no other
-[[goal]]
-figure = "nets_rerouted"
-min = 12
-max = 12
-
-# RELEASE 1.4 TARGETS ON THE ECO'S FIGURES
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.020
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.020
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.005
-
-[[goal]]
-figure = "power_mw"
-max = 43.2
-
-# the worse of VDD and VSS, against the VDD target; VSS's 1.37% is read from
-# the IR check's items
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.52
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ttag_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ttag_shift.sdc"]
+synth = "build/ttag/1_synth/ttag.v"
+odb = "build/ttag/final/ttag.odb"
+gds = "build/ttag/final/ttag.gds"
 
 # SRAMS
 # The Liberty copies have no internal power or leakage, so that macro_mw alone gives each macro's power.

@@ -1,0 +1,76 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(STAGE_INPUT)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(SPEF_FILE)]} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    estimate_parasitics -placement
+}
+# Port budgets count from the mean arrival once a tree stands, so the
+# constraints are read again with the tree's clocks propagated.
+if {[info exists ::env(TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+}
+
+# PATH CLASSES
+# Each class is a set of start and end points. The worst path of each class
+# is reported with its input pins, so that scripts/path_classes.py can split
+# its delay into cells, wires and SRAM access.
+set data_srams [get_cells {u_data_bank*.u_half*.u_sram}]
+set tag_srams [get_cells {u_tag_bank*.u_part*.u_sram}]
+proc sram_pins {cells pattern} {
+    set pins {}
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[string match $pattern [get_property $pin lib_pin_name]]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+set way_pins [sram_pins $data_srams {addr_in\[[01]\]}]
+set data_set_pins [sram_pins $data_srams {addr_in\[[2-7]\]}]
+set tag_addr_pins [sram_pins $tag_srams {addr_in*}]
+set data_wd_pins [sram_pins $data_srams {wd_in*}]
+set predictor_flops [get_cells {u_predictor.g_bank*set_entry*}]
+set replay_pointer [get_cells {u_replay.read*}]
+set request_flops [get_cells {request_*}]
+set tag_capture [get_cells {tag_row*}]
+set line_capture [get_cells {line*}]
+set assembly [get_cells {u_assemble.assembly_*}]
+set predictor_gates [get_pins {u_predictor.g_bank*.u_gate*/ENA}]
+set replay_regs [get_cells {u_replay.g_entry* u_replay.read* u_replay.head* u_replay.entry_*}]
+set line_buffer [get_cells {u_data_bank*.u_half*.wdata*}]
+set load_stage [get_cells {u_load_return.north_stage* load_out_data*}]
+
+set classes [list \
+    request_ready      [list -to [get_ports req_ready]] \
+    replay_to_way      [list -from $replay_pointer -to $way_pins] \
+    request_to_way     [list -from $request_flops -to $way_pins] \
+    to_data_set        [list -to $data_set_pins] \
+    to_tag_address     [list -to $tag_addr_pins] \
+    predictor_to_way   [list -from $predictor_flops -to $way_pins] \
+    check_to_replay    [list -from $tag_capture -to $replay_regs] \
+    check_to_predictor_gates [list -from $tag_capture -to $predictor_gates] \
+    check_to_any       [list -from $tag_capture] \
+    data_to_capture    [list -from $data_srams -to $line_capture] \
+    tag_to_capture     [list -from $tag_srams -to $tag_capture] \
+    line_to_crossbar   [list -from $line_capture] \
+    crossbar_to_assembly [list -to $assembly] \
+    assembly_to_quad   [list -to [get_ports {quad_valid quad_id* quad_lane_valid* quad_data*}]] \
+    fill_to_line_buffer [list -from [get_ports {fill_valid fill_data*}] -to $line_buffer] \
+    line_buffer_to_sram [list -from $line_buffer -to $data_wd_pins] \
+    load_in_stage      [list -from [get_ports load_in_data*] -to $load_stage] \
+    load_between_stages [list -from $load_stage -to $load_stage] \
+    load_out_stage     [list -from $load_stage -to [get_ports load_out_data*]] \
+]
+
+set out $::env(REPORT_DIR)
+file mkdir $out
+foreach {name arguments} $classes {
+    report_checks -path_delay max {*}$arguments -fields {input_pins fanout} -digits 1 > $out/$name.rpt
+}
