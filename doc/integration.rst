@@ -452,6 +452,15 @@ from sign-off's own workload run, so ``make signoff`` runs the views after the
 sign-off command, and the target stops if that run judged another database.
 The final database is the result of the third ECO round.
 
+The block has two speed grades, 1000 MHz and 850 MHz, built as one layout.
+The timing models and the SDC views are written for each grade from the one
+final database and carry its name (``ttag_1000_func.sdc``,
+``ttag_850_shift.sdc``, ``ttag_1000_SS.lib``, ``ttag_850_FF.lib``), while the
+GDS, LEF, netlists, chain order, SPEF and activity views are one each. The
+activity view is taken from the 1000 MHz sign-off run
+(``build/signoff/ttag_1ghz``) unless ``VIEWS_SIGNOFF`` names another run's
+folder.
+
 .. list-table::
    :header-rows: 1
 
@@ -475,16 +484,19 @@ The final database is the result of the third ECO round.
      - the chain order, in the columns above
      - the order of the clock tree stage (``build/ttag/6_cts``), which the ECO
        rounds keep. The read-back traces it again through ``ttag.v``
-   * - ``ttag_SS.lib``, ``ttag_TT.lib``, ``ttag_FF.lib``
-     - port timing in ``func`` at each corner, supplies as ``pg_pin``
-     - extracted parasitics, one session a corner. The SRAM views are typical
-       only, so figures through the SRAMs are estimates
+   * - ``ttag_1000_SS.lib`` to ``ttag_1000_FF.lib``, ``ttag_850_SS.lib`` to
+       ``ttag_850_FF.lib``
+     - port timing in ``func`` for each grade at SS, TT and FF, supplies as
+       ``pg_pin``
+     - the SPEF views, one session a model. The SRAM views are typical only,
+       so figures through the SRAMs are estimates
    * - ``ttag_SS.spef``, ``ttag_TT.spef``, ``ttag_FF.spef``
      - extracted parasitics
      - the kit's one set of extraction rules, so the three files hold the
        same values
-   * - ``ttag_func.sdc``, ``ttag_shift.sdc``
-     - each mode's constraints as sign-off reads them at SS, in ps
+   * - ``ttag_1000_func.sdc``, ``ttag_1000_shift.sdc``, ``ttag_850_func.sdc``,
+       ``ttag_850_shift.sdc``
+     - each grade's constraints in each mode as sign-off reads them at SS, in ps
      - the reference registers of the port budgets, chosen at SS on the SS
        parasitics
    * - ``ttag_virus_activity.tcl``
@@ -498,19 +510,43 @@ clock-to-output and hide hold misses at the top. The models are written from
 a copy of the functional constraints without ``set_driving_cell``, because
 ``write_timing_model`` counts the clock port's driver into every arc (about
 25 ps on ASAP7). The chip must add its own driver's delay. The SDC views keep
-the driving cell. There is no model of ``shift``. Use ``ttag_shift.sdc`` for
-scan timing at the top.
+the driving cell. There is no model of ``shift``. Use the grade's
+``shift`` SDC view for scan timing at the top.
 
 The read-back check compares ports and directions in the LEF, each model and
 both netlists with the database, each pin's edge, the chain lengths and clocks
 traced through the netlist, the SPEF's nets, the GDS layer set (nothing but
 the supply straps above M7) and the SDC and activity against the sign-off run.
-Each part was seen to fail on a doctored view. Release 1.4's views come from
-run 14's ECO 2 database and the ECO's sign-off run, and passed all 45
-read-back checks (run record "Whole sign-off", section Run 14). The check
-compares no delays between the corners' models; a one-off reading of release
-1.4's three models found each of the 1,690 delay arcs fastest at FF and
-slowest at SS.
+Each functional SDC view must carry the ``clk`` period that its grade names
+(1000 ps and 1176 ps, to within 1 ps). The sign-off run was made in one
+grade, which the check finds from its ``clk`` period, and the other grade's
+SDC views are held to it in everything but that period. Each part was seen to
+fail on a doctored view. Release 1.4's views come from run 14's ECO 2
+database and the ECO's sign-off run, and passed all 45 read-back checks (run
+record "Whole sign-off", section Run 14).
+
+For each grade the check also compares every arc of the three models. An arc
+or table that is present at one corner and missing at another fails, and so
+does a model that cannot be read. Every delay and transition value must be
+largest at SS and smallest at FF. A setup or hold constraint alone is not
+ordered, because it is a data delay less a clock latency, and hold is often
+negative. Their sum on one pin and data edge, the window in which the data
+must be stable, grows with every delay in it and is held to the same order.
+The setup arcs of ``rst_n`` and ``ring_rst_n`` have no hold arc, since their
+hold checks are cut, and are compared for presence only. ``make
+views-selftest`` swaps the SS and FF models of the 1000 MHz grade in a copy
+of the views under the build folder. It passes only if the check passes on
+the views themselves and, on the copy, reaches its verdict with the 1000 MHz
+comparison failing and the 850 MHz one passing.
+
+We wrote both grades' views from run 14's base database (``build/ttag/final``
+of release 1.4, built for 850 MHz) and checked them against that run's
+sign-off of ``ttag``. All 59 checks passed, and each grade's comparison
+covered 2,049 arcs, 23,556 delay and transition values and 1,202 setup and
+hold windows. The self-test passed. The two grades' models are the same
+except for their names and one clock latency value at SS that differs by
+0.00005 ps, because ``write_timing_model`` measures every arc from the clock
+pins and neither the period nor the port budgets enter it.
 
 Spare cells
 -----------

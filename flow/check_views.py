@@ -9,6 +9,9 @@ import sys
 import odb
 
 database_path, views, signoff = sys.argv[1:4]
+grades = sys.argv[4:]
+if not grades:
+    sys.exit("check_views: no speed grade given after the sign-off folder")
 corners = ["SS", "TT", "FF"]
 modes = ["func", "shift"]
 signal_layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -106,8 +109,9 @@ def side(shapes):
 
 # FILES
 names = ["ttag.odb", "ttag.gds", "ttag.lef", "ttag.v", "ttag_power.v", "scan_chains.tsv", "ttag_virus_activity.tcl"]
-names += [f"ttag_{mode}.sdc" for mode in modes]
-names += [f"ttag_{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]
+names += [f"ttag_{corner}.spef" for corner in corners]
+names += [f"ttag_{grade}_{mode}.sdc" for grade in grades for mode in modes]
+names += [f"ttag_{grade}_{corner}.lib" for grade in grades for corner in corners]
 for name in names:
     size = os.path.getsize(path(name)) if os.path.exists(path(name)) else 0
     report(size > 0, name, f"{size} bytes")
@@ -238,23 +242,92 @@ def check_lef():
 
 
 # TIMING MODELS
-def parse_liberty(text):
+# The reader takes the subset of Liberty that write_timing_model writes:
+# groups, complex attributes and simple attributes, one statement a line or
+# several on one line, with backslash continuations. Anything else is an
+# error, so a file it cannot read fails its checks.
+GROUP = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{')
+COMPLEX = re.compile(r'(\w+)\s*\(([^()]*)\)\s*;')
+SIMPLE = re.compile(r'(\w+)\s*:\s*("[^"]*"|[^;"{}]*?)\s*(?:;|$)')
+liberty_cache = {}
+
+
+def liberty_arguments(text):
+    return [quoted or bare for quoted, bare in re.findall(r'"([^"]*)"|([^,\s"]+)', text)]
+
+
+def read_liberty(name):
+    if name in liberty_cache:
+        return liberty_cache[name]
+    text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match[0].count("\n"), read(name), flags=re.S)
+    root = {"name": None, "args": [], "attributes": {}, "complex": {}, "groups": []}
+    stack = [root]
+    pending, start = "", 0
+    for number, line in enumerate(text.splitlines(), 1):
+        if not pending:
+            start = number
+        line = pending + line.strip()
+        if line.endswith("\\"):
+            pending = line[:-1] + " "
+            continue
+        pending = ""
+        while line:
+            group, simple = GROUP.match(line), SIMPLE.match(line)
+            complex_attribute = COMPLEX.match(line)
+            if group:
+                node = {"name": group[1], "args": liberty_arguments(group[2]), "attributes": {}, "complex": {},
+                        "groups": [], "line": start}
+                stack[-1]["groups"].append(node)
+                stack.append(node)
+                line = line[group.end():].strip()
+            elif line.startswith("}"):
+                if len(stack) == 1:
+                    raise ValueError(f"{name} line {start}: a brace closes no group")
+                stack.pop()
+                line = line[1:].strip()
+            elif complex_attribute:
+                stack[-1]["complex"].setdefault(complex_attribute[1], []).append(liberty_arguments(complex_attribute[2]))
+                line = line[complex_attribute.end():].strip()
+            elif simple:
+                stack[-1]["attributes"][simple[1]] = simple[2].strip('"')
+                line = line[simple.end():].strip()
+            else:
+                raise ValueError(f"{name} line {start}: cannot read {line[:60]!r}")
+    if pending or len(stack) != 1:
+        raise ValueError(f"{name}: the file ends inside group {stack[-1]['name']} of line {stack[-1].get('line')}")
+    libraries = [node for node in root["groups"] if node["name"] == "library"]
+    if len(root["groups"]) != 1 or len(libraries) != 1 or root["attributes"] or root["complex"]:
+        raise ValueError(f"{name}: holds {len(libraries)} library groups and {len(root['groups'])} groups in all, not one library")
+    liberty_cache[name] = libraries[0]
+    return libraries[0]
+
+
+def liberty_cell(library):
+    cells = [node for node in library["groups"] if node["name"] == "cell"]
+    if len(cells) != 1:
+        raise ValueError(f"library {library['args']} has {len(cells)} cells, not one")
+    return cells[0]
+
+
+# Pins stand in the cell or in its bus groups.
+def liberty_pins(group):
+    for node in group["groups"]:
+        if node["name"] in ("pin", "pg_pin"):
+            yield node
+        elif node["name"] == "bus":
+            yield from liberty_pins(node)
+
+
+def check_liberty(grade, corner):
+    library = read_liberty(f"ttag_{grade}_{corner}.lib")
+    cell = liberty_cell(library)
     pins = {}
-    for kind, name, body in re.findall(r'\b(pg_pin|pin)\s*\(\s*"?([^")]+?)"?\s*\)\s*\{([^{}]*)', text):
-        attribute = r"pg_type\s*:\s*(\w+)" if kind == "pg_pin" else r"direction\s*:\s*(\w+)"
-        value = re.search(attribute, body)
-        pins[plain(name)] = (kind, value[1] if value else None)
-    return pins
-
-
-def check_liberty(corner):
-    text = read(f"ttag_{corner}.lib")
-    library = re.search(r"^\s*library\s*\(\s*\"?(\w+)", text, re.M)
-    cell = re.search(r"^\s*cell\s*\(\s*\"?(\w+)", text, re.M)
-    pins = parse_liberty(text)
+    for node in liberty_pins(cell):
+        value = node["attributes"].get("pg_type" if node["name"] == "pg_pin" else "direction")
+        pins[plain(node["args"][0])] = (node["name"], value)
     problems = []
-    if not library or library[1] != f"ttag_{corner}" or not cell or cell[1] != "ttag":
-        problems.append(f"library {library[1] if library else None} cell {cell[1] if cell else None}")
+    if library["args"] != [f"ttag_{grade}_{corner}"] or cell["args"] != ["ttag"]:
+        problems.append(f"library {library['args']} cell {cell['args']}")
     problems += [f"{name} missing" for name in sorted(set(ports) - set(pins))]
     problems += [f"{name} is no port of the database" for name in sorted(set(pins) - set(ports))]
     for name in sorted(set(signal_ports) & set(pins)):
@@ -265,9 +338,127 @@ def check_liberty(corner):
         expected = ("pg_pin", supplies.get(name))
         if pins[name] != expected:
             problems.append(f"supply {name} is {pins[name][0]} {pins[name][1]}")
-    arcs = len(re.findall(r"\btiming\s*\(\s*\)", text))
-    judge(f"liberty {corner} ports", problems,
+    arcs = sum(1 for node in liberty_pins(cell) for group in node["groups"] if group["name"] == "timing")
+    judge(f"liberty {grade} {corner} ports", problems,
           f"{len(pins) - len(supply_ports)} signal pins and {len(supply_ports)} pg_pins as in the database, {arcs} timing groups")
+
+
+# An arc is a timing group, named by its pin and its own attributes
+# (related_pin, timing_type, timing_sense and any other), numbered where one
+# pin repeats a name. Each holds its tables by group name.
+def liberty_arcs(library):
+    arcs = {}
+    repeats = {}
+    for pin in liberty_pins(liberty_cell(library)):
+        for group in pin["groups"]:
+            if group["name"] != "timing":
+                continue
+            name = (plain(pin["args"][0]), tuple(sorted(group["attributes"].items())))
+            number = repeats[name] = repeats.get(name, -1) + 1
+            tables = {}
+            for table in group["groups"]:
+                if table["name"] in tables:
+                    raise ValueError(f"{name[0]} has two {table['name']} tables in one timing group")
+                shape = tuple((key, tuple(map(tuple, table["complex"][key]))) for key in sorted(table["complex"]) if key != "values")
+                values = [float(value) for row in table["complex"].get("values", []) for text in row for value in text.split(",")]
+                tables[table["name"]] = (table["args"], shape, values)
+            arcs[name + (number,)] = tables
+    return arcs
+
+
+def arc_text(key):
+    attributes = dict(key[1])
+    related = f" from {attributes['related_pin']}" if "related_pin" in attributes else ""
+    return f"{key[0]} {attributes.get('timing_type', 'arc')}{related}"
+
+
+# ORDER ACROSS CORNERS
+# Every delay and transition value must be largest at SS and smallest at FF.
+# A setup or hold constraint alone is compared for presence and table shape
+# only, because it is a data delay less a clock latency and can move either
+# way between corners (hold is often negative). Their sum on one pin, clock
+# and data edge, the window in which the data must stay still, grows with
+# every delay in it and is ordered like a delay. Recovery and removal pair the
+# same way. A setup arc without its hold (the resets, whose hold check is cut)
+# and any other constraint are compared for presence only.
+ORDERED_TABLES = {"cell_rise", "cell_fall", "rise_transition", "fall_transition"}
+CONSTRAINT_TABLES = {"rise_constraint", "fall_constraint"}
+WINDOW_PAIRS = {"setup_": "hold_", "recovery_": "removal_"}
+
+
+def check_corners(grade):
+    arcs = {corner: liberty_arcs(read_liberty(f"ttag_{grade}_{corner}.lib")) for corner in corners}
+    names = sorted(set().union(*arcs.values()))
+    common = [key for key in names if all(key in arcs[corner] for corner in corners)]
+    problems = []
+    for key in names:
+        if key not in common:
+            present = [corner for corner in corners if key in arcs[corner]]
+            missing = [corner for corner in corners if key not in arcs[corner]]
+            problems.append(f"{arc_text(key)} is at {'/'.join(present)} and missing at {'/'.join(missing)}")
+
+    disorder = []
+    ordered_values = 0
+
+    def order(label, triple):
+        if not triple[0] >= triple[1] >= triple[2]:
+            disorder.append(f"{label} is {triple[0]:g}/{triple[1]:g}/{triple[2]:g} at SS/TT/FF")
+
+    # Tables of one arc must agree in template and index before values are compared.
+    constrained = []
+    for key in common:
+        tables = [arcs[corner][key] for corner in corners]
+        kinds = sorted(set().union(*tables))
+        for kind in kinds:
+            if any(kind not in table for table in tables):
+                at = "/".join(corner for corner, table in zip(corners, tables) if kind in table)
+                problems.append(f"{arc_text(key)} has {kind} at {at} only")
+            elif len({(tuple(table[kind][0]), table[kind][1]) for table in tables}) != 1:
+                problems.append(f"{arc_text(key)} {kind} differs in template or index between corners")
+            elif len({len(table[kind][2]) for table in tables}) != 1 or not tables[0][kind][2]:
+                problems.append(f"{arc_text(key)} {kind} has {[len(table[kind][2]) for table in tables]} values at SS/TT/FF")
+            elif kind in ORDERED_TABLES:
+                for index, triple in enumerate(zip(*(table[kind][2] for table in tables))):
+                    ordered_values += 1
+                    order(f"{arc_text(key)} {kind}[{index}]", triple)
+            elif kind not in CONSTRAINT_TABLES:
+                problems.append(f"{arc_text(key)} has a {kind} table, for which the check has no rule")
+        if CONSTRAINT_TABLES & set(kinds):
+            constrained.append(key)
+
+    # Setup and hold windows
+    windows = 0
+    paired = set()
+    for key in constrained:
+        attributes = dict(key[1])
+        timing_type = attributes.get("timing_type", "")
+        first = next((prefix for prefix in WINDOW_PAIRS if timing_type.startswith(prefix)), None)
+        if not first:
+            continue
+        second_type = WINDOW_PAIRS[first] + timing_type[len(first):]
+        partner = (key[0], tuple(sorted({**attributes, "timing_type": second_type}.items())), key[2])
+        if partner not in constrained:
+            continue
+        paired |= {key, partner}
+        for kind in sorted(CONSTRAINT_TABLES & set(arcs["SS"][key]) & set(arcs["SS"][partner])):
+            sums = []
+            for corner in corners:
+                first_values, second_values = arcs[corner][key][kind][2], arcs[corner][partner][kind][2]
+                if len(first_values) != len(second_values):
+                    problems.append(f"{arc_text(key)} {kind} has {len(first_values)} values and its {second_type} {len(second_values)}")
+                    break
+                sums.append([a + b for a, b in zip(first_values, second_values)])
+            else:
+                for index, triple in enumerate(zip(*sums)):
+                    windows += 1
+                    order(f"{arc_text(key)} {kind}[{index}] plus its {second_type}", triple)
+
+    if disorder:
+        problems.insert(0, f"{len(disorder)} values out of the order SS >= TT >= FF, first " + "; ".join(disorder[:3]))
+    judge(f"liberty {grade} across corners", problems,
+          f"{len(common)} arcs compared at SS, TT and FF; {ordered_values} delay and transition values and {windows} "
+          f"setup and hold windows in the order SS >= TT >= FF; {len(constrained) - len(paired)} constraint arcs "
+          f"without a pair compared for presence only")
 
 
 # NETLISTS
@@ -488,9 +679,21 @@ def parse_sdc(text):
     return units[1] if units else None, clocks, references, constrained
 
 
-def check_sdc(mode):
-    units, clocks, references, constrained = parse_sdc(read(f"ttag_{mode}.sdc"))
+# A grade is named by its core clock in MHz, so its functional clk period is
+# 1e6 / grade ps to within 1 ps of rounding.
+def grade_period(grade):
+    return 1e6 / int(grade)
+
+
+def check_sdc(grade, mode):
+    text = read(f"ttag_{grade}_{mode}.sdc")
+    units, clocks, references, constrained = parse_sdc(text)
+    named = re.search(r"^# Grade (\w+) ", text, re.M)
     problems = [] if units == "ps" else [f"time unit {units}, the kit's Liberty is in ps"]
+    if not named or named[1] != grade:
+        problems.append(f"the header names grade {named[1] if named else None}")
+    if mode == "func" and abs(clocks.get("clk", 0) - grade_period(grade)) > 1:
+        problems.append(f"clk period {clocks.get('clk')} ps, grade {grade} needs {grade_period(grade):.0f} ps")
     problems += [f"clock {name} has no port" for name in clocks if name not in ports]
     clock_ports = set(clocks)
     loose = sorted(set(signal_ports) - constrained - clock_ports)
@@ -499,22 +702,32 @@ def check_sdc(mode):
         inst, _, pin = reference.rpartition("/")
         if f"{plain(inst)}.{pin}" not in database_pins:
             problems.append(f"reference pin {reference} is not in the database")
-    judge(f"sdc {mode}", problems, f"clocks {', '.join(f'{name} {period:g} ps' for name, period in clocks.items())}, "
-                                   f"{len(constrained)} ports constrained, reference pins {sorted(references)}")
+    judge(f"sdc {grade} {mode}", problems, f"clocks {', '.join(f'{name} {period:g} ps' for name, period in clocks.items())}, "
+                                           f"{len(constrained)} ports constrained, reference pins {sorted(references)}")
 
-    # Sign-off writes what it read in ns.
-    effective = os.path.join(signoff, "timing", mode, "SS", "effective.sdc")
-    with open(effective) as file:
-        _, signoff_clocks, signoff_references, signoff_constrained = parse_sdc(file.read())
-    problems = []
+    # Sign-off writes what it read in ns. The run was made in one grade, found
+    # from its functional clk period. The other grades differ from it only in
+    # that period and the budgets, so for them the functional clk is left out.
+    def effective(run_mode):
+        with open(os.path.join(signoff, "timing", run_mode, "SS", "effective.sdc")) as file:
+            return parse_sdc(file.read())
+
+    signoff_period = 1000 * effective("func")[1].get("clk", 0)
+    signoff_grades = [name for name in grades if abs(signoff_period - grade_period(name)) <= 1]
+    _, signoff_clocks, signoff_references, signoff_constrained = effective(mode)
+    problems = [] if len(signoff_grades) == 1 else [f"sign-off read clk at {signoff_period:g} ps, the period of {len(signoff_grades)} grades"]
     for name in sorted(set(clocks) | set(signoff_clocks)):
+        if mode == "func" and name == "clk" and signoff_grades != [grade]:
+            continue
         if abs(clocks.get(name, 0) - 1000 * signoff_clocks.get(name, 0)) > 1e-3:
             problems.append(f"clock {name} {clocks.get(name)} ps, sign-off {signoff_clocks.get(name)} ns")
     if references != signoff_references:
         problems.append(f"reference pins {sorted(references)}, sign-off {sorted(signoff_references)}")
     if constrained != signoff_constrained:
         problems.append(f"{len(constrained ^ signoff_constrained)} ports constrained differently")
-    judge(f"sdc {mode} against sign-off", problems, "clocks, constrained ports and reference pins as sign-off read them at SS")
+    compared = "clocks" if signoff_grades == [grade] or mode != "func" else "clocks other than clk"
+    judge(f"sdc {grade} {mode} against sign-off", problems,
+          f"{compared}, constrained ports and reference pins as sign-off read them at SS in grade {'/'.join(signoff_grades)}")
 
 
 # LAYOUT
@@ -595,15 +808,18 @@ def check_activity():
 
 run("odb", check_database)
 run("lef", check_lef)
-for corner in corners:
-    run(f"liberty {corner}", lambda: check_liberty(corner))
+for grade in grades:
+    for corner in corners:
+        run(f"liberty {grade} {corner} ports", lambda: check_liberty(grade, corner))
+    run(f"liberty {grade} across corners", lambda: check_corners(grade))
 run("netlist ttag.v", lambda: check_netlist("ttag.v", False))
 run("netlist ttag_power.v", lambda: check_netlist("ttag_power.v", True))
 run("scan chains", check_chains)
 for corner in corners:
     run(f"spef {corner}", lambda: check_spef(corner))
-for mode in modes:
-    run(f"sdc {mode}", lambda: check_sdc(mode))
+for grade in grades:
+    for mode in modes:
+        run(f"sdc {grade} {mode}", lambda: check_sdc(grade, mode))
 run("gds", check_gds)
 run("activity", check_activity)
 

@@ -1,7 +1,7 @@
 import re
 import sys
 
-model_path, lib_path = sys.argv[1:3]
+model_path, lib_path, grade, corner = sys.argv[1:5]
 supplies = {"VDD": "primary_power", "VSS": "primary_ground"}
 
 with open(model_path) as file:
@@ -12,6 +12,15 @@ def fail(message):
     print(f"views_liberty: {model_path}: {message}")
     sys.exit(1)
 
+
+# NAME AND GENERATOR
+library = f"ttag_{grade}_{corner}"
+if not re.search(r"^library \(" + library + r"\) \{$", text, re.M):
+    fail(f"the model is no library {library}")
+comment = f'comment : "ttag, grade {grade} MHz at {corner}, by write_timing_model in flow/views.tcl and flow/views_liberty.py";'
+text, count = re.subn(r'^(\s*)comment\s*:\s*"";', lambda match: match[1] + comment, text, count=1, flags=re.M)
+if count != 1:
+    fail("no empty comment to fill in")
 
 # SUPPLY PINS
 # The timing model writes the supplies as signal inputs with no load. They
