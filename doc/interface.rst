@@ -8,12 +8,44 @@ miss and fill ports. It also carries the shader core's load-return bus through
 two register stages, and it holds a small register ring, on its own clock, that
 sets predictor enable and reads three event counters.
 
-This note describes release 1.4. Its function is release 1.3's, except that
-predictor entries are not written while predictor enable is 0, so a pass with
-the predictor disabled leaves the trained entries as they were (section
-Predictor entries). Release 1.3's event counters saturate at 2^32 - 1 and the
-ring's S[1] resets to 1, as in release 1.2. Neither release changes anything at
-the ports.
+This note describes release 1.5. Its function is release 1.4's, which its RTL
+now carries: predictor entries are not written while predictor enable is 0, so
+a pass with the predictor disabled leaves the trained entries as they were
+(section Predictor entries). Release 1.3's event counters saturate at
+2^32 - 1 and the ring's S[1] resets to 1, as in release 1.2. No release since
+1.0 has changed the ports or their cycle behaviour.
+
+Release 1.5 comes in two speed grades, 1000 MHz and 850 MHz, from one layout.
+The ports, their cycle behaviour and the hit latency are the same in both.
+Only the core clock period and the outside delays on ``clk`` ports differ,
+and the tables below give them at 850 MHz. At 1000 MHz they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay outside at 850 MHz
+     - Delay outside at 1000 MHz
+   * - ``clk`` period in ``func``
+     - 1176 ps
+     - 1000 ps
+   * - ``req_*`` in, ``req_ready`` out
+     - 530 ps
+     - 451 ps
+   * - ``quad_*`` out, ``quad_ready`` in
+     - 470 ps
+     - 400 ps
+   * - ``miss_*`` and ``fill_ready`` out
+     - 590 ps
+     - 502 ps
+   * - ``fill_*`` and ``miss_ready`` in
+     - 640 ps
+     - 545 ps
+   * - ``load_in_data`` in, ``load_out_data`` out
+     - 590 ps
+     - 502 ps
+
+The ring ports, and every port in ``shift``, keep 4 ns in both grades.
 
 This note gives what can be seen at the ports, so that a testbench and a
 reference model can be written from it. Inside names (stages, replay buffer,

@@ -7,11 +7,14 @@ from the data SRAMs in the same cycle as the tag probe, check the prediction a
 cycle later and hand one 512-bit quad to the filter unit. A wrong prediction or
 a miss sends the lookup and every younger one back through an eight-entry
 replay buffer, so quads always leave in order. The block is built flat in
-ASAP7 at 850 MHz (1176 ps) with ten SRAM macros, and a GPU holds eight copies.
+ASAP7 with ten SRAM macros, for 1000 MHz (1000 ps) and 850 MHz (1176 ps), and
+a GPU holds eight copies.
 
-This note describes the block as of release 1.4, which is release 1.3 with
-ECO 2: predictor entries are no longer written while predictor enable is 0
-(section ECO 2), made in metal alone from the spare cells. Release 1.3 carries
+This note describes the block as of release 1.5. Its RTL carries release
+1.4's function, in which predictor entries are no longer written while
+predictor enable is 0 (section ECO 2, where release 1.4 made it in metal alone
+from the spare cells). Release 1.5 builds one layout for 1000 MHz and signs it
+off at 1000 and 850 MHz (section Speed grades). Release 1.3 carries
 release 1.2's function in its RTL, with event counters that saturate and the
 ring's S[1] reset to 1 (section ECO 1), and adds spare cell groups to the base
 (section Spare cells).
@@ -679,6 +682,75 @@ synchronized reset. Both sit inside their port budgets.
 Setup is checked at SS and hold at SS and FF, in both modes, with 5% OCV and
 10% derate on the SRAMs, whose views are typical only. SLVT cells are at most
 25% of cells, and the flow maps to RVT and LVT only.
+
+Speed grades
+------------
+
+From release 1.5 one layout is sold at two grades: 1000 MHz for a faster GPU
+part, and the specification's 850 MHz. Both drop into the same slot, with the
+same function, SRAMs, outline, ports, pin places and pin order. The layout is
+built for 1000 MHz, and the 850 MHz sign-off times the same database with its
+own constraints. Release 1.4's layout stays the lower-power 850 MHz part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1000 MHz grade
+     - 850 MHz grade
+   * - Core clock period at SS
+     - 1000 ps
+     - 1176 ps
+   * - Setup and hold uncertainty
+     - 35 ps and 8 ps
+     - 35 ps and 8 ps
+   * - ``req_*`` in and ``req_ready`` out
+     - 451 ps
+     - 530 ps
+   * - ``quad_*`` out and ``quad_ready`` in
+     - 400 ps
+     - 470 ps
+   * - ``miss_*`` and ``fill_ready`` out, ``fill_*`` and ``miss_ready`` in
+     - 502 ps, 545 ps
+     - 590 ps, 640 ps
+   * - ``load_in_data`` in and ``load_out_data`` out
+     - 502 ps each
+     - 590 ps each
+   * - scan ports in ``func``, in and out
+     - 450 ps, 400 ps
+     - 530 ps, 471 ps
+   * - ``ring_*`` on ``ring_clk``, all ports in ``shift``
+     - 4 ns
+     - 4 ns
+   * - SRAM power for IR, 256x128 and 64x28
+     - 3.53 mW and 0.95 mW
+     - 3.0 mW and 0.8 mW
+
+The 1000 MHz budgets are the 850 MHz budgets' share of the cycle, rounded up
+to the next ps (530 / 1176 x 1000 = 450.7, so 451 ps). Uncertainty and the
+derates do not scale, so the internal budgets shrink by more than the period.
+The PB path to a data SRAM way bit has 1000 - 35 - 55 = 910 ps, and
+``req_ready`` has 1000 - 451 - 35 = 514 ps from the clock edge. The
+load-return bus still takes exactly two cycles. Both grades' periods and
+budgets stand in one table, ``constraints/ttag_grades.tcl``, and the
+constraints pick a grade by the variable ``GRADE``, which the flow sets to
+1000 and each sign-off configuration passes in its modes.
+
+The timing trial at placement decided how each class of path closes at
+1000 MHz (run record "1000 MHz speed grade"). After sizing, every class met
+the period on release 1.4's floorplan with RVT and LVT cells alone, so the
+RTL, the pipeline and the hit latency of 7 cycles are unchanged. The
+tightest classes start at the replay buffer's read pointer, whose one-hot
+bits select every field of the head entry: the PB path to the data SRAM way
+bits and ``req_ready``.
+
+SLVT cells are kept for the last picoseconds. Synthesis and the placement
+stage use RVT and LVT only. From the clock tree stage on, timing repair may
+swap a cell on a path below the setup margin to its SLVT twin, which has the
+same footprint, so no cell moves. Such cells sit on long paths, which have
+hold slack to spare, and their leakage at TT is small against the block's
+total. The project's SLVT check measures the share on every database against
+the specification's 25%.
 
 Clocks, modes and scan
 ----------------------
@@ -1693,6 +1765,11 @@ spares.
 
 ECO 2
 -----
+
+This section is the record of release 1.4. From release 1.5 the RTL itself
+holds ECO 2's function (``predictor_write_enable`` in ``rtl/ttag.sv``), the
+flow builds it from synthesis, and the patches, the ECO stage and its
+configuration are kept at release 1.4's commit (f47b4f9).
 
 ECO 2 is the first change after masks. Release 1.3 wrote predictor entries
 whatever predictor enable was, so a pass run with the predictor disabled still

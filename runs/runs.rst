@@ -351,6 +351,17 @@ beside this table give the tools' lines and the diagnosis of each run.
      - 0 (router); DRC and LVS pass
      - 6,514
      - Whole sign-off, ECO 2
+   * - grade-1
+     - fa62471, SLVT left out
+     - 1000 MHz trial: placed -178.7 ps (TNS -11,074 ps), every class met
+       after a sizing repair on a copy (+5.7 ps); tree stage +8.5 ps
+     - +6.9
+     - 0
+     - -27.8 (FF, before hold repair)
+     - 0
+     -
+     - 6,432
+     - 1000 MHz speed grade
 
 Verification runs (bench, mutants, models) are recorded in
 the run record "Bench, mutants and the Yosys view of the RTL".

@@ -7,8 +7,9 @@ mispredicted and missed lookups in order, and hands one 512-bit quad a cycle to 
 A miss fetches its line over the miss and fill ports into a 256-bit line buffer, which is written
 into the SRAMs in one cycle. The block also carries the shader core's 256-bit load-return bus
 through two register stages and holds a register ring on its own clock for predictor enable and
-event counters. It is implemented flat in ASAP7 at 850 MHz with ten SRAM macros (four 256x128
-data, six 64x28 tag).
+event counters. It is implemented flat in ASAP7 with ten SRAM macros (four 256x128 data, six
+64x28 tag). Release 1.4 is the signed-off part, at 850 MHz. The main line builds release 1.5, one
+layout made for 1000 MHz and signed off at both 1000 MHz and 850 MHz, which is not yet signed off.
 
 ![ttag by unit](doc/units.png)
 
@@ -22,18 +23,30 @@ drawn in `doc/layout.png` and the spare groups in `doc/spares.png`.
 
 | Release | Commit | Verdict | What it is |
 |---|---|---|---|
-| 1.4 | f47b4f9 (tag v1.4) | SIGNOFF PASS for `ttag` and `ttag_eco2` (run 14), release runs at f47b4f9 and ca3ab16 | release 1.3 with ECO 2 (no predictor write while predictor enable is 0), metal-only from the spare cells |
+| 1.5 | main line | not yet signed off | release 1.4's function, one layout built for 1000 MHz and signed off at 1000 and 850 MHz (`signoff/ttag_1ghz.toml`, `signoff/ttag.toml`) |
+| 1.4 | f47b4f9 (tag v1.4) | SIGNOFF PASS for `ttag` and `ttag_eco2` (run 14), release runs at f47b4f9 and ca3ab16 | release 1.3 with ECO 2 (no predictor write while predictor enable is 0), metal-only from the spare cells; the lower-power 850 MHz layout |
 | 1.3 | 8f509be (tag v1.3) | SIGNOFF PASS (run 13), release run at 798e566 | release 1.2's function in the RTL, spare cell groups in the base |
 | 1.2 | eac5ae7 (tag v1.2) | SIGNOFF PASS (run 11) | release 1.1 with ECO 1 (saturating counters, ring S[1] resets to 1) as a scripted ECO |
 | 1.1 | eee83d2 (tag v1.1) | SIGNOFF PASS (run 10) | the flow's own clock tree, lower power |
 | 1.0 | 9e8d692 (tag v1.0) | SIGNOFF PASS (run 7) | first release |
 
-Release 1.4 is the signed-off release. Releases 1.3, 1.2, 1.1 and 1.0 stay buildable from their
-commits, and each is built by `make signoff` at its commit; the
-ECO 1 flow (`eco/`, `signoff/ttag_eco1.toml`) is at eac5ae7 and no longer on the main line, and
-`runs/signoff.csv` still holds its release 1.2 rows. Commit 798e566, where `signoff run
+Release 1.4 is the signed-off release. Each release is built by `make signoff` at its commit:
+release 1.4's 850 MHz layout at f47b4f9, and releases 1.3 to 1.0 at theirs. The ECO 1 flow is at
+eac5ae7 and the ECO 2 flow (`eco/`, `signoff/ttag_eco2.toml`) at f47b4f9; neither is on the main
+line any longer, and `runs/signoff.csv` keeps their rows. Commit 798e566, where `signoff run
 signoff/ttag.toml --release` passed on run 13's database, differs from 8f509be only in
 `runs/signoff.csv` (run 13's rows) and this README's table of commands.
+
+## Release 1.5: work in progress
+
+Release 1.5 folds ECO 2 into `rtl/`, `tb/`, the reference model and `design.json`, as release 1.3
+folded ECO 1, and builds one layout for a 1000 MHz grade that drops into release 1.4's slot (same
+SRAMs, outline, ports, pin places and pin order). The constraints serve both grades: each grade's
+period and port budgets stand in `constraints/ttag_grades.tcl`, and `GRADE` picks one (the flow
+builds at 1000; each sign-off configuration passes its own). The placement trial met every class
+of path at 1000 MHz after sizing with RVT and LVT cells, so the RTL is unchanged (run record
+"1000 MHz speed grade"). Its targets and results will stand here once one `make signoff` gives
+SIGNOFF PASS for both grades.
 
 ## Release 1.4: targets and results
 
@@ -41,9 +54,9 @@ Release 1.4 is release 1.3 with ECO 2. ECO 2 stops predictor writes while predic
 so that a pass with the predictor disabled leaves the trained entries alone (specification,
 section ECO 2). It is a metal-only change on release 1.3's final database: four spares of groups
 g02 and g03 are wired in, and only the 12 nets whose pins change are routed again, on M2 to M5
-with every other wire held. The RTL, bench, model and design description changes are patches
-under `eco/`, applied by make to a copy, and `signoff/ttag_eco2.toml` is the ECO's sign-off
-configuration. `make final` still builds release 1.3.
+with every other wire held. At f47b4f9 the RTL, bench, model and design description changes are
+patches under `eco/`, applied by make to a copy, `signoff/ttag_eco2.toml` is the ECO's sign-off
+configuration, and `make final` builds release 1.3 as the ECO's base.
 
 Run 14 was one uninterrupted `SIGNOFF_ARGS=--record SIGNOFF_CORES=14 NUM_THREADS=14 make signoff`
 from a fresh clone of commit f47b4f9 with an empty `build/` (run record "Whole sign-off", section
@@ -111,7 +124,7 @@ Run 12 and the grid fix).
 | Die, pins, pin order, macro places | as release 1.2 | 25,086 um2, unchanged |
 | Scan | 16 `clk` chains within one flop, and the ring chain | 15 of 471, 1 of 470, ring 106, flushed through the hand-off netlist |
 | Placed cells | about 48,000 | 47,400 (588 spares) |
-| `make signoff` | at most 3 h 30 min on 14 threads | 2 h 57 min 40 s, 21 of 21 steps passed |
+| `make signoff` | Builds every stage to GDS at 1000 MHz with its two ECO rounds, signs the one database off at both grades (`signoff/ttag_1ghz.toml`, `signoff/ttag.toml`), runs the project's checks (targets, floorplan, spares, per-corner timing and its agreement with sign-off), the clock report, the hand-off views for both grades with their check and its self-test, the scan flush through the hand-off netlist, draws the IR maps of both grades and the pictures, and runs the four-state check, virus enables, formal proofs and failing inputs. Each step prints its time. |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | 28 of 30, 18 of 20; 100% lines, 97.9% branches |
 | Throughput, hit latency | 1000; at most 9 cycles | 1000; 7 |
 | Spare cells | 0.5% to 2% of cell area, every cell within 30 um of a group | 1.02%, worst 24.3 um |
@@ -229,21 +242,18 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/as
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench with mutants and coverage, the reference model tests, the four-state check, the counters' formal proof and its failing input, the `ring_reset_update` run failing on release 1.1's ring and on a one-flop ring reset synchronizer, the survivor checks, the ECO 2 bench and model tests on the patched copy, the flow through placement, early sign-off on the placed database, the floorplan check and the spare check's self-test. It ends with a count line `N passed, N failed`. |
+| `make ci` | The test command: the bench with mutants and coverage, the reference model tests, the four-state check, the counters' formal proof and its failing input, the `ring_reset_update` run failing on release 1.1's ring and on a one-flop ring reset synchronizer and `predictor_hold` failing on release 1.3's top, the survivor checks, the flow through placement, early sign-off of both grades on the placed database, the floorplan check and the spare check's self-test. It ends with a count line `N passed, N failed`. |
 | `make bench` | `signoff run signoff/ttag.toml --only lock,design,bench` |
+| `make grade-designs` | The 1000 MHz grade's design description, `build/ttag/design_1000.json` (`scripts/grade_design.py`) |
 | `make place` | Synthesis, floorplan with the spare groups, power grid, placement and the scan swap, each stage saved under `build/ttag/` |
 | `make model` | The Rumur protocol models (outside CI, about five minutes) |
-| `make signoff` | Builds every stage to GDS with its two ECO rounds, signs it off (`signoff/ttag.toml`), runs the project's checks (targets, floorplan, spares, per-corner timing and its agreement with sign-off), the clock report and the base's views and scan flush, then builds ECO 2 on the base's final database, signs it off (`signoff/ttag_eco2.toml`), runs the same checks and the mask compare on it, writes and checks the hand-off views from it, draws the IR maps and pictures from it, and runs the four-state checks, scan flushes, virus enables, formal proofs and failing inputs on both. Each step prints its time. |
+| `make signoff` | Builds every stage to GDS at 1000 MHz with its two ECO rounds, signs the one database off at both grades (`signoff/ttag_1ghz.toml`, `signoff/ttag.toml`), runs the project's checks (targets, floorplan, spares, per-corner timing and its agreement with sign-off), the clock report, the hand-off views for both grades with their check and its self-test, the scan flush through the hand-off netlist, draws the IR maps of both grades and the pictures, and runs the four-state check, virus enables, formal proofs and failing inputs. Each step prints its time. |
 | `make final` | The final database and GDS under `build/ttag/` |
 | `make check-spares`, `make check-spares-selftest` | The spare check on the final database against the floorplan's, and its self-test on bad copies of the placed database |
 | `make final-timing`, `make timing-agreement` | The worst setup and hold paths from the final extraction, one corner and one mode to a session, and the check that the flow's FF hold agrees with sign-off's within 2 ps |
 | `make clock-report`, `make balance-trial` | Arrivals at every trunk buffer and tap of the final database on its extraction, and the first ECO round's clock balance tried on the routed database (nothing saved) |
-| `make formal`, `make formal-failonce`, `make bench-failonce` | The counters' proof, the same proof failing on release 1.1's counters, and the ring test failing on release 1.1's ring and on a ring with a one-flop reset synchronizer |
+| `make formal`, `make formal-failonce`, `make bench-failonce` | The counters' proof, the same proof failing on release 1.1's counters, the ring test failing on release 1.1's ring and on a ring with a one-flop reset synchronizer, and `predictor_hold` failing on release 1.3's top |
 | `make formal-survivors` | SBY checks of the four mutant survivors' arguments, each also failing on a faulty copy of its module |
-| `make eco2-connect`, `make eco2-route`, `make eco2-final` | ECO 2's stages on the base's final database (`build/eco2/`): the spare connections with their what-if, the metal-only route, and extraction, GDS and timing |
-| `make eco2-whatif` | The what-if of every candidate point of ECO 2 against the base (`eco/whatif/`) |
-| `make eco2-masks`, `make eco2-spares` | The mask compare of the ECO's GDS with the base's, and the spare check given the used spares |
-| `make eco2-bench`, `make eco2-mutants`, `make eco2-bench-unpatched` | The patched bench, its mutants and coverage, and `predictor_hold` failing on release 1.3's RTL |
 
 `build/` may be a link to a cache folder. A stage reruns when the content of its inputs changes.
 
@@ -253,5 +263,5 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/as
 - `doc/interface.rst`: ports, protocols and every outcome seen from outside
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: review findings and the tests that cover them
-- `runs/runs.rst`: the table of flow runs, with a record of each run that decided something (clock_tree.rst, routing.rst, constraints.rst, signoff.rst, function.rst, synthesis.rst, placement.rst, eco1.rst, eco2.rst)
+- `runs/runs.rst`: the table of flow runs, with a record of each run that decided something (clock_tree.rst, routing.rst, constraints.rst, signoff.rst, function.rst, synthesis.rst, placement.rst, eco1.rst, eco2.rst, speed_grade.rst)
 - `doc/spare_groups.rst`: the spare group table, generated by `scripts/spare_table.py`
