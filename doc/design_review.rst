@@ -9,7 +9,8 @@ amended miss and fill rules added R12 to R14 (second round below). The
 clock plan of release 1.1 added C1 to C9 (third round), and its changed root
 and hold cells C10 to C16 (fourth round). ECO 1 on release 1.1 added E1 to
 E19 (fifth round), the spare cells of release 1.3 SP1 to SP11 (sixth
-round), and ECO 2 on release 1.3 W1 to W6 (seventh round).
+round), ECO 2 on release 1.3 W1 to W6 (seventh round), and the 1000 MHz
+speed grade of release 1.5 G1 to G4 (eighth round).
 
 Testbench runs are named by their ``+test`` argument. An RTL assertion named
 here is evaluated in every testbench run. Every run and model named below
@@ -936,3 +937,148 @@ gate enables of both banks, SAT proved the ECO's enable equal to
 ``rst | (base enable & ~QN)``, where QN is the predictor enable flop's
 inverted output, and the opposite polarity failed. No rewired net reaches
 logic other than the predictor's write enables.
+
+Eighth round: the 1000 MHz speed grade
+--------------------------------------
+
+Release 1.5 builds one layout for 1000 MHz and signs it off at 1000 and
+850 MHz (specification, section Speed grades). The review was given the
+requirements, the plan and its first review, the specification, the interface
+note, the constraints, the flow's settings, both sign-off configurations with
+their limits, the RTL with ECO 2 folded in, and the databases and reports of
+trial grade-1 (RVT and LVT only, through global route, run record "1000 MHz
+speed grade"). A second trial of the same sources with SLVT allowed from the
+clock tree stage on reached global route during the review and is called the
+SLVT trial below. The cases were worked by reading the RTL and the stage
+reports, and by OpenSTA at SS and FF on copies of both trials' tree and
+global route databases, with placement parasitics, clock wires on M5,
+propagated clocks and ``GRADE`` at 1000. The what-ifs on those copies were a
+setup repair to the ECO's 22 ps margin with and without SLVT, every cell of
+the worst way-bit and gate enable paths swapped to its SLVT twin, and the
+ECO's SS and FF repair sessions on the SLVT trial's global route database.
+Sign-off's design and bench checks ran on a copy of the sources with the
+1000 MHz design description and passed (16 of 16 bench items, 1000 quads in
+1000 cycles, hit latency 7). Detailed routing, extraction, power, IR drop and
+the rest of sign-off were not run, so every slack below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 10 27 26
+
+   * - Finding
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The trial's check stage classes start at the tag capture flops
+       (``tag_row``) alone, and no class covers the request inputs to the
+       request register. On grade-1's tree stage database the class run
+       reads +43.2 ps to the predictor's gate clones, and the stage's own
+       report +13.1 ps at ``u_predictor.g_bank[0].g_set[17].u_gate.u_icg_clone3``
+       from ``u_check.check_tag[0]``. At grade-1's global route the bank 0
+       gate enables hold 14 of the 20 worst endpoints (+7.4 to +14.6 ps).
+       The SLVT trial's global route reads +6.3 ps there, ``tag_row`` to
+       ``miss_line_addr`` +10.0 ps and ``req_valid`` to
+       ``request_word_index[2]`` +8.9 ps. The loop to a gate enable takes
+       868 ps of the 870 ps that 1000 - 35 - 54 - 41 leaves, against the
+       specification's estimate of 780 ps. So the bank 0 gate enables are as
+       tight as the way bits, and the tightest classes do not all start at
+       the replay read pointer. The class run also timed the tree without the
+       stage's M5 clock wire, so its launch clock reads 156.9 ps where the
+       stage reads 229.9 ps.
+     - wrong figure
+     - ``flow/path_classes.tcl`` starts the check stage classes at every
+       check stage register (``u_check.check_*`` and ``tag_row``), adds a
+       class from the ``req_*`` inputs and one to the miss unit, and
+       estimates clock wires on M5 before routing, as the tree stage does.
+       The specification names the loop to the gate enables as the third
+       tight class, with the review's 868 ps. The proposed check that fails
+       when one of a stage's 50 worst endpoints falls in no class was not
+       built.
+     - the class report on run 15's tree, global route and final databases
+       (run record "1000 MHz speed grade"), and sign-off's setup at SS on
+       run 15's final database
+   * - G2
+     - In the SLVT trial the repair made ``place7247``, the ``BUFx6f`` that
+       drives ``addr_in[0]`` of both bank 0 data macros, an SLVT cell. The
+       hold path from ``u_miss.write_way[0]`` through ``_50001_`` and
+       ``_50002_`` to that pin reads +0.5 ps at FF on the global route
+       database before hold repair, against +2.0 ps in grade-1. With the
+       worst way-bit and gate enable paths swapped to SLVT on grade-1's tree
+       database, the worst way-bit hold falls from +2.2 to +0.1 ps and bank
+       1's way bits lose 4.5 ps. The endpoint is a way bit, which takes no
+       hold buffer, so "such cells sit on long paths, which have hold slack
+       to spare" does not hold. In the review's ECO sessions on the SLVT
+       trial, hold repair put the delay on the write way branch, and the way
+       bits read +12.7 ps at FF with SS setup at +22.9 ps.
+     - wrong plan
+     - The specification says that an SLVT cell on a way-bit path also
+       speeds the fill write's way, whose hold delay then goes on the
+       ``u_miss.write_way`` branch above the held nets.
+     - sign-off's FF hold at the eight data SRAM way-bit pins and the timing
+       agreement, in run 15
+   * - G3
+     - The tree builder takes its dummy loads from every cell that is not
+       dont_use. In the SLVT trial four of the seven on the ``ring_clk``
+       leaf nets are SLVT (``clkload1`` and ``clkload2`` are
+       ``INVx4_ASAP7_75t_SL``, ``clkload5`` and ``clkload6``
+       ``INVx8_ASAP7_75t_SL``), where grade-1 has RVT and LVT cells. The plan
+       lets SLVT in only through timing repair on paths below the setup
+       margin.
+     - note
+     - None in release 1.5, whose flow had reached routing when this was
+       found. The specification states that the dummy loads may be SLVT, and
+       the SLVT check counts them with the rest. Keeping ``*_SL`` dont_use
+       while ``flow/cts.tcl`` builds the trees is left for the next layout
+       change and listed in the README.
+     - the project's SLVT check on every database of run 15
+   * - G4
+     - The specification says that every 1000 MHz budget is the 850 MHz
+       budget's share of the cycle, rounded up to the next ps. For the scan
+       ports that gives 530 / 1176 x 1000 = 450.7, so 451 ps in, and
+       471 / 1176 x 1000 = 400.5, so 401 ps out. The table and
+       ``constraints/ttag_grades.tcl`` give 450 and 400 ps, which are the
+       limits' 45% and 40% of the period.
+     - wrong document
+     - The specification says that the scan ports take 45% and 40% of the
+       period, rounded up to the next ps (530 and 471 ps at 850 MHz, 450 and
+       400 ps at 1000 MHz).
+     - sign-off's port budget items for ``scan_*`` in both grades, in run 15
+
+No fault was shown for ECO 2's write enable, ``req_ready``, the other clock
+gating checks, FF hold away from the way bits, or the grades' power, IR and
+budgets. ``predictor_write_enable`` gates only the check stage's write, so
+the reset term of every set's gate still clears every entry in a core reset
+in mid-flush, a mispredict's carried way and a miss's mark and victim do not
+depend on it, and the ``predictor``, ``replay``, ``fill_race`` and
+``core_reset`` runs pass at 1.0 ns. ``req_ready`` is formed from registers
+only and falls with ``req_valid`` high only after an accept or in a reset.
+Its worst path, from ``u_replay.read``, meets the 514 ps with +13.2 ps on
+grade-1's tree database (511.6 ps from the launching clock pin, which is
+10.8 ps early on the reference register) and +12.6 ps in the SLVT trial.
+Bank 1's 71 predictor gate instances read +33.7 ps and the replay buffer's 73
+read +153.4 ps (+181.0 ps in the SLVT trial). Between the two trials at global
+route, before hold repair, FF hold moved by at most 0.7 ps on the write data
+(-14.4 ps), the load-return stages (-24.3 and -24.9 ps), the line buffer
+(-6.9 and -7.5 ps), the scan inputs in both modes (-22.4 and -23.1 ps) and the
+data SRAM set bits (+39.7 and +39.6 ps), none of which has setup below the
+margin (+594.9 ps on the write data, +357 ps or more on the load-return
+stages). The review's ECO sessions ended at +8.6 ps of FF hold and +22.9 ps of
+SS setup after the FF session's 739 buffers. The SLVT trial holds 255 SLVT
+cells at global route (0.55%), 202 of the 227 after the tree in the west
+region, with 3.4 uW of leakage at TT, and 6,429.1 um2 of cells against run
+14's 6,426.0 um2. Release 1.4's 1.449% and 1.223% scaled by 1000/850 give
+1.705% and 1.439% against the 1.85% target, and 1.85% / 1.176 = 1.57% lies
+under the 850 MHz target of 1.60%, so a layout that meets the 1000 MHz target
+meets the other. No IR or power run was made. The 850 MHz sign-off runs the
+bench at 1.176 ns, times at 1176 ps, sets 3.0 and 0.8 mW on the SRAMs and
+reads release 1.4's virus window (3209.9 to 6211 ns), so its power is
+release 1.4's activity on the faster layout and compares with 43.04 mW, and
+45.0 mW x 1000/850 = 52.9 mW agrees with the 53.0 mW target. Every 850 MHz
+setup budget is looser than its 1000 MHz one and hold is timed alike, so no
+850 MHz timing check can fail where the 1000 MHz one passes, and the SLVT
+trial's 1,449 pins and die equal release 1.4's final database. The table's
+451, 400, 502, 545 and 502 ps are the shares rounded up, the 910 and 514 ps
+follow, and 3.53 and 0.95 mW are 3.0 and 0.8 mW times 1000/850 rounded up,
+which the 1000 MHz macro power goal holds at 19.82 mW.

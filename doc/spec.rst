@@ -726,8 +726,12 @@ own constraints. Release 1.4's layout stays the lower-power 850 MHz part.
      - 3.53 mW and 0.95 mW
      - 3.0 mW and 0.8 mW
 
-The 1000 MHz budgets are the 850 MHz budgets' share of the cycle, rounded up
-to the next ps (530 / 1176 x 1000 = 450.7, so 451 ps). Uncertainty and the
+The 1000 MHz budgets of the request, quad, miss, fill and load-return ports
+are the 850 MHz budgets' share of the cycle, rounded up to the next ps
+(530 / 1176 x 1000 = 450.7, so 451 ps). The scan ports take the limits' 45%
+and 40% of the period in ``func``, rounded up (530 and 471 ps at 850 MHz, 450
+and 400 ps at 1000 MHz), so they do not follow the share rule (design review
+G4). Uncertainty and the
 derates do not scale, so the internal budgets shrink by more than the period.
 The PB path to a data SRAM way bit has 1000 - 35 - 55 = 910 ps, and
 ``req_ready`` has 1000 - 451 - 35 = 514 ps from the clock edge. The
@@ -739,18 +743,27 @@ constraints pick a grade by the variable ``GRADE``, which the flow sets to
 The timing trial at placement decided how each class of path closes at
 1000 MHz (run record "1000 MHz speed grade"). After sizing, every class met
 the period on release 1.4's floorplan with RVT and LVT cells alone, so the
-RTL, the pipeline and the hit latency of 7 cycles are unchanged. The
-tightest classes start at the replay buffer's read pointer, whose one-hot
-bits select every field of the head entry: the PB path to the data SRAM way
-bits and ``req_ready``.
+RTL, the pipeline and the hit latency of 7 cycles are unchanged. Three
+classes are tight. Two start at the replay buffer's read pointer, whose
+one-hot bits select every field of the head entry: the PB path to the data
+SRAM way bits and ``req_ready``. The third is the mispredict loop from the
+check stage registers to bank 0's predictor gate enables, whose clones are
+clocked one gate delay early. On grade-1's tree stage database it took
+868 ps of the 870 ps left to it, against the estimate of 780 ps in section
+Timing budgets at SS, which was made at 1176 ps (design review G1).
 
 SLVT cells are kept for the last picoseconds. Synthesis and the placement
 stage use RVT and LVT only. From the clock tree stage on, timing repair may
 swap a cell on a path below the setup margin to its SLVT twin, which has the
-same footprint, so no cell moves. Such cells sit on long paths, which have
-hold slack to spare, and their leakage at TT is small against the block's
-total. The project's SLVT check measures the share on every database against
-the specification's 25%.
+same footprint, so no cell moves. Such cells sit on long paths, but a shared
+cell can also speed a short one. In the trial the buffer that drives bit 0 of
+bank 0's data SRAM address became SLVT, which also sped the fill write's way
+from ``u_miss.write_way``. The way bits take no hold buffer, so the hold
+repair puts that delay on the write way's branch above the held nets (design
+review G2). The tree stage's dummy loads on ``ring_clk`` may be SLVT too,
+because the tree is built with the repair's cell list (review G3). The
+project's SLVT check counts every SLVT cell on every database against the
+specification's 25%.
 
 Clocks, modes and scan
 ----------------------

@@ -2,9 +2,11 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(STAGE_INPUT)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock wires are estimated on M5 before routing, as the tree stage builds them.
 if {[info exists ::env(SPEF_FILE)]} {
     read_spef $::env(SPEF_FILE)
 } else {
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 # Port budgets count from the mean arrival once a tree stands, so the
@@ -40,6 +42,8 @@ set predictor_flops [get_cells {u_predictor.g_bank*set_entry*}]
 set replay_pointer [get_cells {u_replay.read*}]
 set request_flops [get_cells {request_*}]
 set tag_capture [get_cells {tag_row*}]
+set check_regs [concat $tag_capture [get_cells {u_check.check_*}]]
+set request_inputs [get_ports {req_valid req_quad_id* req_line_valid* req_line_addr* req_lane_mask* req_word_index*}]
 set line_capture [get_cells {line*}]
 set assembly [get_cells {u_assemble.assembly_*}]
 set predictor_gates [get_pins {u_predictor.g_bank*.u_gate*/ENA}]
@@ -54,9 +58,11 @@ set classes [list \
     to_data_set        [list -to $data_set_pins] \
     to_tag_address     [list -to $tag_addr_pins] \
     predictor_to_way   [list -from $predictor_flops -to $way_pins] \
-    check_to_replay    [list -from $tag_capture -to $replay_regs] \
-    check_to_predictor_gates [list -from $tag_capture -to $predictor_gates] \
-    check_to_any       [list -from $tag_capture] \
+    request_inputs     [list -from $request_inputs] \
+    check_to_replay    [list -from $check_regs -to $replay_regs] \
+    check_to_predictor_gates [list -from $check_regs -to $predictor_gates] \
+    check_to_miss      [list -from $check_regs -to [get_cells {u_miss.* miss_*}]] \
+    check_to_any       [list -from $check_regs] \
     data_to_capture    [list -from $data_srams -to $line_capture] \
     tag_to_capture     [list -from $tag_srams -to $tag_capture] \
     line_to_crossbar   [list -from $line_capture] \
