@@ -236,56 +236,68 @@ Port budgets
 The delays below are outside the block, from the mean clock arrival at its
 registers, with a minimum of 0 ps on every port. Every input is assumed to be
 driven by a ``BUFx4_ASAP7_75t_R`` and every output to drive 5 fF. The chip
-must keep its own wire and buffer delays within these figures.
+must keep its own wire and buffer delays within these figures. The block has
+two speed grades from one layout, and a chip takes the SDC views of the grade
+it runs at (``ttag_1000_*.sdc`` or ``ttag_850_*.sdc``). The 850 MHz figures
+are release 1.4's.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Edge
-     - Outside, ``func``
-     - Inside at SS
+     - Outside, ``func``, 1000 MHz
+     - Outside, ``func``, 850 MHz
+     - Inside at SS, 1000 / 850 MHz
      - How the block meets it
    * - request (``req_*``)
      - west
+     - 451 ps in, 451 ps out on ``req_ready``
      - 530 ps in, 530 ps out on ``req_ready``
-     - 611 ps
+     - 514 / 611 ps
      - inputs reach the request register through the lane-mask and hash
        logic only. ``req_ready`` is formed from registers only, never from a
        flush in the same cycle
    * - quad output (``quad_*``)
      - east
+     - 400 ps out, 400 ps in on ``quad_ready``
      - 470 ps out, 470 ps in on ``quad_ready``
-     - 671 ps
+     - 565 / 671 ps
      - outputs leave the queue flops through one AND-OR level of its one-hot
        read mux, ``quad_valid`` through one gate with the reset. ``quad_ready``
        feeds only registers
    * - miss (``miss_*``)
      - north
+     - 502 ps out, 545 ps in on ``miss_ready``
      - 590 ps out, 640 ps in on ``miss_ready``
-     - 551 ps out, 501 ps in
+     - 463 / 551 ps out, 420 / 501 ps in
      - ``miss_valid`` and ``miss_line_addr`` are flops, ``miss_valid`` through
        one gate with the reset. ``miss_ready`` feeds only the miss unit's
        state
    * - fill (``fill_*``)
      - north
+     - 545 ps in, 502 ps out on ``fill_ready``
      - 640 ps in, 590 ps out on ``fill_ready``
-     - 501 ps in, 551 ps out
+     - 420 / 501 ps in, 463 / 551 ps out
      - ``fill_data`` goes straight to the line buffer and ``fill_valid`` to
        the state register. ``fill_ready`` is a flop and one gate with the
        reset
    * - ``load_in_data``, ``load_out_data``
      - north in, south out
+     - 502 ps each way, exactly two ``clk`` cycles apart
      - 590 ps each way, exactly two ``clk`` cycles apart
-     - 551 ps each
+     - 463 / 551 ps each
      - flop to flop, with a full cycle between the stages
    * - ring (``ring_*``)
      - south
+     - 4 ns each way on ``ring_clk``
      - 4 ns each way on ``ring_clk``
      - 5,965 ps
      - the inputs feed only ring flops, and ``ring_out`` is the S[0] flop
    * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
      - south
+     - 450 ps in, 400 ps out on ``clk`` in ``func``, 4 ns each way in
+       ``shift``
      - 530 ps in, 471 ps out on ``clk`` in ``func``, 4 ns each way in
        ``shift``
      -
@@ -294,10 +306,12 @@ must keep its own wire and buffer delays within these figures.
      - south
      - 4.5 ns in, 4 ns out on ``ring_clk`` in ``func``, 4 ns each way in
        ``shift``
+     - the same
      -
      - see Scan
    * - ``rst_n``, ``ring_rst_n``
      - west, south
+     - asynchronous
      - asynchronous
      - 600 ps and 4 ns from the pin to the first synchronizer stage
      - no hold check
