@@ -75,7 +75,10 @@ the bump holds each landing at its nominal voltage.
 The block's share of the static IR drop is 2.4% of supply at power-virus
 power, which is the requirements' 3% at 1.25 times that power. The chip grid
 and bumps above the landings must keep their own drop out of that share,
-since the drops of the two levels add. Run 14's ECO 2 database (release
+since the drops of the two levels add. Run 15's database (release 1.5) read
+1.69% on VDD and 1.46% on VSS at 50.5 mW at 1000 MHz, and 1.43% and 1.24% at
+42.9 mW at 850 MHz, with the SRAMs set to 3.53 and 0.95 mW and to 3.0 and
+0.8 mW. Run 14's ECO 2 database (release
 1.4) read 1.45% on VDD and 1.22% on VSS at 43.0 mW in the virus window, as
 run 13's database (release 1.3) did, run 11's ECO
 database (release 1.2) 1.45% and 1.30%, as run 10 (release 1.1) did, and
@@ -93,7 +96,8 @@ Clocks
      - Pin
      - Times
    * - ``clk``
-     - 1176 ps (850 MHz) in ``func``, 10 ns in ``shift``
+     - 1000 ps (1000 MHz grade) or 1176 ps (850 MHz grade) in ``func``,
+       10 ns in ``shift``
      - west edge, y = 92.27 um
      - every port except the ring ports, ``ring_rst_n`` and chain 16 of
        scan
@@ -113,7 +117,9 @@ them.
 The block's tree on ``clk`` has an 80 ps skew target at SS. The port budgets
 count from the clock's mean arrival at the block's registers, not at the
 ``clk`` pin. ``at_mean_arrival`` in the constraints takes as reference the
-register whose latency is nearest the mean. The ECO 2 sign-off of run 14
+register whose latency is nearest the mean. Both sign-offs of run 15
+(release 1.5) read a mean latency of 223.2 ps and a skew of 19.3 ps among the
+port registers at SS. The ECO 2 sign-off of run 14
 (release 1.4) read a mean latency of 227.4 ps and a skew of 24.7 ps among the
 port registers at SS, as run 13 (release 1.3) did; the ECO's sign-off in run 11 (release 1.2) read 222.6 and
 24.6 ps, as run 10 (release 1.1) did, against release 1.0's 303.0 and
@@ -320,7 +326,9 @@ No combinational path runs through the block between two ports. The load-return
 bus belongs to the shader core. The block owns only its two register stages,
 and the chip must count them in the core's load pipeline.
 
-The ECO 2 sign-off of run 14 (release 1.4) read +27.7 ps of setup (at SS)
+Run 15 (release 1.5) read +25.6 ps of setup at SS at 1000 MHz and +122.7 ps
+at 850 MHz, and +7.0 ps of hold at FF in both grades and modes, with every
+port on its budget. The ECO 2 sign-off of run 14 (release 1.4) read +27.7 ps of setup (at SS)
 and +9.0 ps of hold (at FF) in both modes, with every port on its budget;
 release 1.3 (run 13) read +28.3 and +9.0 ps. The
 ECO's sign-off in run 11 (release 1.2) read +26.1 and +12.0 ps, as run 10
@@ -607,6 +615,51 @@ Figures that rest on an estimate
   under a core reset), which come from directed simulation of the ring and
   not from timing analysis.
 - The cell counts per unit in the specification, which are the plan's.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is release 1.4's function in a new layout, built for 1000 MHz
+and signed off at 1000 and 850 MHz on the same database. It drops into
+release 1.4's slot: the die, the ports, their pin places and order, the
+supplies and bumps, the scan architecture and the ring are release 1.4's,
+and so are the ports' cycle behaviour and the hit latency. A chip that
+integrated release 1.4 changes nothing in the slot. It takes the new views as
+a whole (GDS, LEF, netlists, chain order, SPEF), and the SDC views and timing
+models of the grade it runs at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1000 MHz grade
+     - 850 MHz grade
+   * - SDC views, timing models
+     - ``ttag_1000_func.sdc``, ``ttag_1000_shift.sdc``,
+       ``ttag_1000_{SS,TT,FF}.lib``
+     - ``ttag_850_func.sdc``, ``ttag_850_shift.sdc``,
+       ``ttag_850_{SS,TT,FF}.lib``
+   * - Port budgets outside
+     - section Port budgets, 1000 MHz column
+     - release 1.4's
+   * - Power in the virus window
+     - 50.5 mW
+     - 42.9 mW (release 1.4: 43.0 mW)
+   * - Static IR drop, VDD and VSS
+     - 1.69%, 1.46%
+     - 1.43%, 1.24%
+   * - SLVT cells
+     - 258 of 47,568 (0.54%), 3.9 uW of leakage at TT
+     - the same cells
+
+The two grades' timing models differ only in name, since write_timing_model
+does not read the period or the port budgets. The SLVT cells are the
+repair's swaps on paths below the setup margin (199 buffers, 57 logic gates
+and one output buffer) and four inverters of the tree builder's dummy loads on
+``ring_clk``. The block's leakage at TT is 35.6 uW against release 1.4's
+30.7 uW. The scan chains keep their count and
+lengths, but the order of flops in them is new, so the chain order view must
+be taken again.
 
 Changes in release 1.4
 ----------------------

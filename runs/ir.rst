@@ -67,23 +67,33 @@ VDD 10.66 mV at ``clkbuf_leaf_63_clk_split2`` (129.2, 86.7) um and VSS 9.59 mV
 at ``place9696`` (102.7, 108.0) um.
 
 Both rails hold the limit with 36% margin, so no hot spot needed straps, vias
-or a clock buffer moved. The IR maps of both rails (doc/ir_VDD.png and
-doc/ir_VSS.png) were first drawn by ``make ir-maps
-SIGNOFF_OUT=build/signoff/release`` from the release run of release 1.0 on
-run 7's database. Each release's make signoff draws them again; the maps in
-``doc/`` now are release 1.4's, from run 14's ECO 2 sign-off run (``make
-eco2-ir-maps``; run record "Whole sign-off", section Run 14).
+or a clock buffer moved. The IR maps of both rails were first drawn by
+``make ir-maps SIGNOFF_OUT=build/signoff/release`` from the release run of
+release 1.0 on run 7's database. Each release's make signoff draws them
+again. From release 1.5 the maps are drawn for each grade from its own
+sign-off run (``doc/ir_1000_VDD.png``, ``doc/ir_850_VDD.png`` and the VSS
+pair); the maps in ``doc/`` now are run 15's (run record "Whole sign-off",
+section Run 15). Release 1.4's maps stay at its commit.
 
 
-.. figure:: ../doc/ir_VDD.png
+.. figure:: ../doc/ir_1000_VDD.png
 
-   Drop at every VDD pin in the virus window of run 14's ECO 2 sign-off
-   run (release 1.4), worst 10.1 mV (1.449% of 0.7 V). The scale ends at
-   the specification's 2.4%.
+   Drop at every VDD pin in the virus window of run 15's 1000 MHz sign-off
+   run (release 1.5 candidate), worst 11.8 mV (1.687% of 0.7 V) at
+   ``clkbuf_tree_2_7``. The scale ends at the specification's 2.4%.
 
-.. figure:: ../doc/ir_VSS.png
+.. figure:: ../doc/ir_1000_VSS.png
 
-   The same for VSS, worst 8.56 mV (1.223%).
+   The same for VSS, worst 10.2 mV (1.464%) at ``place10017``.
+
+.. figure:: ../doc/ir_850_VDD.png
+
+   VDD at 850 MHz on the same layout, worst 10.0 mV (1.434%), at the same
+   cell.
+
+.. figure:: ../doc/ir_850_VSS.png
+
+   VSS at 850 MHz, worst 8.71 mV (1.244%).
 
 Not checked: where run 3's worst pins lay, which its record does not give,
 and IR at other power than the virus window's.

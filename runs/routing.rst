@@ -421,9 +421,9 @@ pass walks the whole die.
 .. figure:: ../doc/layout.png
 
    The routed GDS, M2 to M7 (``make layout-image``), first drawn from run
-   3 and drawn again by each release's make signoff: now run 14's ECO 2
-   database (release 1.4, ``make eco2-layout-image``). M2 blue, M3 red, M4
-   green, M5 orange, M6 purple, M7 cyan.
+   3 and drawn again by each release's make signoff: now run 15's final
+   database (the release 1.5 candidate, built for 1000 MHz). M2 blue, M3
+   red, M4 green, M5 orange, M6 purple, M7 cyan.
 
 Fill uses only the plain FILLER cells of both flavors, since the LVT cells
 need LVT fill (the first try stopped with DPL-0050, no fillers for LVTN) and

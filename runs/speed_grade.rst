@@ -230,9 +230,126 @@ route had no overflow on any layer (M3 42% used, M2 26%, M5 25%). At this
 point the 1000 MHz build stands where run 14 stood at 850 MHz, with the same
 area, which is what the sizing trial predicted.
 
+Trial grade-2 and run 15
+------------------------
+
+Trial grade-2 ran commit fa62471 itself, with SLVT cells in the libraries
+from the clock tree stage on, through global route on 8 threads. Its
+placement was equal to grade-1's (-178.7 ps, 45,583 cells). The tree stage's
+repair swapped 242 cells to a faster threshold voltage and ended at +10.4 ps,
+and global route read +6.0 ps with no overflow and 255 SLVT cells (0.55%). We
+judged that as good as grade-1 and started the full run. Run 15 (commit
+92f169d, run record "Whole sign-off", section Run 15) built the same
+placement, tree and global route databases as grade-2, byte for byte.
+
+The design review of this plan (design review, eighth round) found that the
+first class report started the check stage's paths at ``tag_row`` alone and
+left out the request inputs, and that it timed the tree without the M5 clock
+wire. The report now starts at every check stage register, has classes for
+the request inputs and the miss unit, and estimates clock wires on M5 before
+routing. On run 15's final database and its extraction at SS, 1000 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slack (ps)
+     - Cells
+     - Cell / wire / SRAM (ps)
+     - Worst path
+   * - replay read pointer to a data SRAM way bit
+     - +25.6
+     - 25
+     - 801 / 64 / 0
+     - ``u_replay.read[3]`` to ``u_data_bank1.u_half0.u_sram/addr_in[1]``
+   * - request inputs to the request register
+     - +25.7
+     - 9
+     - 343 / 74 / 0
+     - ``req_line_addr0[7]`` to ``request_hash[0]``
+   * - request to ``req_ready``
+     - +25.7
+     - 14
+     - 479 / 12 / 0
+     - ``u_replay.read[0]``
+   * - to a tag SRAM address
+     - +33.8
+     - 20
+     - 806 / 58 / 0
+     - ``u_replay.read[3]`` to ``u_tag_bank1.u_part2``
+   * - check stage to the predictor's gate enables
+     - +34.3
+     - 16
+     - 794 / 37 / 0
+     - ``u_check.check_tag[1]`` to ``u_predictor.g_bank[0].g_set[58].u_gate``
+   * - check stage to the miss unit
+     - +39.0
+     - 16
+     - 862 / 38 / 0
+     - ``u_check.check_tag[1]`` to ``miss_line_addr[8]``
+   * - to a data SRAM set bit
+     - +47.6
+     - 19
+     - 770 / 62 / 0
+     - ``u_replay.read[3]`` to ``u_data_bank0.u_half1``
+   * - ``fill_*`` to the line buffer
+     - +69.7
+     - 2
+     - 256 / 18 / 0
+     - ``fill_data[123]``
+   * - output queue to ``quad_*``
+     - +72.3
+     - 7
+     - 434 / 62 / 0
+     - ``u_assemble.read_pointer[0]`` to ``quad_data[504]``
+   * - crossbar and stall to the assembly register
+     - +80.3
+     - 14
+     - 757 / 80 / 0
+     - ``stall`` to ``u_assemble.assembly_quad_id[2]``
+   * - tag check to the replay buffer
+     - +100.8
+     - 20
+     - 786 / 24 / 0
+     - ``tag_row[65]`` to ``u_replay.entry_carried_way[15]``
+   * - request register to a data SRAM way bit
+     - +159.1
+     - 21
+     - 679 / 55 / 0
+     - ``request_line_addr[28]``
+   * - load-return stages (in, between, out)
+     - +228.5, +593.2, +255.2
+     - 2, 4, 3
+     - 163 / 1, 240 / 59, 206 / 14
+     - ``load_in_data[89]``, ``north_stage[6]``, ``load_out_data[54]``
+   * - line capture through the first crossbar level
+     - +274.0
+     - 6
+     - 593 / 40 / 0
+     - ``line[434]`` to ``u_assemble.result_data[18]``
+   * - predictor entry to a data SRAM way bit
+     - +436.1
+     - 13
+     - 407 / 34 / 0
+     - ``u_predictor.g_bank[1].g_set[5]``
+   * - data and tag SRAMs to their capture flops
+     - +512.1, +532.7
+     - 1, 2
+     - 115 / 11 / 240, 105 / 5 / 240
+     - ``u_data_bank1.u_half1``, ``u_tag_bank0.u_part1``
+   * - line buffer to the SRAM write data
+     - +570.2
+     - 4
+     - 273 / 30 / 0
+     - ``u_data_bank0.u_half0.wdata[39]``
+
+The worst path is the one sign-off reports (+25.6 ps). The four tightest
+classes end within 9 ps of each other, because the ECO rounds repair every
+endpoint to the same 22 ps margin.
+
 What was not run
 ----------------
 
-Grade-1 stopped at global route. Its FF hold, skew, IR and power were not
-read beyond the stage summaries above, and the power and IR of the 850 MHz
-sign-off of a 1000 MHz database wait for the full run.
+Grade-1 and grade-2 stopped at global route. The class report was not run on
+run 15's global route database with global route parasitics, and the power
+and IR figures of both grades come from run 15 alone.

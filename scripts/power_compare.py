@@ -61,7 +61,11 @@ def read_run(folder):
                 leakage = float(line["leakage_w"])
             except ValueError:
                 fail(f"unreadable power in {table} for {name}")
-            for key in ((kind, None), (None, threshold(cell))):
+            keys = [(kind, None)]
+            # Taps and fill have no power, and their threshold voltage says nothing of the logic.
+            if kind != "taps and fill":
+                keys.append((None, threshold(cell)))
+            for key in keys:
                 entry = rows.setdefault(key, [0, 0.0, 0.0])
                 entry[0] += 1
                 entry[1] += dynamic * 1e3
@@ -97,6 +101,7 @@ def main():
             print(f"{label:16} {old[0]:10d} {now[0]:10d} {old[1]:9.3f} {old[1] * scale:9.3f} {now[1]:9.3f} "
                   f"{old[2]:10.4f} {now[2]:10.4f} {added:+8.3f}")
         # The SRAM power that sign-off sets on the macros is in power_mw and not in the instance table.
+        # Taps and fill, left out of the threshold voltage rows, draw none.
         old_set = base_total - sum(base_rows[key][1] + base_rows[key][2] for key in keys if key in base_rows)
         now_set = new_total - sum(new_rows[key][1] + new_rows[key][2] for key in keys if key in new_rows)
         added = now_set - old_set * scale

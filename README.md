@@ -9,11 +9,13 @@ into the SRAMs in one cycle. The block also carries the shader core's 256-bit lo
 through two register stages and holds a register ring on its own clock for predictor enable and
 event counters. It is implemented flat in ASAP7 with ten SRAM macros (four 256x128 data, six
 64x28 tag). Release 1.4 is the signed-off part, at 850 MHz. The main line builds release 1.5, one
-layout made for 1000 MHz and signed off at both 1000 MHz and 850 MHz, which is not yet signed off.
+layout made for 1000 MHz and judged at both 1000 MHz and 850 MHz. Its run 15 gave SIGNOFF PASS for
+both grades, but one of the project's own checks (the hand-off view check) is still open, so it is
+not yet signed off.
 
 ![ttag by unit](doc/units.png)
 
-Standard cells of run 14's final ECO 2 database (release 1.4) shaded by the unit that owns them
+Standard cells of run 15's final database (release 1.5 candidate) shaded by the unit that owns them
 (`make unit-image`), with the four data SRAMs (D0 and D1, low and high halves) in two columns around the channel
 and the six tag SRAMs (T0 and T1) in a column in the west region. The 28 spare cell groups are the
 yellow marks. Pins stand on the edges named around the outline, and north is up. The routed metal is
@@ -23,7 +25,7 @@ drawn in `doc/layout.png` and the spare groups in `doc/spares.png`.
 
 | Release | Commit | Verdict | What it is |
 |---|---|---|---|
-| 1.5 | main line | not yet signed off | release 1.4's function, one layout built for 1000 MHz and signed off at 1000 and 850 MHz (`signoff/ttag_1ghz.toml`, `signoff/ttag.toml`) |
+| 1.5 | candidate: run 15 at 92f169d, release runs at 7c28ae8 | SIGNOFF PASS for `ttag_1ghz` and `ttag` (run 15) and `--release` PASS for both; not signed off, since the view check fails one item (below) | release 1.4's function, one layout built for 1000 MHz and judged at 1000 and 850 MHz (`signoff/ttag_1ghz.toml`, `signoff/ttag.toml`) |
 | 1.4 | f47b4f9 (tag v1.4) | SIGNOFF PASS for `ttag` and `ttag_eco2` (run 14), release runs at f47b4f9 and ca3ab16 | release 1.3 with ECO 2 (no predictor write while predictor enable is 0), metal-only from the spare cells; the lower-power 850 MHz layout |
 | 1.3 | 8f509be (tag v1.3) | SIGNOFF PASS (run 13), release run at 798e566 | release 1.2's function in the RTL, spare cell groups in the base |
 | 1.2 | eac5ae7 (tag v1.2) | SIGNOFF PASS (run 11) | release 1.1 with ECO 1 (saturating counters, ring S[1] resets to 1) as a scripted ECO |
@@ -37,16 +39,67 @@ line any longer, and `runs/signoff.csv` keeps their rows. Commit 798e566, where 
 signoff/ttag.toml --release` passed on run 13's database, differs from 8f509be only in
 `runs/signoff.csv` (run 13's rows) and this README's table of commands.
 
-## Release 1.5: work in progress
+## Release 1.5: targets and results
 
-Release 1.5 folds ECO 2 into `rtl/`, `tb/`, the reference model and `design.json`, as release 1.3
-folded ECO 1, and builds one layout for a 1000 MHz grade that drops into release 1.4's slot (same
-SRAMs, outline, ports, pin places and pin order). The constraints serve both grades: each grade's
-period and port budgets stand in `constraints/ttag_grades.tcl`, and `GRADE` picks one (the flow
-builds at 1000; each sign-off configuration passes its own). The placement trial met every class
-of path at 1000 MHz after sizing with RVT and LVT cells, so the RTL is unchanged (run record
-"1000 MHz speed grade"). Its targets and results will stand here once one `make signoff` gives
-SIGNOFF PASS for both grades.
+Release 1.5 is release 1.4's function from one new layout, built for 1000 MHz and judged at 1000
+MHz (`signoff/ttag_1ghz.toml`) and at 850 MHz (`signoff/ttag.toml`) on the same database. It drops
+into release 1.4's slot with the same SRAMs, outline, ports, pin places and pin order. ECO 2 is
+folded into `rtl/`, `tb/`, the reference model and `design.json`, as release 1.3 folded ECO 1. The
+constraints serve both grades: each grade's period and port budgets stand in
+`constraints/ttag_grades.tcl`, and `GRADE` picks one (the flow builds at 1000, and each sign-off
+configuration passes its own). The placement trial met every class of path at 1000 MHz after
+sizing with RVT and LVT cells, so the RTL is unchanged. SLVT cells come in only where repair swaps a
+cell below its setup margin, from the clock tree stage on (run record "1000 MHz speed grade").
+
+Run 15 was one uninterrupted `SIGNOFF_ARGS=--record SIGNOFF_CORES=14 NUM_THREADS=14 make signoff`
+from a fresh clone of commit 92f169d with an empty `build/` (run record "Whole sign-off", section
+Run 15). It built the layout once and gave SIGNOFF PASS for both grades. 22 of its 24 steps passed.
+The view check failed one item for each grade, and its self-test stopped on that: one of 1,202
+setup and hold windows of the timing models is 0.57 ps wider at FF than at TT, which the check's
+rule forbids (`signoff/pending`). The `--release` runs passed for both grades at 7c28ae8, which adds
+only run 15's rows to `runs/signoff.csv`. Release 1.5 is not tagged until the view check is settled
+and one make signoff passes every step.
+
+| Item | 1000 MHz target | 1000 MHz (run 15) | 850 MHz target | 850 MHz (run 15, same layout) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS in one clean `make signoff`, no sign-off row pending | SIGNOFF PASS (27 checks), `--release` PASS (29) | the same | SIGNOFF PASS (27 checks), `--release` PASS (29) |
+| Setup at SS, functional and shift | at least +20 ps | +25.6 ps, +546.5 ps | at least +20 ps | +122.7 ps, +546.5 ps |
+| Hold at SS, TT, FF | at least +5 ps | +17.1, +14.6, +7.0 ps | at least +5 ps | +17.1, +14.6, +7.0 ps |
+| Core clock skew, latest sink, clock-path slew (project checks) | 70 ps, 280 ps, 60 ps at every corner | 56.5 ps, 254.6 ps, 49.8 / 43.5 / 42.9 ps (SS / TT / FF) | same tree | the same tree |
+| Static IR drop, VDD and VSS | at most 1.85% each | 1.687%, 1.464% | at most 1.60% each | 1.434%, 1.244% |
+| Power in the virus window | at most 53.0 mW | 50.495 mW | at most 45.0 mW | 42.877 mW |
+| SLVT share of cells | at most 25% | 0.54% (258 of 47,568) | same layout | 0.54% |
+| Hold buffers | at most 1,650 | 1,017 | same layout | 1,017 |
+| Outline, ports, pins, pin order | as release 1.4 | 25,086 um2, as release 1.4 | same layout | as release 1.4 |
+| Spare cells | 28 groups, 0.5% to 2% of cell area, every cell within 30 um of a group | 28 groups, 1.02%, worst 23.81 um | same layout | the same |
+| Scan | 16 `clk` chains within one flop and the ring chain, flushed through the hand-off netlist | 15 of 471, 1 of 470, ring 106, flushed | same layout | the same |
+| `make signoff` | at most 4 h 30 min on 14 threads | 3 h 16 min 37 s | | |
+| Mutants, coverage, throughput, hit latency | 26 of 30 and 14 of 20; 90%; 1000; at most 9 | 28 of 30, 19 of 20; 100% lines, 97.9% branches; 1000; 7 | the same | the same, at 1.176 ns |
+| Project checks on the final database | every one passes | all but the view check's cross-corner item (57 of 59 view checks) and its self-test | the same | the same |
+
+Every other project check passed on run 15's database in the make signoff itself: skew, SLVT,
+outline, clock-path slew, virus enables, the scan flush of all 17 chains through the hand-off
+netlist, the four-state reset check, the floorplan, the spare check, the timing at every corner and
+mode with the flow's FF hold equal to sign-off's (0.0 ps apart), the counter proof and the failing
+inputs of `ring_reset_update` and `predictor_hold`. Power at 1000 MHz is 0.14 mW under release
+1.4's 43.041 mW scaled to 1000 MHz (50.64 mW), and the record breaks it down by cell kind and
+threshold voltage (run record "Whole sign-off", section Power against release 1.4).
+
+| Figure at 850 MHz | Release 1.4 (run 14) | Release 1.5 candidate (run 15) |
+|---|---|---|
+| Layout | built for 850 MHz, ECO 2 in metal | built for 1000 MHz, ECO 2 in the RTL |
+| Setup at SS; hold at FF | +27.7 ps; +9.0 ps | +122.7 ps; +7.0 ps |
+| Core clock skew; latest sink | 60.0 ps; 261.3 ps | 56.5 ps; 254.6 ps |
+| IR drop VDD / VSS | 1.449% / 1.223% | 1.434% / 1.244% |
+| Power; leakage at TT | 43.041 mW; 30.7 uW | 42.877 mW; 35.6 uW |
+| SLVT cells; hold buffers | 0; 1,046 | 258; 1,017 |
+| Placed cells; cell area | 47,400; 6,513.6 um2 | 47,568; 6,514.4 um2 |
+| Spares left | 584 of 588 | 588 of 588 |
+
+Slacks and power through the SRAMs rest on the kit's typical-only SRAM views and are estimates.
+Release 1.4's lower-power 850 MHz layout stays buildable at f47b4f9. A chip changes nothing in the
+slot to take release 1.5; it takes the new views and the SDC views and timing models of its grade
+(integration notes, section Changes in release 1.5).
 
 ## Release 1.4: targets and results
 
@@ -159,44 +212,51 @@ section Spare cells.
 
 ## Status and weaknesses
 
-Release 1.4 is signed off (run 14). `signoff/pending` holds no sign-off row; it lists the 43.0 mW
-power aim, missed by three attempts in release 1.1 and again at 43.04 mW in run 13 and 43.041 mW in
-run 14.
+Release 1.4 is the signed-off release (run 14). Release 1.5's run 15 gave SIGNOFF PASS for both
+grades with no sign-off row pending, and `--release` passed for both. `signoff/pending` holds one
+row of the project's own, `views_corner_order`: the view check's rule that each setup and hold
+window is ordered like a delay across corners fails on one window of 1,202 in each grade, by
+0.57 ps. Every delay and transition value of the models is in order. Release 1.5 is signed off
+once that item is settled and one make signoff passes every step. The 43.0 mW power aim of the
+850 MHz part, listed since release 1.1, is met by release 1.5 at 850 MHz (42.877 mW) and has left
+the list; release 1.4's layout still reads 43.041 mW at its commit.
 
-- The trunk balance after routing is greedy, one size a round: on run 12's routed database windows
-  of 55 and 50 ps ended at 62.1 to 62.9 ps of skew, worse than the 60 ps window's 60.9 ps, and
-  leaves made stronger at 6 ps past the median gave 57.9 ps for 0.10 mW more clock power. Run 13's
-  60.0 ps leaves 10 ps to the target; the balance has not been tried on any other placement.
+- The view check's cross-corner rule for setup and hold windows was added in release 1.5 and
+  failed on its first real models. Setup and hold alone move both ways between corners in these
+  models (347 of 1,206 setup values and 731 of 1,202 hold values out of the delay order, a one-off
+  reading), and their sum is not ordered at every input either. Its self-test on swapped models
+  was seen to fail the item on release 1.4's base views, but it could not run on run 15's.
+- The tree builder takes its dummy loads from the repair's cell list, so four of run 15's
+  `ring_clk` dummy loads are SLVT inverters, where the plan admits SLVT only through timing repair
+  (design review G3). They count in the 0.54% SLVT share. Keeping `*_SL` out while the trees are
+  built is left for the next layout.
+- The path class report starts at named registers and ports. It does not check that every one of
+  a stage's worst endpoints falls in some class (design review G1).
+- Both grades' timing models come from the same sessions' delays, so they differ only in name:
+  `write_timing_model` reads neither the period nor the port budgets.
+- The trunk balance after routing is greedy, one size a round. It was tried on release 1.5's
+  placement as built (56.5 ps of skew against the 70 ps target) and was not changed; on run 12's
+  routed database windows of 55 and 50 ps ended at 62.1 to 62.9 ps, worse than the 60 ps window.
 - The balance trial (`make balance-trial`) leaves out the ECO's repair and route after the balance:
   run 13 moved 0.2 ps over them, run 12 5.3 ps.
 - The last ECO round's FF session times the nets its repair changes with no wire, a lower bound,
-  but not the coupling of the nets beside them. Run 12's worst FF path lost 3.0 ps that way, run
-  13's 0.1 ps; the 9 ps margin covers 3 ps of it.
+  but not the coupling of the nets beside them. In run 15 the flow's FF hold equalled sign-off's
+  (+7.0 ps); run 12's worst FF path lost 3.0 ps that way.
 - Saturation cannot be reached in simulation (2^31 cycles or more), so it rests on the formal
   proof of the counters module alone, which takes the increments as free inputs.
-- `ring_reset_update` shares a bench run with `ring_reset` (`+next_test`), because sign-off takes at
-  most 12 runs. Its check that a shift at release edges 1 and 2 is ignored is now seen to fail on a
-  ring whose reset synchronizer is one flop (`make bench-failonce`).
-- Release 1.3's four mutant survivors are covered by SBY checks of their arguments on their own
-  modules (`make formal-survivors`): 4, 22 and 104 proved unbounded under assumptions that stand in
-  for the probe, request, check and miss units and were checked against them by reading only, and
-  96 only in part, since its premise rests on the tag clear (run record "Bench, mutants and the
-  Yosys view of the RTL", section Formal checks of the survivor arguments). On the ECO 2 RTL
-  `predictor_hold` kills 96, and 4, 22 and 104 survive.
-- The ECO's route holds every other wire by making it special wiring in a scratch copy and lands
-  each changed pin on its old VIA12 through a port stand-in. Sign-off's frozen check counts the
-  four new VIA12s on the spare outputs as M1 changes, so they are listed under `except`; the merged
-  M1 mask is shown unchanged by the project's own mask compare, not by sign-off.
-- The ECO bench changes predictor enable only while the block is idle for its exact checks. A
-  lookup that reads its entry with one enable value and is checked with the other is met only
-  under traffic, where the split is free.
-- The ECO stage gave the same databases, byte for byte, at 4 and 14 threads (connection and route)
-  and at 8 and 14 threads (final stage). Other thread counts have not been run.
-- No project check compares the Liberty views' delays between corners. The views are written one
-  corner a session, and a one-off reading of run 14's ECO views found each of the 1,690 delay arcs
-  fastest at FF and slowest at SS (run record "Whole sign-off", section Run 14).
-- The ECO route's retry after a DRT-1231 stop in the base has not been exercised.
+- `ring_reset_update` shares a bench run with `ring_reset` (`+next_test`), and `predictor_hold`
+  with `predictor`, because sign-off takes at most 12 runs.
+- The mutant survivors 4, 22 and 104 (the same in release 1.4 and 1.5) are covered by SBY checks
+  of their arguments on their own modules (`make formal-survivors`), proved unbounded under
+  assumptions that stand in for the probe, request, check and miss units and were checked against
+  them by reading only (run record "Bench, mutants and the Yosys view of the RTL", section Formal
+  checks of the survivor arguments).
+- The bench changes predictor enable only while the block is idle for the exact checks of
+  `predictor_hold`. A lookup that reads its entry with one enable value and is checked with the
+  other is met only under traffic, where the split is free.
 - The DRC deck runs on 54 of the die's 266 windows, as sign-off draws them.
+- Release 1.4's ECO 2 flow, with its own listed weaknesses (the M1 except of its frozen check, the
+  untested DRT-1231 retry of its route), is at f47b4f9.
 
 ## Release 1.1
 
@@ -249,6 +309,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/as
 | `make model` | The Rumur protocol models (outside CI, about five minutes) |
 | `make signoff` | Builds every stage to GDS at 1000 MHz with its two ECO rounds, signs the one database off at both grades (`signoff/ttag_1ghz.toml`, `signoff/ttag.toml`), runs the project's checks (targets, floorplan, spares, per-corner timing and its agreement with sign-off), the clock report, the hand-off views for both grades with their check and its self-test, the scan flush through the hand-off netlist, draws the IR maps of both grades and the pictures, and runs the four-state check, virus enables, formal proofs and failing inputs. Each step prints its time. |
 | `make final` | The final database and GDS under `build/ttag/` |
+| `make views`, `make views-selftest` | The hand-off views of the final database (GDS, LEF, netlists, chain order, SPEF, activity, and each grade's SDC and timing models) with their read-back check, and the check seen to fail on a copy with two corners' models swapped |
 | `make check-spares`, `make check-spares-selftest` | The spare check on the final database against the floorplan's, and its self-test on bad copies of the placed database |
 | `make final-timing`, `make timing-agreement` | The worst setup and hold paths from the final extraction, one corner and one mode to a session, and the check that the flow's FF hold agrees with sign-off's within 2 ps |
 | `make clock-report`, `make balance-trial` | Arrivals at every trunk buffer and tap of the final database on its extraction, and the first ECO round's clock balance tried on the routed database (nothing saved) |
