@@ -362,6 +362,31 @@ beside this table give the tools' lines and the diagnosis of each run.
      -
      - 6,432
      - 1000 MHz speed grade
+   * - grade-2
+     - fa62471
+     - 1000 MHz trial with SLVT from the tree stage on: placement equal to
+       grade-1's, tree stage +10.4 ps, 255 SLVT cells (0.55%)
+     - +6.0
+     - 0
+     - -28.0 (FF, before hold repair)
+     - 0
+     -
+     - 6,429
+     - 1000 MHz speed grade
+   * - final-15
+     - 92f169d
+     - Release 1.5 candidate: one layout for 1000 MHz, SIGNOFF PASS for
+       ``ttag_1ghz`` and ``ttag`` (27 checks each) in one clean
+       ``make signoff`` of 3 h 17 min, 22 of 24 steps passed (the view
+       check's cross-corner item and its self-test failed);
+       ``--release`` PASS for both at 7c28ae8
+     - +25.6 (1000 MHz), +122.7 (850 MHz)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 6,514
+     - Whole sign-off, section Run 15
 
 Verification runs (bench, mutants, models) are recorded in
 the run record "Bench, mutants and the Yosys view of the RTL".
