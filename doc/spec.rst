@@ -618,8 +618,9 @@ the integration notes.
 Timing budgets at SS
 --------------------
 
-The core clock is 1176 ps with 35 ps of setup uncertainty. External delays are
-measured from the mean clock arrival.
+The budgets below are the 850 MHz grade's, with the core clock at 1176 ps and
+35 ps of setup uncertainty. Section Speed grades gives the 1000 MHz grade's.
+External delays are measured from the mean clock arrival.
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +682,8 @@ synchronized reset. Both sit inside their port budgets.
 
 Setup is checked at SS and hold at SS and FF, in both modes, with 5% OCV and
 10% derate on the SRAMs, whose views are typical only. SLVT cells are at most
-25% of cells, and the flow maps to RVT and LVT only.
+25% of cells. Synthesis maps to RVT and LVT only, and SLVT cells come in
+through timing repair (section Speed grades).
 
 Speed grades
 ------------
@@ -777,7 +779,7 @@ Clocks, modes and scan
      - ``scan_en``
      - Port budgets
    * - ``func``
-     - 1176 ps
+     - 1000 ps or 1176 ps, by grade
      - 10 ns, asynchronous to ``clk``
      - held at 0
      - as above
@@ -792,7 +794,7 @@ the reset synchronizers. Predictor enable and the handshake signals pass
 two-flop synchronizers. The 96-bit snapshot crosses without one, qualified by
 the acknowledge, since the core holds it stable from before the acknowledge
 rises until the ring drops its request. Each crossing is bounded to one core
-period (1176 ps) with its hold check cut. In ``shift`` the crossing from
+period of the grade (1000 or 1176 ps) with its hold check cut. In ``shift`` the crossing from
 ``scan_en`` to the ring chain's SE pins gets one shift period instead.
 
 Clock tree
