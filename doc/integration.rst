@@ -461,13 +461,10 @@ run 13's database for release 1.3.
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/ttag/views`` from the base's
-final database and then reads each one back against that database (``make
-views-check`` repeats the check alone). From release 1.4 the hand-off views
-are ECO 2's: ``make eco2-views`` writes the same files into
-``build/eco2/views`` from the ECO's final database, with the activity of the
-ECO's sign-off run, and reads them back in the same way. The table names the
-base's folder; the ECO's files are the same set. Each file is also a target of its own,
+``make views`` writes every view into ``build/ttag/views`` from the final
+database and then reads each one back against that database (``make
+views-check`` repeats the check alone). Release 1.4's views were ECO 2's,
+written by ``make eco2-views`` at f47b4f9. Each file is also a target of its own,
 for example ``make build/ttag/views/ttag.lef``. A view is written again only
 when the content of its source or script changes. The activity view comes
 from sign-off's own workload run, so ``make signoff`` runs the views after the
@@ -553,7 +550,9 @@ does a model that cannot be read. Every delay and transition value must be
 largest at SS and smallest at FF. A setup or hold constraint alone is not
 ordered, because it is a data delay less a clock latency, and hold is often
 negative. Their sum on one pin and data edge, the window in which the data
-must be stable, grows with every delay in it and is held to the same order.
+must be stable, is held to the same order. That rule failed on run 15's
+models, where one window of 1,202 is 0.57 ps wider at FF than at TT, and the
+item stays open (``signoff/pending``).
 The setup arcs of ``rst_n`` and ``ring_rst_n`` have no hold arc, since their
 hold checks are cut, and are compared for presence only. ``make
 views-selftest`` swaps the SS and FF models of the 1000 MHz grade in a copy
@@ -568,7 +567,11 @@ covered 2,049 arcs, 23,556 delay and transition values and 1,202 setup and
 hold windows. The self-test passed. The two grades' models are the same
 except for their names and one clock latency value at SS that differs by
 0.00005 ps, because ``write_timing_model`` measures every arc from the clock
-pins and neither the period nor the port budgets enter it.
+pins and neither the period nor the port budgets enter it. Run 15 wrote the
+views of release 1.5's candidate from its final database and the 1000 MHz
+sign-off run. 57 of the 59 checks passed, and each grade's cross-corner item
+failed on the one window above (run record "Whole sign-off", section Run 15),
+so its self-test did not reach the swapped copy.
 
 Spare cells
 -----------
