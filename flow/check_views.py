@@ -373,17 +373,20 @@ def arc_text(key):
 
 
 # ORDER ACROSS CORNERS
-# Every delay and transition value must be largest at SS and smallest at FF.
-# A setup or hold constraint alone is compared for presence and table shape
-# only, because it is a data delay less a clock latency and can move either
-# way between corners (hold is often negative). Their sum on one pin, clock
-# and data edge, the window in which the data must stay still, grows with
-# every delay in it and is ordered like a delay. Recovery and removal pair the
-# same way. A setup arc without its hold (the resets, whose hold check is cut)
-# and any other constraint are compared for presence only.
+# Every delay and transition value must be largest at SS and smallest at FF:
+# each is a sum of cell and wire delays, which all shrink from SS to FF. A
+# setup, hold, recovery or removal constraint is compared for presence, table
+# template and index only. It is a data path less a clock path plus the
+# register's own constraint, and the two paths scale by different amounts
+# between corners, so neither the value nor the sum of a setup and its hold
+# (the window) has an order. Release 1.5's first view check held windows to
+# the delay order and failed on one of 1,202 per grade, at req_line_addr0[16]
+# from clk: 89.366, 58.229 and 58.802 ps at SS, TT and FF, the hold rising by
+# 8.6 ps from TT to FF while the setup fell by 8.0. A model written with the
+# wrong corner's libraries loaded is still caught, by its clock-to-output and
+# other delay arcs.
 ORDERED_TABLES = {"cell_rise", "cell_fall", "rise_transition", "fall_transition"}
 CONSTRAINT_TABLES = {"rise_constraint", "fall_constraint"}
-WINDOW_PAIRS = {"setup_": "hold_", "recovery_": "removal_"}
 
 
 def check_corners(grade):
@@ -426,39 +429,11 @@ def check_corners(grade):
         if CONSTRAINT_TABLES & set(kinds):
             constrained.append(key)
 
-    # Setup and hold windows
-    windows = 0
-    paired = set()
-    for key in constrained:
-        attributes = dict(key[1])
-        timing_type = attributes.get("timing_type", "")
-        first = next((prefix for prefix in WINDOW_PAIRS if timing_type.startswith(prefix)), None)
-        if not first:
-            continue
-        second_type = WINDOW_PAIRS[first] + timing_type[len(first):]
-        partner = (key[0], tuple(sorted({**attributes, "timing_type": second_type}.items())), key[2])
-        if partner not in constrained:
-            continue
-        paired |= {key, partner}
-        for kind in sorted(CONSTRAINT_TABLES & set(arcs["SS"][key]) & set(arcs["SS"][partner])):
-            sums = []
-            for corner in corners:
-                first_values, second_values = arcs[corner][key][kind][2], arcs[corner][partner][kind][2]
-                if len(first_values) != len(second_values):
-                    problems.append(f"{arc_text(key)} {kind} has {len(first_values)} values and its {second_type} {len(second_values)}")
-                    break
-                sums.append([a + b for a, b in zip(first_values, second_values)])
-            else:
-                for index, triple in enumerate(zip(*sums)):
-                    windows += 1
-                    order(f"{arc_text(key)} {kind}[{index}] plus its {second_type}", triple)
-
     if disorder:
         problems.insert(0, f"{len(disorder)} values out of the order SS >= TT >= FF, first " + "; ".join(disorder[:3]))
     judge(f"liberty {grade} across corners", problems,
-          f"{len(common)} arcs compared at SS, TT and FF; {ordered_values} delay and transition values and {windows} "
-          f"setup and hold windows in the order SS >= TT >= FF; {len(constrained) - len(paired)} constraint arcs "
-          f"without a pair compared for presence only")
+          f"{len(common)} arcs compared at SS, TT and FF; {ordered_values} delay and transition values in the order "
+          f"SS >= TT >= FF; {len(constrained)} constraint arcs compared for presence, template and index")
 
 
 # NETLISTS
