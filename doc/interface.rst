@@ -983,7 +983,7 @@ load, so the controller then reads S[0] = 0.
 A controller that shifts earlier reads S[0] = 0 and never a mix of old and new
 data. The snapshot is always a copy of all three counters at one ``clk`` edge.
 
-We measured these figures by directed simulation of the ring.
+These figures were measured by directed simulation of the ring.
 
 .. list-table:: Measured ring timing
    :header-rows: 1

@@ -71,7 +71,7 @@ tag.
 Hit latency
 ^^^^^^^^^^^
 
-We count register by register for a pair of correctly predicted hits in two
+The count goes register by register for a pair of correctly predicted hits in two
 banks, accepted at the end of cycle 0 and never flushed or stalled.
 
 .. list-table::
@@ -421,7 +421,7 @@ clock gates among 41,991 cells (run record "First synthesis and the predictor si
 
 The plan came to about 31,150 cells before the flow and 42,150 placed. The
 first synthesis was a third higher, mostly in the crossbar and the output
-queue, and we kept ``PRED_ENTRIES`` at 512 because 384 and 640 entries both
+queue, and ``PRED_ENTRIES`` stayed at 512 because 384 and 640 entries both
 land further from the planned 48,000 (run record "First synthesis and the predictor size"). Run 7 placed 44,505
 cells and ended with 49,498 after the clock tree, repair and three ECO rounds
 (run record "Scan, clock tree and routing", section Run 7, and run record "Whole sign-off"). Nothing was added to
@@ -649,7 +649,7 @@ External delays are measured from the mean clock arrival.
    * - ring ports on ``ring_clk``
      - 10,000 - 4,000 - 35 = 5,965 ps
 
-Our estimate of the PB path is 910 ps of data path. With the full 80 ps of
+The estimate of the PB path is 910 ps of data path. With the full 80 ps of
 skew against it that leaves about 95 ps, and it is the first path to watch.
 The choice between the line write and a lookup's read comes from registers
 and reaches the address mux select early, so it adds nothing to this path.
@@ -668,7 +668,7 @@ and may not take setup below the ECO's 22 ps margin. The FF session, which
 cannot see SS setup, uses ``BUFx2``, and each ECO round times SS setup again
 after it.
 
-Our estimate of the mispredict loop is about 780 ps: 55 ps clock to output of
+The estimate of the mispredict loop is about 780 ps: 55 ps clock to output of
 the tag capture flops, 140 ps for the four 21-bit compares, 90 ps for the
 results and the choice of the failing lookup, 60 ps for the flush vector,
 180 ps of fanout to about 130 valid bits and the replay pointers, and 250 ps
@@ -951,8 +951,8 @@ The requirements' 80 ps is taken as the spread of the late rising arrival over
 every ``clk`` sink at SS, with extracted parasitics: the flops, the SRAM clock
 pins and the gate clone pins. Releases 1.1 to 1.3 aim at 70 ps, so that 10 ps stay
 in hand. A gate pin arrives one clone delay ahead of its flops, so the
-earliest sinks are gate pins and the latest are flops, and we share out the
-70 ps as follows.
+earliest sinks are gate pins and the latest are flops, and the 70 ps are
+shared out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1453,9 +1453,9 @@ value message, and then requires it to pass on the RTL. All three run in CI.
 Protocol models
 ^^^^^^^^^^^^^^^
 
-We checked the miss and fill exchange and the PB, RD and CK pipeline with two
-Murphi models before the RTL, at the smallest size at which requests collide,
-and checked them again with the line buffer rules before the RTL change.
+The miss and fill exchange and the PB, RD and CK pipeline were checked with
+two Murphi models before the RTL, at the smallest size at which requests
+collide, and checked again with the line buffer rules before the RTL change.
 ``make model`` generates each verifier with Rumur on two threads, compiles it
 with ``-O2 -mcx16`` and fails when a model reports an error or runs past five
 minutes. The pipeline model runs twice, with predictor enable at 1 and at 0.
@@ -1588,7 +1588,7 @@ later stage works around them.
 Fixes to serve
 ^^^^^^^^^^^^^^
 
-We size the groups for the small fixes that a control block like this one
+The groups are sized for the small fixes that a control block like this one
 needs after masks. A fix as large as ECO 1 (109 cells over 32-bit counters)
 is out of their reach and would be a new base.
 

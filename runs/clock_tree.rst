@@ -176,7 +176,7 @@ Routed skew on run 3
 
 Run 3's final database read 96.8 ps over the 7,888 ``clk`` sinks at SS
 (extracted parasitics, late rising arrival), where the balancing pass had read
-70.6 ps on placement parasitics. We timed the same tree both ways, sink by
+70.6 ps on placement parasitics. The same tree was timed both ways, sink by
 sink: the global-route database with placement parasitics and M5 clock wires
 (as the balancing pass sees it), and the final database with sign-off's SS
 extraction. The routed arrival is earlier at every sink, by 27.2 ps on
@@ -385,7 +385,7 @@ ps earlier. The round takes the wires off every clock net that gains a delay
 buffer and routes it again, and the new route of a leaf differs from the old
 one by about as much as the round corrects. So each routed round moves
 untouched sinks of a touched leaf by up to about 10 ps, and the window is
-anchored on a latest sink that itself moves. We have not yet measured this
+anchored on a latest sink that itself moves. This has not yet been measured
 leaf by leaf.
 
 The second round found 343 more delay buffers (190 at gate pins) and then,

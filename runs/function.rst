@@ -28,7 +28,7 @@ the workload run failed::
     ERROR workload: cycle 3044, 3580.038 ns: miss for line 4000f7f, which the cache
                     holds or has already fetched
 
-We simulated the design both ways and compared every named signal at each
+The design was simulated both ways, comparing every named signal at each
 clock. The first difference was the tag row that the miss unit writes with the
 second fill beat::
 
@@ -99,7 +99,7 @@ Survivors
 
 None of the four survivors of round 3, and none of the three of round 2, can
 be killed from the ports, because each changes only a value that no output
-uses. We tried each with directed stimulus that puts the mutated value as
+uses. Each was tried with directed stimulus that puts the mutated value as
 close to an output as the rules allow, listed below with the reason.
 
 - The carried way of the second replay slot, bit 1 inverted (round 2, still
@@ -295,7 +295,7 @@ and the run passes.
 
 On the RTL before the line buffer the new cases fail where they should:
 ``+test=predictor`` reports ``quad of the missing pair handed over 10 cycles
-after beat 1, against at most 8`` (the R13 mispredict). We also ran the bench
+after beat 1, against at most 8`` (the R13 mispredict). The bench also ran
 on two faulty copies of the line buffer RTL, outside the repository: without
 the hold cycle ten runs fail (``miss for line 000835e, expected 00082db``),
 and without the carried victim ``+test=predictor``, ``+test=ring_reset`` and

@@ -57,8 +57,8 @@ then treated the blockage as full::
     Total Placement Failures:        287
     [ERROR DPL-0036] Detailed placement failed.
 
-All 287 cells lay between x = 60 and 70 um, in the channel. We removed the
-blockage. The channel now fills at the global density like the rest of the
+All 287 cells lay between x = 60 and 70 um, in the channel. The blockage was
+removed. The channel now fills at the global density like the rest of the
 core, and every cell legalized in run 2 (largest move 12 um).
 
 Run 2
@@ -66,7 +66,7 @@ Run 2
 
 Placement met timing with 6.6 ps to spare, but the scan swap put all 7,501
 SE pins on ``scan_en``, and repair made that net a chain of more than twenty
-BUFx16f slew buffers. We set a maximum fanout of 24 in the flow, so repair
+BUFx16f slew buffers. The flow now sets a maximum fanout of 24, so repair
 builds a tree. The same run showed that the flow must leave ``scan_en`` free:
 with the functional case analysis, repair does not touch the net at all.
 

@@ -56,7 +56,7 @@ figures cover the cells and the 0.396 mW that the macro pins draw in
 
 ``instances.tsv`` holds one row per leaf instance with the columns
 ``instance``, ``cell``, ``internal_w``, ``switching_w``, ``leakage_w`` and
-``total_w``, in watts. We summed ``total_w`` and grouped the rows by the
+``total_w``, in watts. ``total_w`` was summed and the rows grouped by the
 flow's instance names. A cell's switching power is that of the net it drives,
 so a leaf driver carries the clock pins of its flops, while the internal power
 of a flop's clock pin stays with the flop.

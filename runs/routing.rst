@@ -270,7 +270,7 @@ clock gate's clock pin::
     --------------
       259.5 setup skew
 
-We tried these builds of the tree on the scan database of run 1, without
+These builds of the tree were tried on the scan database of run 1, without
 repair:
 
 .. list-table::
@@ -734,8 +734,8 @@ counts as the fallback route of the same database::
 Neither flop was touched by its round. Location, orientation and the cells
 within 2 um in its own row and the rows above and below are the same in
 ``8_route/ttag.odb`` and ``9_eco/1_repaired.odb`` (and in the round 2 pair),
-and the stopped pin's net kept its wire in both rounds. We did not look at
-the power grid or the macro edges further, since the stop does not depend on
+and the stopped pin's net kept its wire in both rounds. The power grid and the macro edges were
+not examined further, since the stop does not depend on
 them.
 
 Cause

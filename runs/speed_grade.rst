@@ -2,8 +2,8 @@
 ====================
 
 Release 1.5 builds one layout for 1000 MHz and signs it off at 1000 and
-850 MHz (specification, section Speed grades). Before any detailed route we
-synthesized at 1000 MHz and placed on release 1.4's floorplan, with scan
+850 MHz (specification, section Speed grades). Before any detailed route the
+design was synthesized at 1000 MHz and placed on release 1.4's floorplan, with scan
 flops, clock gates, 5% OCV, 10% on the SRAMs and 35 ps of setup uncertainty,
 and read the worst path of each class at SS. Slacks rest on the kit's
 typical-only SRAM views and on placement or global-route parasitics, so they
@@ -37,7 +37,7 @@ driving 16 to 24 loads::
     16   11.7   93.1   93.3  444.3 ^ place8183/Y (BUFx2_ASAP7_75t_R)
     23   17.1  132.7  107.1  551.4 ^ place8182/Y (BUFx2_ASAP7_75t_R)
 
-The flow leaves setup repair to the clock tree stage, so we also ran one
+The flow leaves setup repair to the clock tree stage, so one trial also ran
 ``repair_design`` and ``repair_timing -setup -setup_margin 10`` on a copy of
 the placed database (sizing trial A). It took WNS to +5.7 ps and TNS to 0,
 with 12,470 um2 of design area against 11,880 um2. Trial B repeated it with
@@ -177,8 +177,8 @@ own repair to a 10 ps margin.
 Decision by class
 -----------------
 
-- Every class met 1000 MHz after sizing alone, with RVT and LVT cells, so we
-  make no RTL change. The pipeline, the port cycle behaviour and the hit
+- Every class met 1000 MHz after sizing alone, with RVT and LVT cells, so
+  the RTL is not changed. The pipeline, the port cycle behaviour and the hit
   latency of 7 cycles stay as in release 1.4.
 - The two tightest classes, the replay head to a data SRAM way bit and
   ``req_ready``, both start at ``u_replay.read``. Their delay is cells (836
@@ -237,8 +237,8 @@ Trial grade-2 ran commit fa62471 itself, with SLVT cells in the libraries
 from the clock tree stage on, through global route on 8 threads. Its
 placement was equal to grade-1's (-178.7 ps, 45,583 cells). The tree stage's
 repair swapped 242 cells to a faster threshold voltage and ended at +10.4 ps,
-and global route read +6.0 ps with no overflow and 255 SLVT cells (0.55%). We
-judged that as good as grade-1 and started the full run. Run 15 (commit
+and global route read +6.0 ps with no overflow and 255 SLVT cells (0.55%). That
+was judged as good as grade-1, and the full run started. Run 15 (commit
 92f169d, run record "Whole sign-off", section Run 15) built the same
 placement, tree and global route databases as grade-2, byte for byte.
 

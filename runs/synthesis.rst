@@ -18,7 +18,7 @@ gates than estimated. Detailed placement with the scan swap and repair gave
 on the SRAM inputs and on the scan paths, about 5,000 to 6,000 cells by the
 plan's estimate, which brings the placed count to about 48,000 to 49,000.
 
-We keep ``PRED_ENTRIES`` at 512. Each step of 128 entries moves the count by
+``PRED_ENTRIES`` stays at 512. Each step of 128 entries moves the count by
 about 2,200 cells, so 384 entries would give about 46,000 and 640 about
 51,000, both further from the planned 48,000 than 512. The routed count will
 confirm the choice; nothing was added to reach a size.
