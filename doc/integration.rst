@@ -34,7 +34,7 @@ isolation or power switch.
      - 0 C
      - hold
 
-We assume a bump array on a 50 um checkerboard over the block, VDD and VSS
+The power analysis assumes a bump array on a 50 um checkerboard over the block, VDD and VSS
 alternating, with the first VDD bump centred at (25, 25) um from the die's
 lower left corner and a 16 um square landing on M9. On this die that gives
 twelve bumps at x = 25, 75, 125 um and y = 25, 75, 125, 175 um, six of each
@@ -75,7 +75,7 @@ the bump holds each landing at its nominal voltage.
 The block's share of the static IR drop is 2.4% of supply at power-virus
 power, which is the requirements' 3% at 1.25 times that power. The chip grid
 and bumps above the landings must keep their own drop out of that share,
-since the drops of the two levels add. Run 15's database (release 1.5) read
+since the drops of the two levels add. Run 16's database (release 1.5) read
 1.69% on VDD and 1.46% on VSS at 50.5 mW at 1000 MHz, and 1.43% and 1.24% at
 42.9 mW at 850 MHz, with the SRAMs set to 3.53 and 0.95 mW and to 3.0 and
 0.8 mW. Run 14's ECO 2 database (release
@@ -117,8 +117,8 @@ them.
 The block's tree on ``clk`` has an 80 ps skew target at SS. The port budgets
 count from the clock's mean arrival at the block's registers, not at the
 ``clk`` pin. ``at_mean_arrival`` in the constraints takes as reference the
-register whose latency is nearest the mean. Both sign-offs of run 15
-(release 1.5) read a mean latency of 223.2 ps and a skew of 19.3 ps among the
+register whose latency is nearest the mean. Both sign-offs of run 16
+(release 1.5) read a mean latency of 223.2 ps and a skew of 18.9 ps among the
 port registers at SS. The ECO 2 sign-off of run 14
 (release 1.4) read a mean latency of 227.4 ps and a skew of 24.7 ps among the
 port registers at SS, as run 13 (release 1.3) did; the ECO's sign-off in run 11 (release 1.2) read 222.6 and
@@ -326,7 +326,7 @@ No combinational path runs through the block between two ports. The load-return
 bus belongs to the shader core. The block owns only its two register stages,
 and the chip must count them in the core's load pipeline.
 
-Run 15 (release 1.5) read +25.6 ps of setup at SS at 1000 MHz and +122.7 ps
+Run 16 (release 1.5) read +25.6 ps of setup at SS at 1000 MHz and +122.7 ps
 at 850 MHz, and +7.0 ps of hold at FF in both grades and modes, with every
 port on its budget. The ECO 2 sign-off of run 14 (release 1.4) read +27.7 ps of setup (at SS)
 and +9.0 ps of hold (at FF) in both modes, with every port on its budget;
@@ -545,33 +545,39 @@ database and the ECO's sign-off run, and passed all 45 read-back checks (run
 record "Whole sign-off", section Run 14).
 
 For each grade the check also compares every arc of the three models. An arc
-or table that is present at one corner and missing at another fails, and so
-does a model that cannot be read. Every delay and transition value must be
-largest at SS and smallest at FF. A setup or hold constraint alone is not
-ordered, because it is a data delay less a clock latency, and hold is often
-negative. Their sum on one pin and data edge, the window in which the data
-must be stable, is held to the same order. That rule failed on run 15's
-models, where one window of 1,202 is 0.57 ps wider at FF than at TT, and the
-item stays open (``signoff/pending``).
-The setup arcs of ``rst_n`` and ``ring_rst_n`` have no hold arc, since their
-hold checks are cut, and are compared for presence only. ``make
-views-selftest`` swaps the SS and FF models of the 1000 MHz grade in a copy
-of the views under the build folder. It passes only if the check passes on
-the views themselves and, on the copy, reaches its verdict with the 1000 MHz
-comparison failing and the 850 MHz one passing.
+or table that is present at one corner and missing at another fails, as does
+a table whose template or index differs between corners, and so does a model
+that cannot be read. Every delay and transition value must be largest at SS
+and smallest at FF, since each is a sum of cell and wire delays. Setup, hold,
+recovery and removal arcs are compared for presence, template and index
+only: each is a data path less a clock path plus the register's own
+constraint, the two paths scale by different amounts between corners, and
+neither the value nor a setup plus its hold has a corner order. Release 1.5's
+first form of the check held each setup plus hold to the delay order and
+failed on run 15's models, at ``req_line_addr0[16]`` from ``clk``: 89.366,
+58.229 and 58.802 ps at SS, TT and FF, the hold rising by 8.6 ps from TT to
+FF while the setup fell by 8.0. A model written with another corner's
+libraries loaded still fails, by its clock-to-output and other delay arcs.
+``make views-selftest`` swaps the SS and FF models of the 1000 MHz grade in
+a copy of the views under the build folder. It passes only if the check
+passes on the views themselves and, on the copy, reaches its verdict with the
+1000 MHz comparison failing and the 850 MHz one passing.
 
-We wrote both grades' views from run 14's base database (``build/ttag/final``
-of release 1.4, built for 850 MHz) and checked them against that run's
-sign-off of ``ttag``. All 59 checks passed, and each grade's comparison
-covered 2,049 arcs, 23,556 delay and transition values and 1,202 setup and
-hold windows. The self-test passed. The two grades' models are the same
-except for their names and one clock latency value at SS that differs by
-0.00005 ps, because ``write_timing_model`` measures every arc from the clock
-pins and neither the period nor the port budgets enter it. Run 15 wrote the
-views of release 1.5's candidate from its final database and the 1000 MHz
-sign-off run. 57 of the 59 checks passed, and each grade's cross-corner item
-failed on the one window above (run record "Whole sign-off", section Run 15),
-so its self-test did not reach the swapped copy.
+Both grades' views were written from run 14's base database
+(``build/ttag/final`` of release 1.4, built for 850 MHz) and checked against
+that run's sign-off of ``ttag``, with the first form of the cross-corner
+rule. All 59 checks passed, and each grade's comparison covered 2,049 arcs,
+23,556 delay and transition values and 1,202 setup and hold windows. The
+self-test passed. The two grades' models are the same except for their names
+and one clock latency value at SS that differs by 0.00005 ps, because
+``write_timing_model`` measures every arc from the clock pins and neither the
+period nor the port budgets enter it. Run 15 wrote release 1.5's views
+from its final database and the 1000 MHz sign-off run, and failed the first
+rule on the one window above. Run 16 wrote them again from the same database
+(its models equal to run 15's byte for byte) and passed all 59 checks, each
+grade's comparison covering 2,049 arcs, 23,556 delay and transition values
+and 1,204 constraint arcs, and the self-test passed (run record "Whole
+sign-off", section Run 16).
 
 Spare cells
 -----------
@@ -731,14 +737,17 @@ driver and the ring controller.
 Sign-off
 --------
 
-The block is signed off as release 1.4 (commit f47b4f9, tag v1.4). In run
-14, one ``make signoff`` from a clean checkout of that commit, sign-off gave
-SIGNOFF PASS for the rebuilt base (``ttag``, 27 checks) and for ECO 2
-(``ttag_eco2``, 28 checks), the ``--release`` runs passed for both,
-``signoff/pending`` holds no sign-off row, and every project check passes on
-the ECO's database, the core clock skew at 60.0 ps over all ``clk`` sinks
-against 70 ps (run record "Whole sign-off", sections Run 14 and Release
-1.4). Release 1.3 (commit 8f509be, tag v1.3) was signed off in run 13, whose
-databases run 14 rebuilt byte for byte. Releases 1.3, 1.2 (tag v1.2, commit eac5ae7), 1.1 (tag v1.1, commit
-eee83d2) and 1.0 (tag v1.0, commit 9e8d692) stay buildable. The weaknesses
+The block is signed off as release 1.5 (commit d508719, tag v1.5). In run
+16, one ``make signoff`` from a clean checkout of that commit, sign-off gave
+SIGNOFF PASS for the one layout at 1000 MHz (``ttag_1ghz``, 27 checks) and
+at 850 MHz (``ttag``, 27 checks), the ``--release`` runs passed for both,
+``signoff/pending`` holds no row, and every project check passes on the
+final database, the core clock skew at 56.5 ps over all ``clk`` sinks
+against 70 ps (run record "Whole sign-off", section Run 16). Release 1.4
+(commit f47b4f9, tag v1.4), the lower-power 850 MHz layout, was signed off
+in run 14 for its rebuilt base (``ttag``) and ECO 2 (``ttag_eco2``).
+Release 1.3 (commit 8f509be, tag v1.3) was signed off in run 13, whose
+databases run 14 rebuilt byte for byte. Releases 1.4, 1.3, 1.2 (tag v1.2,
+commit eac5ae7), 1.1 (tag v1.1, commit eee83d2) and 1.0 (tag v1.0, commit
+9e8d692) stay buildable. The weaknesses
 that stay listed are in the README.

@@ -579,7 +579,7 @@ vertical M3 tracks (0.036 um pitch), 333 on M5 (0.048 um) and 250 on M7
 (0.064 um) before straps, against the 256 line write nets and the address and
 control nets that run along it. Placement is not fenced, so no region below
 is enforced. The placer puts each unit near its pins and macros, as
-``doc/units.png`` shows for run 15's database (the release 1.5 candidate).
+``doc/units.png`` shows for run 16's database (release 1.5; run 15 built the same).
 
 Regions
 ^^^^^^^

@@ -72,14 +72,14 @@ or a clock buffer moved. The IR maps of both rails were first drawn by
 release 1.0 on run 7's database. Each release's make signoff draws them
 again. From release 1.5 the maps are drawn for each grade from its own
 sign-off run (``doc/ir_1000_VDD.png``, ``doc/ir_850_VDD.png`` and the VSS
-pair); the maps in ``doc/`` now are run 15's (run record "Whole sign-off",
-section Run 15). Release 1.4's maps stay at its commit.
+pair); the maps in ``doc/`` now are run 16's, equal to run 15's file for
+file (run record "Whole sign-off", section Run 16). Release 1.4's maps stay at its commit.
 
 
 .. figure:: ../doc/ir_1000_VDD.png
 
-   Drop at every VDD pin in the virus window of run 15's 1000 MHz sign-off
-   run (release 1.5 candidate), worst 11.8 mV (1.687% of 0.7 V) at
+   Drop at every VDD pin in the virus window of run 16's 1000 MHz sign-off
+   run (release 1.5), worst 11.8 mV (1.687% of 0.7 V) at
    ``clkbuf_tree_2_7``. The scale ends at the specification's 2.4%.
 
 .. figure:: ../doc/ir_1000_VSS.png

@@ -421,8 +421,8 @@ pass walks the whole die.
 .. figure:: ../doc/layout.png
 
    The routed GDS, M2 to M7 (``make layout-image``), first drawn from run
-   3 and drawn again by each release's make signoff: now run 15's final
-   database (the release 1.5 candidate, built for 1000 MHz). M2 blue, M3
+   3 and drawn again by each release's make signoff: now run 16's final
+   database (release 1.5, built for 1000 MHz, equal to run 15's). M2 blue, M3
    red, M4 green, M5 orange, M6 purple, M7 cyan.
 
 Fill uses only the plain FILLER cells of both flavors, since the LVT cells

@@ -387,6 +387,20 @@ beside this table give the tools' lines and the diagnosis of each run.
      - 0 (router); DRC and LVS pass
      - 6,514
      - Whole sign-off, section Run 15
+   * - final-16
+     - d508719
+     - Release 1.5: the same layout as final-15, byte for byte; SIGNOFF
+       PASS for ``ttag_1ghz`` and ``ttag`` (27 checks each) in one clean
+       ``make signoff`` of 3 h 3 min, 24 of 24 steps passed with the view
+       check's new cross-corner rule; ``--release`` PASS for both at
+       d508719
+     - +25.6 (1000 MHz), +122.7 (850 MHz)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 6,514
+     - Whole sign-off, section Run 16
 
 Verification runs (bench, mutants, models) are recorded in
 the run record "Bench, mutants and the Yosys view of the RTL".

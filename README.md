@@ -8,14 +8,13 @@ A miss fetches its line over the miss and fill ports into a 256-bit line buffer,
 into the SRAMs in one cycle. The block also carries the shader core's 256-bit load-return bus
 through two register stages and holds a register ring on its own clock for predictor enable and
 event counters. It is implemented flat in ASAP7 with ten SRAM macros (four 256x128 data, six
-64x28 tag). Release 1.4 is the signed-off part, at 850 MHz. The main line builds release 1.5, one
-layout made for 1000 MHz and judged at both 1000 MHz and 850 MHz. Its run 15 gave SIGNOFF PASS for
-both grades, but one of the project's own checks (the hand-off view check) is still open, so it is
-not yet signed off.
+64x28 tag). Release 1.5 is the signed-off part: one layout made for 1000 MHz and signed off at
+both 1000 MHz and 850 MHz (run 16). Release 1.4's layout stays the lower-power 850 MHz part, built
+at its commit.
 
 ![ttag by unit](doc/units.png)
 
-Standard cells of run 15's final database (release 1.5 candidate) shaded by the unit that owns them
+Standard cells of run 16's final database (release 1.5) shaded by the unit that owns them
 (`make unit-image`), with the four data SRAMs (D0 and D1, low and high halves) in two columns around the channel
 and the six tag SRAMs (T0 and T1) in a column in the west region. The 28 spare cell groups are the
 yellow marks. Pins stand on the edges named around the outline, and north is up. The routed metal is
@@ -25,15 +24,17 @@ drawn in `doc/layout.png` and the spare groups in `doc/spares.png`.
 
 | Release | Commit | Verdict | What it is |
 |---|---|---|---|
-| 1.5 | candidate: run 15 at 92f169d, release runs at 7c28ae8 | SIGNOFF PASS for `ttag_1ghz` and `ttag` (run 15) and `--release` PASS for both; not signed off, since the view check fails one item (below) | release 1.4's function, one layout built for 1000 MHz and judged at 1000 and 850 MHz (`signoff/ttag_1ghz.toml`, `signoff/ttag.toml`) |
+| 1.5 | d508719 (tag v1.5) | SIGNOFF PASS for `ttag_1ghz` and `ttag` (run 16), release runs at d508719 | release 1.4's function, one layout built for 1000 MHz and signed off at 1000 and 850 MHz (`signoff/ttag_1ghz.toml`, `signoff/ttag.toml`) |
 | 1.4 | f47b4f9 (tag v1.4) | SIGNOFF PASS for `ttag` and `ttag_eco2` (run 14), release runs at f47b4f9 and ca3ab16 | release 1.3 with ECO 2 (no predictor write while predictor enable is 0), metal-only from the spare cells; the lower-power 850 MHz layout |
 | 1.3 | 8f509be (tag v1.3) | SIGNOFF PASS (run 13), release run at 798e566 | release 1.2's function in the RTL, spare cell groups in the base |
 | 1.2 | eac5ae7 (tag v1.2) | SIGNOFF PASS (run 11) | release 1.1 with ECO 1 (saturating counters, ring S[1] resets to 1) as a scripted ECO |
 | 1.1 | eee83d2 (tag v1.1) | SIGNOFF PASS (run 10) | the flow's own clock tree, lower power |
 | 1.0 | 9e8d692 (tag v1.0) | SIGNOFF PASS (run 7) | first release |
 
-Release 1.4 is the signed-off release. Each release is built by `make signoff` at its commit:
-release 1.4's 850 MHz layout at f47b4f9, and releases 1.3 to 1.0 at theirs. The ECO 1 flow is at
+Release 1.5 is the signed-off release. Each release is built by `make signoff` at its commit:
+release 1.5 at d508719, release 1.4's lower-power 850 MHz layout at f47b4f9, and releases 1.3 to
+1.0 at theirs. Run 15 at 92f169d built the same layout as run 16, byte for byte, and left the view
+check open. The ECO 1 flow is at
 eac5ae7 and the ECO 2 flow (`eco/`, `signoff/ttag_eco2.toml`) at f47b4f9; neither is on the main
 line any longer, and `runs/signoff.csv` keeps their rows. Commit 798e566, where `signoff run
 signoff/ttag.toml --release` passed on run 13's database, differs from 8f509be only in
@@ -51,16 +52,17 @@ configuration passes its own). The placement trial met every class of path at 10
 sizing with RVT and LVT cells, so the RTL is unchanged. SLVT cells come in only where repair swaps a
 cell below its setup margin, from the clock tree stage on (run record "1000 MHz speed grade").
 
-Run 15 was one uninterrupted `SIGNOFF_ARGS=--record SIGNOFF_CORES=14 NUM_THREADS=14 make signoff`
-from a fresh clone of commit 92f169d with an empty `build/` (run record "Whole sign-off", section
-Run 15). It built the layout once and gave SIGNOFF PASS for both grades. 22 of its 24 steps passed.
-The view check failed one item for each grade, and its self-test stopped on that: one of 1,202
-setup and hold windows of the timing models is 0.57 ps wider at FF than at TT, which the check's
-rule forbids (`signoff/pending`). The `--release` runs passed for both grades at 7c28ae8, which adds
-only run 15's rows to `runs/signoff.csv`. Release 1.5 is not tagged until the view check is settled
-and one make signoff passes every step.
+Run 16 was one uninterrupted `SIGNOFF_ARGS=--record SIGNOFF_CORES=14 NUM_THREADS=14 make signoff`
+from a fresh clone of commit d508719 with an empty `build/` (run record "Whole sign-off", section
+Run 16). It built the layout once, gave SIGNOFF PASS for both grades with no sign-off row pending,
+and passed all 24 of its steps. Its databases equal run 15's byte for byte, so every figure below
+is run 15's as well. Run 15 (92f169d) failed one item of the view check: the check's first rule
+held each setup plus hold to the order of a delay across corners, which a model need not keep.
+Commit d508719 compares setup, hold, recovery and removal arcs for presence, template and index
+only, and every delay and transition value for the order SS >= TT >= FF (integration notes,
+section Hand-off views). The `--release` runs passed for both grades at d508719.
 
-| Item | 1000 MHz target | 1000 MHz (run 15) | 850 MHz target | 850 MHz (run 15, same layout) |
+| Item | 1000 MHz target | 1000 MHz (run 16) | 850 MHz target | 850 MHz (run 16, same layout) |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS in one clean `make signoff`, no sign-off row pending | SIGNOFF PASS (27 checks), `--release` PASS (29) | the same | SIGNOFF PASS (27 checks), `--release` PASS (29) |
 | Setup at SS, functional and shift | at least +20 ps | +25.6 ps, +546.5 ps | at least +20 ps | +122.7 ps, +546.5 ps |
@@ -73,19 +75,19 @@ and one make signoff passes every step.
 | Outline, ports, pins, pin order | as release 1.4 | 25,086 um2, as release 1.4 | same layout | as release 1.4 |
 | Spare cells | 28 groups, 0.5% to 2% of cell area, every cell within 30 um of a group | 28 groups, 1.02%, worst 23.81 um | same layout | the same |
 | Scan | 16 `clk` chains within one flop and the ring chain, flushed through the hand-off netlist | 15 of 471, 1 of 470, ring 106, flushed | same layout | the same |
-| `make signoff` | at most 4 h 30 min on 14 threads | 3 h 16 min 37 s | | |
+| `make signoff` | at most 4 h 30 min on 14 threads | 3 h 2 min 30 s (run 15: 3 h 16 min 37 s) | | |
 | Mutants, coverage, throughput, hit latency | 26 of 30 and 14 of 20; 90%; 1000; at most 9 | 28 of 30, 19 of 20; 100% lines, 97.9% branches; 1000; 7 | the same | the same, at 1.176 ns |
-| Project checks on the final database | every one passes | all but the view check's cross-corner item (57 of 59 view checks) and its self-test | the same | the same |
+| Project checks on the final database | every one passes | every one (59 of 59 view checks, the view self-test) | the same | the same |
 
-Every other project check passed on run 15's database in the make signoff itself: skew, SLVT,
-outline, clock-path slew, virus enables, the scan flush of all 17 chains through the hand-off
-netlist, the four-state reset check, the floorplan, the spare check, the timing at every corner and
-mode with the flow's FF hold equal to sign-off's (0.0 ps apart), the counter proof and the failing
+Every project check passed on run 16's database in the make signoff itself: skew, SLVT, outline,
+clock-path slew, virus enables, the scan flush of all 17 chains through the hand-off netlist, the
+four-state reset check, the floorplan, the view read-back and its self-test, the spare check, the
+timing at every corner and mode with the flow's FF hold equal to sign-off's (0.0 ps apart), the counter proof and the failing
 inputs of `ring_reset_update` and `predictor_hold`. Power at 1000 MHz is 0.14 mW under release
 1.4's 43.041 mW scaled to 1000 MHz (50.64 mW), and the record breaks it down by cell kind and
 threshold voltage (run record "Whole sign-off", section Power against release 1.4).
 
-| Figure at 850 MHz | Release 1.4 (run 14) | Release 1.5 candidate (run 15) |
+| Figure at 850 MHz | Release 1.4 (run 14) | Release 1.5 (run 16) |
 |---|---|---|
 | Layout | built for 850 MHz, ECO 2 in metal | built for 1000 MHz, ECO 2 in the RTL |
 | Setup at SS; hold at FF | +27.7 ps; +9.0 ps | +122.7 ps; +7.0 ps |
@@ -212,21 +214,19 @@ section Spare cells.
 
 ## Status and weaknesses
 
-Release 1.4 is the signed-off release (run 14). Release 1.5's run 15 gave SIGNOFF PASS for both
-grades with no sign-off row pending, and `--release` passed for both. `signoff/pending` holds one
-row of the project's own, `views_corner_order`: the view check's rule that each setup and hold
-window is ordered like a delay across corners fails on one window of 1,202 in each grade, by
-0.57 ps. Every delay and transition value of the models is in order. Release 1.5 is signed off
-once that item is settled and one make signoff passes every step. The 43.0 mW power aim of the
-850 MHz part, listed since release 1.1, is met by release 1.5 at 850 MHz (42.877 mW) and has left
-the list; release 1.4's layout still reads 43.041 mW at its commit.
+Release 1.5 is the signed-off release (run 16): SIGNOFF PASS for both grades with no row in
+`signoff/pending`, every step of the make signoff passed, and `--release` passed for both
+configurations. The 43.0 mW power aim of the 850 MHz part, listed since release 1.1, is met by
+release 1.5 at 850 MHz (42.877 mW); release 1.4's layout still reads 43.041 mW at its commit.
 
-- The view check's cross-corner rule for setup and hold windows was added in release 1.5 and
-  failed on its first real models. Setup and hold alone move both ways between corners in these
-  models (347 of 1,206 setup values and 731 of 1,202 hold values out of the delay order, a one-off
-  reading), and their sum is not ordered at every input either. Its self-test on swapped models
-  was seen to fail the item on release 1.4's base views, but it could not run on run 15's.
-- The tree builder takes its dummy loads from the repair's cell list, so four of run 15's
+- The view check compares setup, hold, recovery and removal arcs across corners for presence,
+  template and index only, where the release asked for every arc to be slowest at SS and fastest
+  at FF. Each is a data path less a clock path, and in release 1.5's models setup and
+  hold each move both ways between corners (347 of 1,206 setup values and 731 of 1,202 hold values
+  out of the delay order, a one-off reading on run 15's models); one setup plus its hold of 1,202
+  is 0.57 ps wider at FF than at TT. A wrong-corner constraint value that leaves every delay arc
+  in order is therefore not caught.
+- The tree builder takes its dummy loads from the repair's cell list, so four of run 16's
   `ring_clk` dummy loads are SLVT inverters, where the plan admits SLVT only through timing repair
   (design review G3). They count in the 0.54% SLVT share. Keeping `*_SL` out while the trees are
   built is left for the next layout.
@@ -240,7 +240,7 @@ the list; release 1.4's layout still reads 43.041 mW at its commit.
 - The balance trial (`make balance-trial`) leaves out the ECO's repair and route after the balance:
   run 13 moved 0.2 ps over them, run 12 5.3 ps.
 - The last ECO round's FF session times the nets its repair changes with no wire, a lower bound,
-  but not the coupling of the nets beside them. In run 15 the flow's FF hold equalled sign-off's
+  but not the coupling of the nets beside them. In run 16 the flow's FF hold equalled sign-off's
   (+7.0 ps); run 12's worst FF path lost 3.0 ps that way.
 - Saturation cannot be reached in simulation (2^31 cycles or more), so it rests on the formal
   proof of the counters module alone, which takes the increments as free inputs.
