@@ -993,10 +993,14 @@ the rest of sign-off were not run, so every slack below is an estimate.
        class from the ``req_*`` inputs and one to the miss unit, and
        estimates clock wires on M5 before routing, as the tree stage does.
        The specification names the loop to the gate enables as the third
-       tight class, with the review's 868 ps. The proposed check that fails
-       when one of a stage's 50 worst endpoints falls in no class was not
-       built.
-     - the class report on run 15's tree, global route and final databases
+       tight class, with the review's 868 ps. After release 1.5's commit,
+       ``make path-classes`` fails when one of a stage's 50 worst setup
+       endpoints falls in no class; it found the read stage registers, the
+       SRAM enables and the replay buffer from ``stall`` uncovered, and
+       those classes were added.
+     - the class report on run 15's tree, global route and final databases;
+       the class coverage and its self-test on run 16's tree and final
+       databases (run record "1000 MHz speed grade", section Class coverage)
        (run record "1000 MHz speed grade"), and sign-off's setup at SS on
        run 15's final database
    * - G2

@@ -277,6 +277,11 @@ routing. On run 15's final database and its extraction at SS, 1000 MHz:
      - 20
      - 806 / 58 / 0
      - ``u_replay.read[3]`` to ``u_tag_bank1.u_part2``
+   * - to the read stage registers (added after release 1.5, below)
+     - +27.4
+     - 13
+     - 834 / 54 / 0
+     - ``u_replay.read[5]`` to ``read_word_index[24]``
    * - check stage to the predictor's gate enables
      - +34.3
      - 16
@@ -307,6 +312,16 @@ routing. On run 15's final database and its extraction at SS, 1000 MHz:
      - 14
      - 757 / 80 / 0
      - ``stall`` to ``u_assemble.assembly_quad_id[2]``
+   * - to the replay buffer from any register (added after release 1.5)
+     - +42.8
+     - 12
+     - 797 / 76 / 0
+     - ``stall`` to ``u_replay.entry_word_index[75]``
+   * - to an SRAM chip or write enable (added after release 1.5)
+     - +62.4
+     - 20
+     - 783 / 33 / 0
+     - ``u_replay.read[3]`` to ``u_tag_bank0.u_part2``
    * - tag check to the replay buffer
      - +100.8
      - 20
@@ -347,9 +362,42 @@ The worst path is the one sign-off reports (+25.6 ps). The four tightest
 classes end within 9 ps of each other, because the ECO rounds repair every
 endpoint to the same 22 ps margin.
 
+Class coverage
+--------------
+
+The design review's eighth round (G1) asked for a check that fails when one
+of a stage's 50 worst endpoints falls in no class. After release 1.5's
+commit, ``make path-classes`` gained it: ``flow/path_classes.tcl`` lists the
+50 worst setup endpoints at SS in functional mode, one path each, with the
+classes whose start and end objects hold the path, and
+``scripts/path_classes.py`` fails on any endpoint in no class, and on a
+missing, short or unreadable list. ``make path-classes-selftest`` requires
+the check to pass on the database and to fail with the class of the replay
+read pointer to the way bits left out.
+
+On run 16's final database (equal to run 15's), with its extraction, the
+first form of the check failed: 7 of the 50 worst endpoints, from
+``u_replay.read`` to the read stage registers (``read_word_index`` and
+``read_entry``, +27.4 to +36.7 ps), fell in no class. The class to the read
+stage registers was added, and the check then passed (50 endpoints from
++25.6 to +38.6 ps). On run 16's tree stage database, on placement
+parasitics with M5 clock wires, three more endpoints fell in no class: the
+replay read pointer to the data SRAMs' write enables (+26.0 and +26.3 ps)
+and ``stall`` to the replay buffer's entries (+38.7 ps). Classes to the
+SRAMs' chip and write enables and to the replay buffer from any register were
+added, and the check passed there too (50 endpoints from +4.6 to +42.6 ps).
+The self-test passed on the final database, where leaving out the replay
+read pointer's class left 8 endpoints in no class. The three rows marked
+"added after release 1.5" in the table above come from the final database's
+run. The readings at the tree stage use placement parasitics, so they differ
+from the tree stage's own report (+10.4 ps).
+
+The coverage check reads setup only, in functional mode at SS. Hold, shift
+mode and the other corners are not covered by it.
+
 What was not run
 ----------------
 
 Grade-1 and grade-2 stopped at global route. The class report was not run on
-run 15's global route database with global route parasitics, and the power
+run 15's or run 16's global route database with global route parasitics, and the power
 and IR figures of both grades come from run 15 alone.

@@ -82,3 +82,38 @@ clock-report:
 
 balance-trial:
 	@$(call CLOCK_REPORT_RUN,$(BALANCE_TRIAL_DB),$(BALANCE_TRIAL_SPEF),balance_trial,1)
+
+# PATH CLASSES
+# The worst path of each class of the specification's timing budget, at SS in
+# functional mode, split into cell, wire and SRAM delay, and the check that
+# each of the stage's 50 worst setup endpoints falls in some class
+# (flow/path_classes.tcl, scripts/path_classes.py). The defaults read the
+# final database on its extraction with the tree's clocks. For a stage before
+# routing, set PATH_CLASSES_SPEF empty (placement parasitics, clock wires on
+# M5), and PATH_CLASSES_TREE empty before the tree is built.
+PATH_CLASSES_DB ?= $(FINAL_ODB)
+PATH_CLASSES_SPEF ?= $(BUILD)/final/ttag.spef
+PATH_CLASSES_TREE ?= 1
+PATH_CLASSES_DIR ?= $(TARGET_LOGS)/path_classes
+PATH_CLASSES_THREADS ?= 4
+PATH_CLASSES_DROP_TEST := replay_to_way
+path_classes_run = rm -rf $(1); mkdir -p $(1); STAGE_INPUT=$(PATH_CLASSES_DB) NUM_THREADS=$(PATH_CLASSES_THREADS) \
+    $(if $(PATH_CLASSES_SPEF),SPEF_FILE=$(PATH_CLASSES_SPEF)) $(if $(PATH_CLASSES_TREE),TREE_BUILT=1) \
+    SDC_FILE=$(FUNC_SDC) REPORT_DIR=$(1) $(2) openroad -no_init -no_splash -threads $(PATH_CLASSES_THREADS) -exit \
+    -log $(1)/run.log flow/path_classes.tcl > /dev/null || { tail -20 $(1)/run.log; echo "FAIL path classes: the session stopped"; exit 1; }
+
+.PHONY: path-classes path-classes-selftest
+
+path-classes: $(PATH_CLASSES_DB)
+	@$(call path_classes_run,$(PATH_CLASSES_DIR))
+	@python3 scripts/path_classes.py $(PATH_CLASSES_DIR) | tee $(PATH_CLASSES_DIR)/classes.txt; exit $${PIPESTATUS[0]}
+
+# The coverage must pass on the database and fail once the replay read
+# pointer's class, which holds the worst way bit paths, is left out.
+path-classes-selftest: path-classes
+	@$(call path_classes_run,$(PATH_CLASSES_DIR)_drop,CLASS_DROP=$(PATH_CLASSES_DROP_TEST))
+	@status=0; python3 scripts/path_classes.py $(PATH_CLASSES_DIR)_drop > $(PATH_CLASSES_DIR)_drop/classes.txt || status=$$?; \
+	    grep "class coverage" $(PATH_CLASSES_DIR)_drop/classes.txt; \
+	    if [ $$status != 1 ] || ! grep -q "^FAIL class coverage: .* fall in no class" $(PATH_CLASSES_DIR)_drop/classes.txt; then \
+	        echo "FAIL path-classes-selftest: leaving out $(PATH_CLASSES_DROP_TEST) did not fail the coverage"; exit 1; fi; \
+	    echo "PASS path-classes-selftest: the coverage passes with every class and fails without $(PATH_CLASSES_DROP_TEST)"

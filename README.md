@@ -34,7 +34,8 @@ drawn in `doc/layout.png` and the spare groups in `doc/spares.png`.
 Release 1.5 is the signed-off release. Each release is built by `make signoff` at its commit:
 release 1.5 at d508719, release 1.4's lower-power 850 MHz layout at f47b4f9, and releases 1.3 to
 1.0 at theirs. Run 15 at 92f169d built the same layout as run 16, byte for byte, and left the view
-check open. The ECO 1 flow is at
+check open. The commits after d508719 change records, documents and the path class report
+(`make path-classes`), which no step of the build or of `make signoff` reads. The ECO 1 flow is at
 eac5ae7 and the ECO 2 flow (`eco/`, `signoff/ttag_eco2.toml`) at f47b4f9; neither is on the main
 line any longer, and `runs/signoff.csv` keeps their rows. Commit 798e566, where `signoff run
 signoff/ttag.toml --release` passed on run 13's database, differs from 8f509be only in
@@ -230,8 +231,10 @@ release 1.5 at 850 MHz (42.877 mW); release 1.4's layout still reads 43.041 mW a
   `ring_clk` dummy loads are SLVT inverters, where the plan admits SLVT only through timing repair
   (design review G3). They count in the 0.54% SLVT share. Keeping `*_SL` out while the trees are
   built is left for the next layout.
-- The path class report starts at named registers and ports. It does not check that every one of
-  a stage's worst endpoints falls in some class (design review G1).
+- The path class coverage (`make path-classes`, added after release 1.5's commit) reads the 50
+  worst setup endpoints in functional mode at SS only: hold, shift mode and the other corners are
+  not covered by it, and it is not a step of `make signoff`. It ran on run 16's tree stage and
+  final databases (run record "1000 MHz speed grade", section Class coverage).
 - Both grades' timing models come from the same sessions' delays, so they differ only in name:
   `write_timing_model` reads neither the period nor the port budgets.
 - The trunk balance after routing is greedy, one size a round. It was tried on release 1.5's
@@ -314,6 +317,7 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/as
 | `make final-timing`, `make timing-agreement` | The worst setup and hold paths from the final extraction, one corner and one mode to a session, and the check that the flow's FF hold agrees with sign-off's within 2 ps |
 | `make clock-report`, `make balance-trial` | Arrivals at every trunk buffer and tap of the final database on its extraction, and the first ECO round's clock balance tried on the routed database (nothing saved) |
 | `make formal`, `make formal-failonce`, `make bench-failonce` | The counters' proof, the same proof failing on release 1.1's counters, the ring test failing on release 1.1's ring and on a ring with a one-flop reset synchronizer, and `predictor_hold` failing on release 1.3's top |
+| `make path-classes`, `make path-classes-selftest` | The worst setup path of each class at SS on the final database (or `PATH_CLASSES_DB`), split into cell, wire and SRAM delay, with the check that each of the 50 worst setup endpoints falls in a class, and that check seen to fail with one class left out |
 | `make formal-survivors` | SBY checks of the four mutant survivors' arguments, each also failing on a faulty copy of its module |
 
 `build/` may be a link to a cache folder. A stage reruns when the content of its inputs changes.
