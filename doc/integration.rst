@@ -96,8 +96,8 @@ Clocks
      - Pin
      - Times
    * - ``clk``
-     - 1000 ps (1000 MHz grade) or 1176 ps (850 MHz grade) in ``func``,
-       10 ns in ``shift``
+     - 1000 ps (1000 MHz grade) or 1176 ps (850 MHz grade), or any longer
+       period, in ``func``, 10 ns in ``shift``
      - west edge, y = 92.27 um
      - every port except the ring ports, ``ring_rst_n`` and chain 16 of
        scan
@@ -151,7 +151,8 @@ either clock, and in any order. No flop has an asynchronous reset.
      - ring, U, snapshot register, load-return bus
    * - ``ring_rst_n``
      - 6 ``ring_clk`` cycles, with ``clk`` running
-     - S to 0, U to 1, the ring side of the snapshot handshake
+     - S[1] and U to 1, the rest of S to 0, the ring side of the snapshot
+       handshake
      - everything on ``clk``, except that predictor enable follows U and
        becomes 1
 
@@ -396,7 +397,7 @@ flop shifts when it is 1.
      - Chains
    * - ``func``
      - held at 0
-     - ``clk`` 1176 ps, ``ring_clk`` 10 ns
+     - ``clk`` 1000 ps or 1176 ps by grade, ``ring_clk`` 10 ns
      - idle
    * - ``shift``
      - 1 while shifting, 0 for a capture

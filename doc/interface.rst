@@ -227,7 +227,7 @@ every port is held to 4 ns on a 10 ns clock. Every input is driven by a
    * - ``clk`` (west edge, middle)
      - in
      - 1
-     - 1176 ps in ``func``, 10 ns in ``shift``
+     - 1176 ps or any longer period in ``func``, 10 ns in ``shift``
      -
    * - ``ring_clk`` (south edge)
      - in
@@ -935,7 +935,7 @@ acts. When more than one command input is high, the first in this table wins.
        requested from the core. An earlier load still pending is dropped.
    * - ``ring_shift``
      - S <= {``ring_in``, S[97:1]}, so S[0] leaves first. A pending load is
-       cancelled and S[0] stays 0.
+       cancelled, so no load follows.
    * - ``ring_update``
      - U <= S[1]
 
@@ -970,8 +970,9 @@ load, so the controller then reads S[0] = 0.
 
    * - Figure
      - Value
-   * - Load after a capture, both clocks running at full speed, core out of
-       reset
+   * - Load after a capture made under the controller rules, with both
+       clocks at full speed and no core reset from the capture to the load
+       (the tag clear does not delay it)
      - by the 4th ``ring_clk`` edge after the capture edge
    * - Capture to first shift
      - at least 6 ``ring_clk`` cycles
@@ -982,6 +983,7 @@ load, so the controller then reads S[0] = 0.
 
 A controller that shifts earlier reads S[0] = 0 and never a mix of old and new
 data. The snapshot is always a copy of all three counters at one ``clk`` edge.
+With a slower ``clk`` the ring figures are those in Measured ring timing.
 
 These figures were measured by directed simulation of the ring.
 
@@ -1054,8 +1056,9 @@ These figures were measured by directed simulation of the ring.
      - ``capture_reset`` (core reset in each of the 8 ring cycles of a
        capture, then a fresh capture), ``both_resets``
    * - Capture while the core is in reset
-     - The request is served only after the core reset ends. A controller that
-       shifts before that reads S[0] = 0.
+     - The request is served once the synchronized reset ends (edge r+1),
+       during the tag clear. A controller that shifts before that reads
+       S[0] = 0.
      - ``capture_reset`` (capture during a 400-cycle core reset)
    * - Ring reset during the handshake
      - The request drops, S and U take their reset values, and the core
@@ -1097,8 +1100,11 @@ a reset two edges after the first edge that samples it.
      - ring, U, snapshot register, load-return bus
    * - ``ring_rst_n``
      - 6 ``ring_clk`` cycles, with ``clk`` running
-     - S to 0, U to 1, ring side of the handshake to idle
+     - S[1] and U to 1, the rest of S to 0, ring side of the handshake to idle
      - everything on ``clk``, except that predictor enable follows U and becomes 1
+
+Outside a reset either clock may stop and restart. The block keeps its state,
+and a capture loads once both clocks run.
 
 Core reset
 ^^^^^^^^^^
@@ -1121,9 +1127,9 @@ synchronized reset ends after edge r+1, the 64 clear writes take edges r+2 to
 r+65, and ``req_ready`` rises after edge r+65, the 66th edge that samples
 ``rst_n`` high, when nothing else holds it low. So the first pair can be
 accepted at edge r+66. ``fill_ready``, ``miss_valid`` and ``quad_valid`` stay
-low throughout. A testbench should not rely on
-the exact edge. It must check that no port transfers before the clear ends and
-offer a pair in the first cycle in which ``req_ready`` is high.
+low throughout. When ``rst_n`` rises close to a ``clk`` edge, that edge may
+or may not be edge r. A testbench must check that no port transfers before the
+clear ends and offer a pair in the first cycle in which ``req_ready`` is high.
 
 Ring reset
 ^^^^^^^^^^

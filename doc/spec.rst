@@ -173,9 +173,9 @@ Predictor
   entries with the enable at 0 too (section ECO 2).
 - At CK a hit that matches the way in its entry sets the entry confident. A
   hit in another way on a confident entry only clears confident and keeps the
-  way. A hit in another way on an entry that is not confident writes the found
-  way. A miss writes {victim way, not confident} to its line's entry when it
-  raises its miss request, not at the fill. A lookup with a carried way read
+  way. A hit in another way on an entry that is not confident writes {found
+  way, not confident}. A miss writes {victim way, not confident} to its line's
+  entry when it raises its miss request, not at the fill. A lookup with a carried way read
   no prediction, so its hit writes nothing. The entry keeps the result of the
   mispredict, or {victim way, not confident} after a miss.
 - Each update is made from the entry as its lookup read it in PB. In a pair in
@@ -779,7 +779,7 @@ Clocks, modes and scan
      - ``scan_en``
      - Port budgets
    * - ``func``
-     - 1000 ps or 1176 ps, by grade
+     - 1000 ps or 1176 ps by grade, or any longer period
      - 10 ns, asynchronous to ``clk``
      - held at 0
      - as above
