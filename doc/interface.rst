@@ -212,7 +212,7 @@ every port is held to 4 ns on a 10 ns clock. Every input is driven by a
    * - ``scan_en``
      - in
      - 1
-     - static 0 in ``func``
+     - static 0 in ``func``, ``clk`` and ``ring_clk`` in ``shift``
      - 4 ns in ``shift``
    * - ``scan_in``
      - in

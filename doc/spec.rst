@@ -786,7 +786,7 @@ Clocks, modes and scan
    * - ``shift``
      - 10 ns
      - 10 ns
-     - a ``clk`` port, 4 ns each way
+     - a ``clk`` and ``ring_clk`` port, 4 ns each way
      - 4 ns each way on every port
 
 The two clocks share no path except the ring handshake, predictor enable and
@@ -794,8 +794,10 @@ the reset synchronizers. Predictor enable and the handshake signals pass
 two-flop synchronizers. The 96-bit snapshot crosses without one, qualified by
 the acknowledge, since the core holds it stable from before the acknowledge
 rises until the ring drops its request. Each crossing is bounded to one core
-period of the grade (1000 or 1176 ps) with its hold check cut. In ``shift`` the crossing from
-``scan_en`` to the ring chain's SE pins gets one shift period instead.
+period of the grade (1000 or 1176 ps) with its hold check cut. In ``shift``
+``scan_en`` is timed on each clock to that clock's pins, setup and hold, and
+its launch on one clock to the other clock's pins gets one shift period with
+its hold check cut.
 
 Clock tree
 ^^^^^^^^^^

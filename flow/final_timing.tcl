@@ -53,3 +53,73 @@ puts $report "$corner $mode $hold"
 close $report
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $::env(STAGE_DIR)/setup_${corner}_${mode}.rpt
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 > $::env(STAGE_DIR)/hold_${corner}_${mode}.rpt
+
+# SCAN ENABLE IN SHIFT
+# Every endpoint that scan_en reaches must have a setup and a hold check in
+# shift, the SE pins of the ring_clk chain as much as those on clk. The
+# self-test puts back a hold cut from scan_en to ring_clk and must fail.
+if {$mode eq "shift"} {
+    if {[info exists ::env(SCAN_EN_HOLD_CUT)]} {
+        set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
+    }
+    set ring_cells {}
+    foreach cell [all_registers -cells -clock ring_clk] {
+        dict set ring_cells [get_full_name $cell] 1
+    }
+    # The pins that scan_en reaches through its buffers and inverters
+    set sinks {}
+    set nets [get_nets scan_en]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set master [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+            if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+                foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                    lappend nets [get_nets -of_objects $output]
+                }
+            } else {
+                lappend sinks $pin
+            }
+        }
+    }
+
+    set groups {clk {} ring_clk {}}
+    set unchecked {}
+    foreach pin $sinks {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        set group [expr {[dict exists $ring_cells $cell] ? "ring_clk" : "clk"}]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        foreach {kind slack} [list setup $setup hold $hold] {
+            if {![string is double -strict $slack] || abs($slack) > 1e6} {
+                lappend unchecked "[get_full_name $pin] ($group) has no $kind check"
+            }
+        }
+        dict lappend groups $group [list $setup $hold]
+    }
+    set report [open $::env(STAGE_DIR)/scan_en_${corner}.txt w]
+    dict for {group slacks} $groups {
+        set setups [lmap pair $slacks {lindex $pair 0}]
+        set holds [lmap pair $slacks {lindex $pair 1}]
+        set line [format "%s shift scan_en endpoints on %s: %d, setup %s ps, hold %s ps" $corner $group [llength $slacks] \
+            [tcl::mathfunc::min {*}$setups Inf] [tcl::mathfunc::min {*}$holds Inf]]
+        puts $report $line
+        puts $line
+    }
+    close $report
+    report_checks -path_delay min_max -from [get_ports scan_en] -to [all_registers -cells -clock ring_clk] -digits 1 \
+        > $::env(STAGE_DIR)/scan_en_${corner}.rpt
+    if {[dict size $ring_cells] == 0 || [llength [dict get $groups ring_clk]] == 0} {
+        puts "FAIL scan_en at $corner: no endpoint on ring_clk"
+        exit 1
+    }
+    if {[llength $unchecked]} {
+        puts "FAIL scan_en at $corner: [llength $unchecked] checks missing"
+        foreach line [lrange $unchecked 0 9] {
+            puts "    $line"
+        }
+        exit 1
+    }
+    puts "PASS scan_en at $corner: every endpoint has a setup and a hold check"
+}

@@ -54,6 +54,7 @@ step targets make check-targets
 step floorplan make check-floorplan
 step spares make check-spares
 step final-timing make final-timing
+step final-timing-selftest make final-timing-selftest
 step timing-agreement make timing-agreement
 step timing-agreement-selftest make timing-agreement-selftest
 step clock-report make clock-report

@@ -48,12 +48,25 @@ final_timing = STAGE_INPUT=$(BUILD)/final/ttag.odb STAGE_DIR=$(TIMING_DIR) SPEF_
     SDC_FILE=constraints/ttag_$(2).sdc CORNER=$(1) MODE=$(2) CORNER_LIB_FILES='$(TIMING_LIBS_$(1))' \
     $(OPENROAD) -log $(TIMING_DIR)/$(1)_$(2).log flow/final_timing.tcl > /dev/null || status=1;
 
-.PHONY: final-timing timing-agreement timing-agreement-selftest
+.PHONY: final-timing final-timing-selftest timing-agreement timing-agreement-selftest
 
 final-timing: $(BUILD)/final/ttag.odb
 	@mkdir -p $(TIMING_DIR)
 	@status=0; $(foreach corner,SS TT FF,$(foreach mode,func shift,$(call final_timing,$(corner),$(mode)))) \
-	    cat $(TIMING_DIR)/paths_*.txt; exit $$status
+	    cat $(TIMING_DIR)/paths_*.txt $(TIMING_DIR)/scan_en_*.txt; \
+	    grep -h -E "^(PASS|FAIL|    )" $(TIMING_DIR)/*_shift.log; exit $$status
+
+# The scan enable check must fail at FF in shift with the hold check from
+# scan_en to the ring_clk chain cut, as it was before the chain's own timing.
+final-timing-selftest: $(BUILD)/final/ttag.odb
+	@mkdir -p $(TIMING_DIR)/selftest
+	@status=0; SCAN_EN_HOLD_CUT=1 STAGE_INPUT=$(BUILD)/final/ttag.odb STAGE_DIR=$(TIMING_DIR)/selftest \
+	    SPEF_FILE=$(BUILD)/final/ttag.spef SDC_FILE=$(SHIFT_SDC) CORNER=FF MODE=shift CORNER_LIB_FILES='$(TIMING_LIBS_FF)' \
+	    $(OPENROAD) -log $(TIMING_DIR)/selftest/FF_shift.log flow/final_timing.tcl > /dev/null || status=$$?; \
+	    grep -h -E "^(PASS|FAIL|    )" $(TIMING_DIR)/selftest/FF_shift.log; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL scan_en at FF: 106 checks missing" $(TIMING_DIR)/selftest/FF_shift.log; then \
+	        echo "PASS final-timing self-test: the check fails with the hold cut"; \
+	    else echo "FAIL final-timing self-test: the check did not fail with the hold cut"; exit 1; fi
 
 # The flow's own worst FF hold must agree with sign-off's within 2 ps.
 timing-agreement:
