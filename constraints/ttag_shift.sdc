@@ -15,7 +15,7 @@ source [file join [file dirname [info script]] ttag_common.tcl]
 # Every port is held to 4 ns on its own clock in shift. scan_en is one of them
 # and carries no case analysis here, so its tree to every SE pin and clock gate
 # test enable is timed for the change between shift and capture, on clk and,
-# below, on ring_clk.
+# for chain 16, below.
 set core [at_mean_arrival clk]
 set core_inputs [get_ports {req_valid req_quad_id* req_line_valid* req_line_addr* req_lane_mask* req_word_index* quad_ready miss_ready fill_valid fill_data* load_in_data* scan_en}]
 set core_outputs [get_ports {req_ready quad_valid quad_id* quad_lane_valid* quad_data* miss_valid miss_line_addr* fill_ready load_out_data*}]
@@ -30,13 +30,11 @@ port_budget input $ring 4000 [get_ports {ring_in ring_shift ring_capture ring_up
 port_budget output $ring 4000 [get_ports {ring_out scan_out[16]}]
 
 # SCAN ENABLE OF THE RING CHAIN
-# scan_en changes within the same 4 ns after each ring_clk edge as after each
-# clk edge, so it is also a ring_clk input, and its paths to the SE pins of
-# chain 16 are timed from ring_clk for setup and hold. A launch on one clock to
-# the other clock's pins is a crossing. It gets one shift period, 4 ns outside
-# included, and its hold check is cut like that of the other crossings, because
-# the launch on the pins' own clock times them.
-set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+# scan_en also drives the SE pins of chain 16, whose flops are on ring_clk, and
+# changes no sooner than 0 ps after a ring_clk edge as after a clk edge. Its
+# minimum arrival on ring_clk gives those pins their hold check, since the hold
+# check from the clk launch is cut as for the other crossings. Their setup gets
+# one shift period from the port, 4 ns outside included, in place of the core
+# period of the other crossings, which is the budget of a ring_clk input.
 set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]

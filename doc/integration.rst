@@ -417,11 +417,13 @@ To shift:
   ``scan_out[j]``. 471 shifts load every ``clk`` chain (4.71 us), and chain 16
   needs 106 on ``ring_clk`` in the same time.
 - For a capture, set ``scan_en`` to 0 for one edge of each clock, then back
-  to 1 to unload. In ``shift`` mode ``scan_en`` is timed as a port of both
-  clocks with 4 ns each way. It may change from 0 to 4 ns after a rising edge
-  of ``clk`` and also from 0 to 4 ns after a rising edge of ``ring_clk``,
-  like any other input of each. With the two clocks in phase, one change
-  after their shared edge meets both.
+  to 1 to unload. In ``shift`` mode ``scan_en`` may change from 0 to 4 ns
+  after a rising edge of ``clk`` and also from 0 to 4 ns after a rising edge
+  of ``ring_clk``. With the two clocks in phase, one change after their shared
+  edge meets both. It is timed as a ``clk`` input with 4 ns each way. Its
+  paths to the SE pins of chain 16 have their hold checked from the
+  ``ring_clk`` edge and their setup within one shift period, 4 ns outside
+  included.
 - The block's outputs toggle with the scanned state while shifting, so the
   neighbours must ignore them in ``shift``.
 

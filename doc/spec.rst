@@ -786,7 +786,7 @@ Clocks, modes and scan
    * - ``shift``
      - 10 ns
      - 10 ns
-     - a ``clk`` and ``ring_clk`` port, 4 ns each way
+     - a ``clk`` port, 4 ns each way, and on ``ring_clk`` for chain 16
      - 4 ns each way on every port
 
 The two clocks share no path except the ring handshake, predictor enable and
@@ -795,9 +795,8 @@ two-flop synchronizers. The 96-bit snapshot crosses without one, qualified by
 the acknowledge, since the core holds it stable from before the acknowledge
 rises until the ring drops its request. Each crossing is bounded to one core
 period of the grade (1000 or 1176 ps) with its hold check cut. In ``shift``
-``scan_en`` is timed on each clock to that clock's pins, setup and hold, and
-its launch on one clock to the other clock's pins gets one shift period with
-its hold check cut.
+the paths from ``scan_en`` to the ring chain's SE pins get one shift period
+for setup instead, and their hold is checked from a ``ring_clk`` edge.
 
 Clock tree
 ^^^^^^^^^^
