@@ -8,7 +8,7 @@ ttag,bench_virus_start_ns,3209.9
 ttag,cell_area_um2,6514.45
 ttag,core_area_um2,23718
 ttag,die_area_um2,25086.2
-ttag,excepted_endpoints,722
+ttag,excepted_endpoints,16946
 ttag,exceptions,10
 ttag,hold_slack_ns,0.006974
 ttag,max_delays_ns,15.776
@@ -27,7 +27,7 @@ ttag_1ghz,bench_virus_start_ns,2879.5
 ttag_1ghz,cell_area_um2,6514.45
 ttag_1ghz,core_area_um2,23718
 ttag_1ghz,die_area_um2,25086.2
-ttag_1ghz,excepted_endpoints,722
+ttag_1ghz,excepted_endpoints,16946
 ttag_1ghz,exceptions,10
 ttag_1ghz,hold_slack_ns,0.006974
 ttag_1ghz,max_delays_ns,15.6
