@@ -629,6 +629,16 @@ Figures that rest on an estimate
   not from timing analysis.
 - The cell counts per unit in the specification, which are the plan's.
 
+Changes in release 1.5.1
+------------------------
+
+Release 1.5.1 is release 1.5's layout and views with one change in the
+``shift`` SDC views (``ttag_1000_shift.sdc``, ``ttag_850_shift.sdc``):
+``scan_en`` has a minimum input delay of 0 ps on ``ring_clk`` as well, so its
+hold at the SE pins of chain 16 is checked from the ``ring_clk`` edge. A
+tester must follow section Scan for ``scan_en`` against both clocks. Nothing
+else in the slot or the views changes.
+
 Changes in release 1.5
 ----------------------
 
@@ -741,13 +751,16 @@ driver and the ring controller.
 Sign-off
 --------
 
-The block is signed off as release 1.5 (commit d508719, tag v1.5). In run
-16, one ``make signoff`` from a clean checkout of that commit, sign-off gave
-SIGNOFF PASS for the one layout at 1000 MHz (``ttag_1ghz``, 27 checks) and
-at 850 MHz (``ttag``, 27 checks), the ``--release`` runs passed for both,
+The block is signed off as release 1.5.1 (commit 7729e7c, tag v1.5.1). In
+run 18, one ``make signoff`` from a clean checkout of commit 2a4a4df, which
+differs from 7729e7c only in records, sign-off gave SIGNOFF PASS for the one
+layout at 1000 MHz (``ttag_1ghz``, 27 checks) and at 850 MHz (``ttag``, 27
+checks), the ``--release`` runs passed for both at 7729e7c,
 ``signoff/pending`` holds no row, and every project check passes on the
 final database, the core clock skew at 56.5 ps over all ``clk`` sinks
-against 70 ps (run record "Whole sign-off", section Run 16). Release 1.4
+against 70 ps (run record "Whole sign-off", section Run 18). Release 1.5
+(commit d508719, tag v1.5) was signed off in run 16 with the hold from
+``scan_en`` to chain 16 unchecked. Release 1.4
 (commit f47b4f9, tag v1.4), the lower-power 850 MHz layout, was signed off
 in run 14 for its rebuilt base (``ttag``) and ECO 2 (``ttag_eco2``).
 Release 1.3 (commit 8f509be, tag v1.3) was signed off in run 13, whose

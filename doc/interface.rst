@@ -8,10 +8,11 @@ miss and fill ports. It also carries the shader core's load-return bus through
 two register stages, and it holds a small register ring, on its own clock, that
 sets predictor enable and reads three event counters.
 
-This note describes release 1.5. Its function is release 1.4's, which its RTL
-now carries: predictor entries are not written while predictor enable is 0, so
-a pass with the predictor disabled leaves the trained entries as they were
-(section Predictor entries). Release 1.3's event counters saturate at
+This note describes releases 1.5 and 1.5.1, which differ only in the timing
+of ``scan_en`` in ``shift`` (integration notes, section Scan). Their function
+is release 1.4's, which their RTL now carries: predictor entries are not
+written while predictor enable is 0, so a pass with the predictor disabled
+leaves the trained entries as they were (section Predictor entries). Release 1.3's event counters saturate at
 2^32 - 1 and the ring's S[1] resets to 1, as in release 1.2. No release since
 1.0 has changed the ports or their cycle behaviour.
 

@@ -14,7 +14,8 @@ This note describes the block as of release 1.5. Its RTL carries release
 1.4's function, in which predictor entries are no longer written while
 predictor enable is 0 (section ECO 2, where release 1.4 made it in metal alone
 from the spare cells). Release 1.5 builds one layout for 1000 MHz and signs it
-off at 1000 and 850 MHz (section Speed grades). Release 1.3 carries
+off at 1000 and 850 MHz (section Speed grades), and release 1.5.1 adds the
+hold check from ``scan_en`` to the ring chain in ``shift``. Release 1.3 carries
 release 1.2's function in its RTL, with event counters that saturate and the
 ring's S[1] reset to 1 (section ECO 1), and adds spare cell groups to the base
 (section Spare cells).

@@ -401,6 +401,32 @@ beside this table give the tools' lines and the diagnosis of each run.
      - 0 (router); DRC and LVS pass
      - 6,514
      - Whole sign-off, section Run 16
+   * - final-17
+     - c894a3e
+     - Stopped during the first ECO round: the first form of the ``shift``
+       constraint on ``scan_en`` failed sign-off's exception check in CI's
+       early run
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Scan enable of the ring_clk chain
+   * - final-18
+     - 2a4a4df
+     - Release 1.5.1: release 1.5's layout, with the hold of ``scan_en`` at
+       the ``ring_clk`` chain timed in ``shift``; SIGNOFF PASS for
+       ``ttag_1ghz`` and ``ttag`` (27 checks each) in one clean
+       ``make signoff`` of 1 h 53 min, 25 of 25 steps passed;
+       ``--release`` PASS for both at 7729e7c
+     - +25.6 (1000 MHz), +122.7 (850 MHz)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - 6,514
+     - Whole sign-off, section Run 18
 
 Verification runs (bench, mutants, models) are recorded in
 the run record "Bench, mutants and the Yosys view of the RTL".

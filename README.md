@@ -8,13 +8,14 @@ A miss fetches its line over the miss and fill ports into a 256-bit line buffer,
 into the SRAMs in one cycle. The block also carries the shader core's 256-bit load-return bus
 through two register stages and holds a register ring on its own clock for predictor enable and
 event counters. It is implemented flat in ASAP7 with ten SRAM macros (four 256x128 data, six
-64x28 tag). Release 1.5 is the signed-off part: one layout made for 1000 MHz and signed off at
-both 1000 MHz and 850 MHz (run 16). Release 1.4's layout stays the lower-power 850 MHz part, built
-at its commit.
+64x28 tag). Release 1.5.1 is the signed-off part: release 1.5's layout, made for 1000 MHz and
+signed off at both 1000 MHz and 850 MHz (run 18), with the hold of the scan enable at the
+`ring_clk` scan chain timed in shift mode. Release 1.4's layout stays the lower-power 850 MHz part,
+built at its commit.
 
 ![ttag by unit](doc/units.png)
 
-Standard cells of run 16's final database (release 1.5) shaded by the unit that owns them
+Standard cells of run 18's final database (release 1.5.1, release 1.5's layout) shaded by the unit that owns them
 (`make unit-image`), with the four data SRAMs (D0 and D1, low and high halves) in two columns around the channel
 and the six tag SRAMs (T0 and T1) in a column in the west region. The 28 spare cell groups are the
 yellow marks. Pins stand on the edges named around the outline, and north is up. The routed metal is
@@ -24,6 +25,7 @@ drawn in `doc/layout.png` and the spare groups in `doc/spares.png`.
 
 | Release | Commit | Verdict | What it is |
 |---|---|---|---|
+| 1.5.1 | 7729e7c (tag v1.5.1) | SIGNOFF PASS for `ttag_1ghz` and `ttag` (run 18), release runs at 7729e7c | release 1.5's layout and function; in shift mode the hold from `scan_en` to the SE pins of the `ring_clk` chain is timed from `ring_clk` |
 | 1.5 | d508719 (tag v1.5) | SIGNOFF PASS for `ttag_1ghz` and `ttag` (run 16), release runs at d508719 | release 1.4's function, one layout built for 1000 MHz and signed off at 1000 and 850 MHz (`signoff/ttag_1ghz.toml`, `signoff/ttag.toml`) |
 | 1.4 | f47b4f9 (tag v1.4) | SIGNOFF PASS for `ttag` and `ttag_eco2` (run 14), release runs at f47b4f9 and ca3ab16 | release 1.3 with ECO 2 (no predictor write while predictor enable is 0), metal-only from the spare cells; the lower-power 850 MHz layout |
 | 1.3 | 8f509be (tag v1.3) | SIGNOFF PASS (run 13), release run at 798e566 | release 1.2's function in the RTL, spare cell groups in the base |
@@ -31,15 +33,41 @@ drawn in `doc/layout.png` and the spare groups in `doc/spares.png`.
 | 1.1 | eee83d2 (tag v1.1) | SIGNOFF PASS (run 10) | the flow's own clock tree, lower power |
 | 1.0 | 9e8d692 (tag v1.0) | SIGNOFF PASS (run 7) | first release |
 
-Release 1.5 is the signed-off release. Each release is built by `make signoff` at its commit:
-release 1.5 at d508719, release 1.4's lower-power 850 MHz layout at f47b4f9, and releases 1.3 to
-1.0 at theirs. Run 15 at 92f169d built the same layout as run 16, byte for byte, and left the view
-check open. The commits after d508719 change records, documents and the path class report
-(`make path-classes`), which no step of the build or of `make signoff` reads. The ECO 1 flow is at
+Release 1.5.1 is the signed-off release. Each release is built by `make signoff` at its commit:
+release 1.5.1 at 7729e7c, release 1.5 at d508719, release 1.4's lower-power 850 MHz layout at
+f47b4f9, and releases 1.3 to 1.0 at theirs. Run 15 at 92f169d built the same layout as run 16, byte
+for byte, and left the view check open. Commit 7729e7c differs from 2a4a4df, where run 18 was made,
+only in `runs/signoff.csv` (run 18's figures) and a run record. The commits after 7729e7c change
+records and documents, which no step of the build or of `make signoff` reads. The ECO 1 flow is at
 eac5ae7 and the ECO 2 flow (`eco/`, `signoff/ttag_eco2.toml`) at f47b4f9; neither is on the main
 line any longer, and `runs/signoff.csv` keeps their rows. Commit 798e566, where `signoff run
 signoff/ttag.toml --release` passed on run 13's database, differs from 8f509be only in
 `runs/signoff.csv` (run 13's rows) and this README's table of commands.
+
+## Release 1.5.1: the scan enable at the ring_clk chain
+
+Release 1.5 timed `scan_en` in shift mode as a `clk` input only, so its paths to the 106 SE pins of
+scan chain 16, whose flops are on `ring_clk`, had their hold check cut with the other crossings
+between the clocks. Release 1.5.1 gives `scan_en` a minimum delay of 0 ps on `ring_clk` as well,
+so those paths are checked for hold from the `ring_clk` edge at every corner, and keeps their setup
+bound of one shift period. The integration notes (section Scan) tell the tester to change
+`scan_en` from 0 to 4 ns after a rising edge of each clock. `make final-timing` fails when a pin
+that `scan_en` reaches has no setup or hold check, and `make final-timing-selftest` sees it fail
+with the old cut put back. The layout reads only the functional constraints, and no buffer was
+added. Run 18 was one uninterrupted `SIGNOFF_ARGS=--record SIGNOFF_CORES=14 NUM_THREADS=14 make
+signoff` from a fresh clone of 2a4a4df with an empty `build/` (run records "Whole sign-off",
+section Run 18, and "Scan enable of the ring_clk chain").
+
+| Item | Target | Release 1.5 (run 16) | Release 1.5.1 (run 18) |
+|---|---|---|---|
+| Sign-off, both grades | SIGNOFF PASS in one clean `make signoff`, no sign-off row pending | SIGNOFF PASS (27 checks each) | SIGNOFF PASS (27 checks each), `--release` PASS (29 each) |
+| Hold from `scan_en` to the 106 `ring_clk` SE pins, SS / TT / FF | at least +5 ps | none (cut) | +107.3 / +68.5 / +48.2 ps |
+| Setup from `scan_en` to those pins, SS / FF | at least +20 ps | bounded, not reported | +5,175.5 / +5,584.3 ps |
+| Hold from `scan_en` to the 8,112 `clk` pins, SS / TT / FF | at least +5 ps | checked, not reported | +58.5 / +34.1 / +20.8 ps |
+| Every other sign-off figure (`runs/signoff.csv`) | as release 1.5 | | equal, but for `excepted_endpoints` 722 to 16,946 |
+| `make signoff` | at most 4 h 30 min on 14 threads | 3 h 2 min 30 s, 24 steps | 1 h 53 min 25 s, 25 steps |
+
+Every figure in the table of release 1.5 below stands for release 1.5.1.
 
 ## Release 1.5: targets and results
 
@@ -215,11 +243,21 @@ section Spare cells.
 
 ## Status and weaknesses
 
-Release 1.5 is the signed-off release (run 16): SIGNOFF PASS for both grades with no row in
+Release 1.5.1 is the signed-off release (run 18): SIGNOFF PASS for both grades with no row in
 `signoff/pending`, every step of the make signoff passed, and `--release` passed for both
 configurations. The 43.0 mW power aim of the 850 MHz part, listed since release 1.1, is met by
 release 1.5 at 850 MHz (42.877 mW); release 1.4's layout still reads 43.041 mW at its commit.
 
+- The setup from `scan_en` to the 106 SE pins of the `ring_clk` chain is a bound of one shift
+  period from the port, 4 ns outside included, and not a check against a `ring_clk` edge. A form
+  that timed it from `ring_clk` (commit c894a3e) needed two `set_max_delay` exceptions from one
+  clock through the `scan_en` port to the other. OpenSTA applied them (a report showed the 10 ns
+  bound), but sign-off's exception check found no path for either, so that form was not kept. The
+  bound leaves 5,175.5 ps at SS.
+- The `ring_clk` launch of `scan_en` that gives those pins their hold check also reaches the 8,112
+  `clk` pins, where the crossing exceptions between the clocks cover it, so sign-off counts 16,946
+  excepted endpoints where release 1.5 had 722. The hold of those pins from the `clk` launch is
+  still checked.
 - The view check compares setup, hold, recovery and removal arcs across corners for presence,
   template and index only, where the release asked for every arc to be slowest at SS and fastest
   at FF. Each is a data path less a clock path, and in release 1.5's models setup and
@@ -310,11 +348,11 @@ with the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/as
 | `make grade-designs` | The 1000 MHz grade's design description, `build/ttag/design_1000.json` (`scripts/grade_design.py`) |
 | `make place` | Synthesis, floorplan with the spare groups, power grid, placement and the scan swap, each stage saved under `build/ttag/` |
 | `make model` | The Rumur protocol models (outside CI, about five minutes) |
-| `make signoff` | Builds every stage to GDS at 1000 MHz with its two ECO rounds, signs the one database off at both grades (`signoff/ttag_1ghz.toml`, `signoff/ttag.toml`), runs the project's checks (targets, floorplan, spares, per-corner timing and its agreement with sign-off), the clock report, the hand-off views for both grades with their check and its self-test, the scan flush through the hand-off netlist, draws the IR maps of both grades and the pictures, and runs the four-state check, virus enables, formal proofs and failing inputs. Each step prints its time. |
+| `make signoff` | Builds every stage to GDS at 1000 MHz with its two ECO rounds, signs the one database off at both grades (`signoff/ttag_1ghz.toml`, `signoff/ttag.toml`), runs the project's checks (targets, floorplan, spares, per-corner timing with its self-test and its agreement with sign-off), the clock report, the hand-off views for both grades with their check and its self-test, the scan flush through the hand-off netlist, draws the IR maps of both grades and the pictures, and runs the four-state check, virus enables, formal proofs and failing inputs. Each step prints its time. |
 | `make final` | The final database and GDS under `build/ttag/` |
 | `make views`, `make views-selftest` | The hand-off views of the final database (GDS, LEF, netlists, chain order, SPEF, activity, and each grade's SDC and timing models) with their read-back check, and the check seen to fail on a copy with two corners' models swapped |
 | `make check-spares`, `make check-spares-selftest` | The spare check on the final database against the floorplan's, and its self-test on bad copies of the placed database |
-| `make final-timing`, `make timing-agreement` | The worst setup and hold paths from the final extraction, one corner and one mode to a session, and the check that the flow's FF hold agrees with sign-off's within 2 ps |
+| `make final-timing`, `make final-timing-selftest`, `make timing-agreement` | The worst setup and hold paths from the final extraction, one corner and one mode to a session, with the check in shift mode that every pin `scan_en` reaches has a setup and a hold check; that check seen to fail with the hold from `scan_en` to the `ring_clk` chain cut; and the check that the flow's FF hold agrees with sign-off's within 2 ps |
 | `make clock-report`, `make balance-trial` | Arrivals at every trunk buffer and tap of the final database on its extraction, and the first ECO round's clock balance tried on the routed database (nothing saved) |
 | `make formal`, `make formal-failonce`, `make bench-failonce` | The counters' proof, the same proof failing on release 1.1's counters, the ring test failing on release 1.1's ring and on a ring with a one-flop reset synchronizer, and `predictor_hold` failing on release 1.3's top |
 | `make path-classes`, `make path-classes-selftest` | The worst setup path of each class at SS on the final database (or `PATH_CLASSES_DB`), split into cell, wire and SRAM delay, with the check that each of the 50 worst setup endpoints falls in a class, and that check seen to fail with one class left out |
