@@ -97,7 +97,7 @@ Clocks
      - Times
    * - ``clk``
      - 1000 ps (1000 MHz grade) or 1176 ps (850 MHz grade), or any longer
-       period, in ``func``, 10 ns in ``shift``
+       period up to 6.6 ns, in ``func``, 10 ns in ``shift``
      - west edge, y = 92.27 um
      - every port except the ring ports, ``ring_rst_n`` and chain 16 of
        scan
@@ -360,16 +360,17 @@ A controller must keep to these rules.
 
 - Wait at least 6 ``ring_clk`` cycles between ``ring_capture`` and the first
   ``ring_shift``. A shift that comes earlier cancels the load, and the
-  controller reads S[0] = 0 for an invalid snapshot. With ``clk`` at 850 MHz
-  the load comes by the 4th ``ring_clk`` edge after the capture, so the rule
-  leaves 2 edges of margin.
+  controller reads S[0] = 0 for an invalid snapshot. With both clocks at full
+  speed and ``rst_n`` high from 12 ``ring_clk`` cycles before the capture to
+  the load, the load comes by the 4th ``ring_clk`` edge after the capture, so
+  the rule leaves 2 edges of margin.
 - Wait at least 12 ``ring_clk`` cycles between two captures.
 - Only one command acts at an edge, in the order capture, shift, update.
 - Check S[0] in every snapshot read. It is 1 only for a complete, consistent
-  snapshot of all three counters. A core reset during a capture can delay the
-  load to 14 ``ring_clk`` edges after the capture, and a capture during a
-  core reset is served only after it, so a controller that reads S[0] = 0
-  captures again.
+  snapshot of all three counters. A core reset during a capture, or in the 12
+  ``ring_clk`` cycles before it, can delay the load to 14 ``ring_clk`` edges
+  after the capture, and a capture during a core reset is served only after
+  it, so a controller that reads S[0] = 0 captures again.
 - To write predictor enable, shift the new value into S[1] and then update.
   An update right after a ring reset, with no shift, keeps predictor enable
   at 1, because S[1] resets to 1 like U. Release 1.1 reset S[1] to 0, so

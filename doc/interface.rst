@@ -228,7 +228,8 @@ every port is held to 4 ns on a 10 ns clock. Every input is driven by a
    * - ``clk`` (west edge, middle)
      - in
      - 1
-     - 1176 ps or any longer period in ``func``, 10 ns in ``shift``
+     - 1176 ps or any longer period up to 6.6 ns in ``func``, 10 ns in
+       ``shift``
      -
    * - ``ring_clk`` (south edge)
      - in
@@ -972,8 +973,8 @@ load, so the controller then reads S[0] = 0.
    * - Figure
      - Value
    * - Load after a capture made under the controller rules, with both
-       clocks at full speed and no core reset from the capture to the load
-       (the tag clear does not delay it)
+       clocks at full speed and ``rst_n`` high from 12 ``ring_clk`` cycles
+       before the capture to the load
      - by the 4th ``ring_clk`` edge after the capture edge
    * - Capture to first shift
      - at least 6 ``ring_clk`` cycles
@@ -984,7 +985,8 @@ load, so the controller then reads S[0] = 0.
 
 A controller that shifts earlier reads S[0] = 0 and never a mix of old and new
 data. The snapshot is always a copy of all three counters at one ``clk`` edge.
-With a slower ``clk`` the ring figures are those in Measured ring timing.
+With a slower ``clk``, up to 6.6 ns, the ring figures are those in Measured
+ring timing.
 
 These figures were measured by directed simulation of the ring.
 
@@ -996,9 +998,9 @@ These figures were measured by directed simulation of the ring.
      - Result
    * - Load after the capture edge
      - at the 3rd ``ring_clk`` edge with ``clk`` at 850 MHz in every trial,
-       and at the 4th with ``clk`` at 5 or 6.6 ns. A metastable first
-       synchronizer stage can add one edge, so the load comes by the 4th edge
-       at 850 MHz.
+       and by the 4th with ``clk`` at any longer period up to 6.6 ns. A
+       metastable first synchronizer stage can add one edge, so the load
+       comes by the 4th edge at 850 MHz.
    * - Shift at edge d after a capture
      - d = 1 to 3 gives S[0] = 0, S[1] = U and zero data, never mixed data.
        From d = 4 the snapshot is always valid (d = 5 with ``clk`` slow). The

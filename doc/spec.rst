@@ -780,7 +780,7 @@ Clocks, modes and scan
      - ``scan_en``
      - Port budgets
    * - ``func``
-     - 1000 ps or 1176 ps by grade, or any longer period
+     - 1000 ps or 1176 ps by grade, or any longer period up to 6.6 ns
      - 10 ns, asynchronous to ``clk``
      - held at 0
      - as above
